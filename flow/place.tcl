@@ -9,6 +9,30 @@ source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/settings.tcl
 read_sdc $::env(SDC_FILE)
 
+# The constraints hold scan_en at 0, which makes its net a constant that
+# repair never buffers (6,000 scan enables on one net). The flow frees it, so
+# that the net is buffered and the shift paths get hold repair too.
+unset_case_analysis [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+
+# Synthesis leaves one tie cell of each kind for the whole level, and repair
+# never buffers a constant net, so each tied pin gets a tie cell of its own
+repair_tie_fanout [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout [get_lib_pins */sg13g2_tiehi/L_HI]
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port that switches gets a buffer of its own. buffer_ports passes over
+# inputs under case analysis, so scan_mode gets its buffer by name.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+insert_buffer -net scan_mode -buffer_cell sg13g2_buf_4 -buffer_name scan_mode_buffer \
+  -net_name scan_mode_buffered
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
@@ -41,7 +65,8 @@ report_worst_slack -max
 
 repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
+source $::env(FLOW_DIR)/repair.tcl
+repair_setup 0.05 -placement
 
 # ----------------------------------------------------------------------------
 # Legal placement

@@ -23,10 +23,10 @@ source $platform_dir/setRC.tcl
 # Routing layers
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+# Metal1 is left to the cells' pins
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Crowding Metal2 slows detailed routing, so its global capacity is cut most
-set_global_routing_layer_adjustment Metal1 0.80
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-Metal5 0.15

@@ -1,6 +1,6 @@
 # ============================================================================
 # flow.mk
-# Synthesis, floorplan, grid and placement of both levels
+# Both levels from RTL to GDS, and the partition's views
 # ============================================================================
 
 FLOW_THREADS ?= $(if $(THREADS),$(THREADS),8)
@@ -12,8 +12,8 @@ BUILD_DIR    ?= build
 LEVELS       := psw_port psw_top
 FLOW_ENV      = FLOW_DIR=flow OUT_DIR=$(BUILD_DIR)/$(1) LEVEL=$(1)
 
-.PHONY: synth floorplan pdn place abstract reports
-.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) place-$(level) reports-$(level) early-$(level))
+.PHONY: synth floorplan pdn place cts route final gds abstract reports
+.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) place-$(level) cts-$(level) grt-$(level) route-$(level) final-$(level) gds-$(level) reports-$(level) early-$(level))
 .PHONY: abstract-psw_port check-floorplan check-floorplan-fault check-place-fault
 .PHONY: $(foreach level,$(LEVELS),check-place-$(level))
 .PHONY: FORCE
@@ -22,6 +22,10 @@ synth:     $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 pdn:       $(foreach level,$(LEVELS),pdn-$(level))
 place:     $(foreach level,$(LEVELS),place-$(level))
+cts:       $(foreach level,$(LEVELS),cts-$(level))
+route:     $(foreach level,$(LEVELS),route-$(level))
+final:     $(foreach level,$(LEVELS),final-$(level))
+gds:       $(foreach level,$(LEVELS),gds-$(level))
 reports:   $(foreach level,$(LEVELS),reports-$(level))
 abstract:  abstract-psw_port
 
@@ -37,9 +41,14 @@ psw_port_RTL   ?= $(shell $(PYTHON) scripts/design_files.py designs/psw_port.jso
 psw_top_RTL    ?= $(shell $(PYTHON) scripts/design_files.py design.json)
 psw_port_SDC   := constraints/psw_port.gen2.sdc
 psw_top_SDC    := constraints/psw_top.gen2.sdc
+psw_port_TOP_SCRIPTS :=
+psw_top_TOP_SCRIPTS  := flow/psw_top/antenna_cells.tcl
+psw_port_CTS_SCRIPTS :=
+psw_top_CTS_SCRIPTS  := flow/psw_top/clock_balance.tcl
 psw_top_VIEWS  := $(BUILD_DIR)/psw_port/views
 SYNTH_SCRIPTS  := flow/synth.tcl flow/abc.script
-LAYOUT_SCRIPTS := flow/kit.tcl flow/settings.tcl
+LAYOUT_SCRIPTS := flow/kit.tcl flow/settings.tcl flow/repair.tcl
+CTS_SCRIPTS    := flow/cts.tcl flow/hold.tcl flow/macro_clocks.tcl
 TOP_BLOCK_VIEWS = $(psw_top_VIEWS)/psw_port.lef $(psw_top_VIEWS)/psw_port_slow.lib $(psw_top_VIEWS)/psw_port_fast.lib \
                   $(psw_top_VIEWS)/psw_port_typ.lib
 
@@ -87,6 +96,52 @@ $(BUILD_DIR)/$(1)/3_place.odb: $(BUILD_DIR)/$(1)/stamps/place
 	$$(call FLOW_ENV,$(1)) QT_QPA_PLATFORM=offscreen \
 	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/3_place_image.log flow/image.tcl
 
+cts-$(1):   $(BUILD_DIR)/$(1)/4_cts.odb
+grt-$(1):   $(BUILD_DIR)/$(1)/5_1_grt.odb
+route-$(1): $(BUILD_DIR)/$(1)/5_2_route.odb
+final-$(1): $(BUILD_DIR)/$(1)/6_final.odb
+gds-$(1):   $(BUILD_DIR)/$(1)/6_final.gds
+
+$(BUILD_DIR)/$(1)/stamps/cts: $(BUILD_DIR)/$(1)/3_place.odb FORCE
+	@$$(STAMP) $$@ $(BUILD_DIR)/$(1)/3_place.odb $$(CTS_SCRIPTS) $$($(1)_CTS_SCRIPTS) $$(LAYOUT_SCRIPTS) $$($(1)_SDC) constraints/$(1).shift.sdc
+
+$(BUILD_DIR)/$(1)/4_cts.odb: $(BUILD_DIR)/$(1)/stamps/cts
+	$$(call FLOW_ENV,$(1)) SDC_FILE=$$($(1)_SDC) $(if $(filter psw_top,$(1)),BLOCK_VIEWS=$$(psw_top_VIEWS)) \
+	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/4_1_cts.log flow/cts.tcl
+	$$(call FLOW_ENV,$(1)) $(if $(filter psw_top,$(1)),BLOCK_VIEWS=$$(psw_top_VIEWS)) \
+	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/4_2_hold.log flow/hold.tcl
+
+$(BUILD_DIR)/$(1)/stamps/grt: $(BUILD_DIR)/$(1)/4_cts.odb FORCE
+	@$$(STAMP) $$@ $(BUILD_DIR)/$(1)/4_cts.odb flow/groute.tcl $$($(1)_TOP_SCRIPTS) $$(LAYOUT_SCRIPTS) $$($(1)_SDC)
+
+$(BUILD_DIR)/$(1)/5_1_grt.odb: $(BUILD_DIR)/$(1)/stamps/grt
+	$$(call FLOW_ENV,$(1)) SDC_FILE=$$($(1)_SDC) $(if $(filter psw_top,$(1)),BLOCK_VIEWS=$$(psw_top_VIEWS)) \
+	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/5_1_grt.log flow/groute.tcl
+
+$(BUILD_DIR)/$(1)/stamps/route: $(BUILD_DIR)/$(1)/5_1_grt.odb FORCE
+	@$$(STAMP) $$@ $(BUILD_DIR)/$(1)/5_1_grt.odb flow/droute.tcl $$(LAYOUT_SCRIPTS)
+
+$(BUILD_DIR)/$(1)/5_2_route.odb: $(BUILD_DIR)/$(1)/stamps/route
+	$$(call FLOW_ENV,$(1)) $(if $(filter psw_top,$(1)),BLOCK_VIEWS=$$(psw_top_VIEWS)) \
+	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/5_2_route.log flow/droute.tcl
+
+$(BUILD_DIR)/$(1)/stamps/final: $(BUILD_DIR)/$(1)/5_2_route.odb FORCE
+	@$$(STAMP) $$@ $(BUILD_DIR)/$(1)/5_2_route.odb flow/final.tcl $$(LAYOUT_SCRIPTS) $$($(1)_SDC)
+
+$(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/6_final.def $(BUILD_DIR)/$(1)/6_final.v $(BUILD_DIR)/$(1)/6_final.spef &: \
+  $(BUILD_DIR)/$(1)/stamps/final
+	$$(call FLOW_ENV,$(1)) SDC_FILE=$$($(1)_SDC) $(if $(filter psw_top,$(1)),BLOCK_VIEWS=$$(psw_top_VIEWS)) \
+	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/6_final.log flow/final.tcl
+	$$(call FLOW_ENV,$(1)) QT_QPA_PLATFORM=offscreen STAGE=6_final \
+	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/6_final_image.log flow/image.tcl
+
+$(BUILD_DIR)/$(1)/stamps/gds: $(BUILD_DIR)/$(1)/6_final.def $(if $(filter psw_top,$(1)),$(BUILD_DIR)/psw_port/6_final.gds) FORCE
+	@$$(STAMP) $$@ $(BUILD_DIR)/$(1)/6_final.def flow/gds.sh $(if $(filter psw_top,$(1)),$(BUILD_DIR)/psw_port/6_final.gds)
+
+$(BUILD_DIR)/$(1)/6_final.gds: $(BUILD_DIR)/$(1)/stamps/gds
+	flow/gds.sh $(1) $(BUILD_DIR)/$(1) $(if $(filter psw_top,$(1)),$$(psw_top_VIEWS)/psw_port.lef) \
+	  > $(BUILD_DIR)/$(1)/logs/6_gds.log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/logs/6_gds.log; exit 1)
+
 reports-$(1): $(BUILD_DIR)/$(1)/3_place.odb
 	for mode in gen2 gen1 shift; do \
 	  $$(call FLOW_ENV,$(1)) MODE=$$$$mode $(if $(filter psw_top,$(1)),BLOCK_VIEWS=$$(psw_top_VIEWS)) \
@@ -104,8 +159,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Each timing view is written in a session with one corner loaded, because
 # with both loaded the fast view takes the slow clock-to-output delays
-$(BUILD_DIR)/psw_port/stamps/abstract: $(BUILD_DIR)/psw_port/3_place.odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/psw_port/3_place.odb flow/abstract.tcl $(LAYOUT_SCRIPTS) constraints/psw_port.gen2.sdc
+$(BUILD_DIR)/psw_port/stamps/abstract: $(BUILD_DIR)/psw_port/6_final.odb $(BUILD_DIR)/psw_port/6_final.spef FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/psw_port/6_final.odb $(BUILD_DIR)/psw_port/6_final.spef flow/abstract.tcl $(LAYOUT_SCRIPTS) \
+	  constraints/psw_port.gen2.sdc
 
 $(TOP_BLOCK_VIEWS) &: $(BUILD_DIR)/psw_port/stamps/abstract
 	@mkdir -p $(psw_top_VIEWS)

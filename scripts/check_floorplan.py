@@ -186,7 +186,7 @@ def check_scan(results, block, chains_path):
             if source.getId() not in upstream(data.getNet()):
                 faults.append(f"{name} does not shift from the element before it")
             enable = inst.findITerm("SCE")
-            if enable and (enable.getNet() is None or enable.getNet().getId() != scan_en.getId()):
+            if enable and (enable.getNet() is None or scan_en.getId() not in upstream(enable.getNet())):
                 faults.append(f"{name} has its SCE off scan_en")
             source = inst.findITerm("Q").getNet()
         last = chain["elements"][-1]

@@ -22,13 +22,6 @@ set_dont_touch $plain
 scan_replace
 unset_dont_touch $plain
 
-set scan_en_net [[$block findBTerm scan_en] getNet]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    [$inst findITerm SCE] connect $scan_en_net
-  }
-}
-
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
@@ -71,11 +64,13 @@ set core_south [expr {[$core yMin] / double($dbu)}]
 set core_east  [expr {[$core xMax] / double($dbu)}]
 set core_north [expr {[$core yMax] / double($dbu)}]
 
-# Partition N stands at N pitches from the west edge, all in R0. Their x
-# positions stay on the 0.48 um grid, so the pins of each lie on tracks.
-set partition_pitch [expr {$partition_width + $channel}]
+# Partition N stands at N pitches from the west edge, all in R0. The pitch
+# is rounded down to the 0.48 um grid, so the pins of each lie on tracks and
+# no channel is wider than 40 um.
+set partition_pitch [expr {floor(($partition_width + $channel) / 0.48) * 0.48}]
+set first_x [expr {ceil($core_west / 0.48) * 0.48}]
 foreach port {0 1 2 3} {
-  set x [expr {floor(($core_west + $port * $partition_pitch) / 0.48) * 0.48}]
+  set x [expr {$first_x + $port * $partition_pitch}]
   place_macro -macro_name u_port$port -location [list $x $core_south] -orientation R0
   [$block findInst u_port$port] setPlacementStatus FIRM
 }

@@ -1,0 +1,78 @@
+# ============================================================================
+# groute.tcl
+# Global routing, antenna and timing repair
+# ============================================================================
+
+set out_dir $::env(OUT_DIR)
+set level   $::env(LEVEL)
+read_db $out_dir/4_cts.odb
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/settings.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# The constraints hold scan_en at 0, which makes its net a constant that
+# repair never buffers (6,000 scan enables on one net). The flow frees it, so
+# that the net is buffered and the shift paths get hold repair too.
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+if {$level eq "psw_top"} {
+  source $::env(FLOW_DIR)/psw_top/antenna_cells.tcl
+}
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $out_dir/reports/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Repair on routed wires
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+source $::env(FLOW_DIR)/repair.tcl
+repair_setup 0.02 -global_routing
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out_dir/reports/5_1_congestion_repair.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+
+write_db $out_dir/5_1_grt.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set report $out_dir/reports/5_1_grt.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
+report_checks -path_delay min -group_path_count 5 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+check_antennas >> $report
+report_design_area >> $report
+
+set figures [open $out_dir/reports/5_1_grt.figures w]
+foreach corner {slow fast} {
+  set setup [sta::worst_slack -max -scene $corner]
+  set total [sta::total_negative_slack -max -scene $corner]
+  set hold  [sta::worst_slack -min -scene $corner]
+  puts $figures [format "%-6s wns %8.3f tns %10.3f hold %8.3f" $corner $setup $total $hold]
+}
+close $figures
+puts [exec cat $out_dir/reports/5_1_grt.figures]
