@@ -1,0 +1,80 @@
+# ============================================================================
+# load.tcl
+# Flat netlist, parasitics and constraints of both levels
+# ============================================================================
+
+set mode   $::env(MODE)
+set corner $::env(CORNER)
+
+# ----------------------------------------------------------------------------
+# Liberty
+# ----------------------------------------------------------------------------
+
+# kit.tcl reads LEF through the OpenROAD database, which sta lacks, so its
+# Liberty list is taken by running it with the reading commands stubbed.
+# The partition is timed from its netlist, never from its abstract.
+set ::env(VIEW_CORNER) $corner
+unset -nocomplain ::env(BLOCK_VIEWS)
+set kit [interp create]
+$kit eval {
+  namespace eval ord {
+    proc get_db {} { return database }
+  }
+  proc database {args} { return loaded }
+  proc define_corners {args} {}
+  proc read_liberty {option corner file} { lappend ::liberty_files $file }
+}
+$kit eval [list source $::env(FLOW_DIR)/kit.tcl]
+set liberty_files [$kit eval { set ::liberty_files }]
+interp delete $kit
+
+foreach file $liberty_files {
+  read_liberty $file
+}
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
+
+read_verilog $::env(PORT_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design psw_top
+
+# A warning while a file is read means a net or constraint that was not
+# applied, such as a name that the flat netlist lacks, so it stops the session
+proc read_cleanly {args} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $args} message]
+  set log [sta::redirect_string_end]
+  puts -nonewline $log
+  set warnings [regexp -all -inline -line {^(?:\[(?:WARNING|ERROR) STA-\d+\]|Warning|Error).*$} $log]
+  if {$failed || [llength $warnings]} {
+    puts "load: $args not read cleanly: [join [lrange [concat $warnings [list $message]] 0 4] {; }]"
+    exit 1
+  }
+}
+
+# A trial without SPEF times ideal wires; the make targets name the files
+set parasitics "ideal wires"
+if {$::env(TOP_SPEF) ne "" || $::env(PORT_SPEF) ne ""} {
+  read_cleanly read_spef $::env(TOP_SPEF)
+  foreach port {0 1 2 3} {
+    read_cleanly read_spef -path u_port$port $::env(PORT_SPEF)
+  }
+  set parasitics "SPEF"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Port delays count from the mean register arrival only once the clocks
+# are propagated, as after the tree is built
+set ::clock_tree_built 1
+set sdc constraints/psw_top.$mode.sdc
+if {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""} {
+  set sdc $::env(SDC_FILE)
+}
+
+read_cleanly read_sdc $sdc
+set_propagated_clock [all_clocks]
