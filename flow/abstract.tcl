@@ -1,10 +1,12 @@
 # ============================================================================
 # abstract.tcl
-# Partition abstract and timing view at one corner
+# Abstract and timing view of a level at one corner
 # ============================================================================
 
 set out_dir $::env(OUT_DIR)
 set corner  $::env(VIEW_CORNER)
+set level   $::env(LEVEL)
+set views   $::env(VIEW_DIR)
 read_db $out_dir/6_final.odb
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/settings.tcl
@@ -14,7 +16,7 @@ source $::env(FLOW_DIR)/settings.tcl
 set constraints [open $::env(SDC_FILE)]
 set text [read $constraints]
 close $constraints
-set view_constraints $out_dir/views/psw_port.view.sdc
+set view_constraints $views/$level.view.sdc
 set file [open $view_constraints w]
 foreach line [split $text "\n"] {
   if {![string match "set_driving_cell*" $line]} {
@@ -26,8 +28,8 @@ read_sdc $view_constraints
 
 set_propagated_clock [all_clocks]
 read_spef $out_dir/6_final.spef
-write_timing_model -library_name psw_port_$corner -cell_name psw_port $out_dir/views/psw_port_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/views/psw_port.lef
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }

@@ -33,13 +33,15 @@ set tree_options {
 }
 source $::env(FLOW_DIR)/macro_clocks.tcl
 set detached [detach_macro_clocks $sram_name {A_CLK B_CLK}]
+if {$level eq "psw_top"} {
+  set partition_clocks [detach_macro_clocks psw_port core_clk]
+}
 
 clock_tree_synthesis {*}$tree_options
 attach_macro_clocks $detached 8
 set_propagated_clock [all_clocks]
 repair_clock_nets
 if {$level eq "psw_top"} {
-  estimate_parasitics -placement
   source $::env(FLOW_DIR)/psw_top/clock_balance.tcl
 }
 

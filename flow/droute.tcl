@@ -9,8 +9,6 @@ source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/settings.tcl
 
 detailed_route \
-  -bottom_routing_layer Metal2 \
-  -top_routing_layer    Metal5 \
   -droute_end_iter      64 \
   -drc_report_iter_step 5 \
   -output_drc           $out_dir/reports/5_2_route_drc.rpt \

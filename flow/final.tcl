@@ -5,7 +5,7 @@
 
 set out_dir $::env(OUT_DIR)
 set level   $::env(LEVEL)
-read_db $out_dir/5_2_route.odb
+read_db $out_dir/5_3_eco.odb
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/settings.tcl
 

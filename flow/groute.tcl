@@ -37,8 +37,9 @@ report_worst_slack -min
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-source $::env(FLOW_DIR)/repair.tcl
-repair_setup 0.02 -global_routing
+# Buffers taken out inside an incremental route overran its edge counts
+# (GRT-0229), so this repair keeps its rebuffer cells
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -64,7 +65,7 @@ set report $out_dir/reports/5_1_grt.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
 report_checks -path_delay min -group_path_count 5 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-check_antennas >> $report
+check_antennas -report_file $out_dir/reports/5_1_antennas.txt
 report_design_area >> $report
 
 set figures [open $out_dir/reports/5_1_grt.figures w]

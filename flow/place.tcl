@@ -54,6 +54,15 @@ global_placement -density 0.60 {*}$modes -pad_left 1 -pad_right 1
 # Stitched from the global placement, ahead of repair, so that repair sizes
 # the new scan nets and legalization places the lockup latches
 source $::env(FLOW_DIR)/scan_chains.tcl
+
+# The scan ports had no loads when the other ports got their buffers
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set name [$bterm getName]
+  if {[regexp {^(scan_in|scan_out)\[([0-9]+)\]$} $name match kind index]} {
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell sg13g2_buf_4 \
+      -buffer_name ${kind}_buffer_$index -net_name ${kind}_buffered_$index
+  }
+}
 global_connect
 
 estimate_parasitics -placement

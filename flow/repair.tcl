@@ -34,8 +34,14 @@ proc rebuffer_chains {} {
   return $names
 }
 
+# At the top the chains are short and a second pass without buffering left
+# weak gates on long wires (-1.66 ns against +0.04 ns with one full pass), so
+# the top keeps what the first pass gives
 proc repair_setup {margin estimate} {
   repair_timing -setup -setup_margin $margin -repair_tns 100 -max_passes 20
+  if {$::env(LEVEL) eq "psw_top"} {
+    return
+  }
   set names [rebuffer_chains]
   puts "repair: [llength $names] chained rebuffer cells removed"
   if {[llength $names] > 0} {

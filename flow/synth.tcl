@@ -11,8 +11,8 @@ set kit       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_lib  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_lib  $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-# Cells that logic mapping must not pick. The clock gates come only from the
-# wrappers, and the delay cells only from hold repair.
+# Cells that logic mapping must not pick. The clock gates come only from
+# clockgate and the wrappers, and the delay cells only from hold repair.
 set dont_use {
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
   sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
@@ -63,13 +63,29 @@ yosys rename -wire -suffix _reg t:*DFF*
 opt -purge
 
 # ----------------------------------------------------------------------------
-# Flops
+# Clock gates and flops
 # ----------------------------------------------------------------------------
 
-# Enables stay as multiplexers in front of the flops. Inferred clock gates
-# split each tree into dozens of gated branches that the tree builder could
-# not balance (1.5 ns of core skew at the partition), so the only clock gates
-# are the wrappers' own.
+# The partition keeps its enables as multiplexers in front of the flops,
+# because its inferred gates split each tree into dozens of branches spread
+# over the whole block, which the tree builder could not balance. At the top
+# the gated registers sit together in the spine, and as multiplexers the
+# scheduler's enables missed the period by 2.9 ns after placement, so there
+# each enable of four flops or more takes a clock gate.
+if {$level eq "psw_top"} {
+  clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size 4
+
+  # The gates' test enables take scan_en, which keeps them open in shift
+  set gates [tee -q -s result.string select -list t:sg13g2_slgcp_1]
+  yosys cd $level
+  foreach line [split $gates "\n"] {
+    if {[regexp {^[^/]+/(\S+)$} [string trim $line] match cell]} {
+      connect -port $cell SCE scan_en
+    }
+  }
+  yosys cd ..
+}
+
 dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt
 setundef -zero

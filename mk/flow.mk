@@ -13,7 +13,7 @@ LEVELS       := psw_port psw_top
 FLOW_ENV      = FLOW_DIR=flow OUT_DIR=$(BUILD_DIR)/$(1) LEVEL=$(1)
 
 .PHONY: synth floorplan pdn place cts route final gds abstract reports
-.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) place-$(level) cts-$(level) grt-$(level) route-$(level) final-$(level) gds-$(level) reports-$(level) early-$(level))
+.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) place-$(level) cts-$(level) grt-$(level) route-$(level) eco-$(level) final-$(level) gds-$(level) reports-$(level) early-$(level))
 .PHONY: abstract-psw_port check-floorplan check-floorplan-fault check-place-fault
 .PHONY: $(foreach level,$(LEVELS),check-place-$(level))
 .PHONY: FORCE
@@ -47,8 +47,8 @@ psw_port_CTS_SCRIPTS :=
 psw_top_CTS_SCRIPTS  := flow/psw_top/clock_balance.tcl
 psw_top_VIEWS  := $(BUILD_DIR)/psw_port/views
 SYNTH_SCRIPTS  := flow/synth.tcl flow/abc.script
-LAYOUT_SCRIPTS := flow/kit.tcl flow/settings.tcl flow/repair.tcl
-CTS_SCRIPTS    := flow/cts.tcl flow/hold.tcl flow/macro_clocks.tcl
+LAYOUT_SCRIPTS := flow/kit.tcl flow/settings.tcl
+CTS_SCRIPTS    := flow/cts.tcl flow/hold.tcl flow/macro_clocks.tcl flow/repair.tcl
 TOP_BLOCK_VIEWS = $(psw_top_VIEWS)/psw_port.lef $(psw_top_VIEWS)/psw_port_slow.lib $(psw_top_VIEWS)/psw_port_fast.lib \
                   $(psw_top_VIEWS)/psw_port_typ.lib
 
@@ -88,7 +88,7 @@ $(BUILD_DIR)/$(1)/2_2_pdn.odb: $(BUILD_DIR)/$(1)/stamps/pdn
 	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/2_2_pdn.log flow/$(1)/pdn.tcl
 
 $(BUILD_DIR)/$(1)/stamps/place: $(BUILD_DIR)/$(1)/2_2_pdn.odb FORCE
-	@$$(STAMP) $$@ $(BUILD_DIR)/$(1)/2_2_pdn.odb flow/place.tcl flow/scan_chains.tcl $$(LAYOUT_SCRIPTS) $$($(1)_SDC)
+	@$$(STAMP) $$@ $(BUILD_DIR)/$(1)/2_2_pdn.odb flow/place.tcl flow/repair.tcl flow/scan_chains.tcl $$(LAYOUT_SCRIPTS) $$($(1)_SDC)
 
 $(BUILD_DIR)/$(1)/3_place.odb: $(BUILD_DIR)/$(1)/stamps/place
 	$$(call FLOW_ENV,$(1)) SDC_FILE=$$($(1)_SDC) $(if $(filter psw_top,$(1)),BLOCK_VIEWS=$$(psw_top_VIEWS)) \
@@ -99,6 +99,7 @@ $(BUILD_DIR)/$(1)/3_place.odb: $(BUILD_DIR)/$(1)/stamps/place
 cts-$(1):   $(BUILD_DIR)/$(1)/4_cts.odb
 grt-$(1):   $(BUILD_DIR)/$(1)/5_1_grt.odb
 route-$(1): $(BUILD_DIR)/$(1)/5_2_route.odb
+eco-$(1):   $(BUILD_DIR)/$(1)/5_3_eco.odb
 final-$(1): $(BUILD_DIR)/$(1)/6_final.odb
 gds-$(1):   $(BUILD_DIR)/$(1)/6_final.gds
 
@@ -125,8 +126,17 @@ $(BUILD_DIR)/$(1)/5_2_route.odb: $(BUILD_DIR)/$(1)/stamps/route
 	$$(call FLOW_ENV,$(1)) $(if $(filter psw_top,$(1)),BLOCK_VIEWS=$$(psw_top_VIEWS)) \
 	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/5_2_route.log flow/droute.tcl
 
-$(BUILD_DIR)/$(1)/stamps/final: $(BUILD_DIR)/$(1)/5_2_route.odb FORCE
-	@$$(STAMP) $$@ $(BUILD_DIR)/$(1)/5_2_route.odb flow/final.tcl $$(LAYOUT_SCRIPTS) $$($(1)_SDC)
+$(BUILD_DIR)/$(1)/stamps/eco: $(BUILD_DIR)/$(1)/5_2_route.odb FORCE
+	@$$(STAMP) $$@ $(BUILD_DIR)/$(1)/5_2_route.odb flow/extract.tcl flow/eco.tcl $$(LAYOUT_SCRIPTS) $$($(1)_SDC)
+
+$(BUILD_DIR)/$(1)/5_3_eco.odb: $(BUILD_DIR)/$(1)/stamps/eco
+	$$(call FLOW_ENV,$(1)) STAGE=5_2_route $(if $(filter psw_top,$(1)),BLOCK_VIEWS=$$(psw_top_VIEWS)) \
+	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/5_3_extract.log flow/extract.tcl
+	$$(call FLOW_ENV,$(1)) SDC_FILE=$$($(1)_SDC) $(if $(filter psw_top,$(1)),BLOCK_VIEWS=$$(psw_top_VIEWS)) \
+	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/5_3_eco.log flow/eco.tcl
+
+$(BUILD_DIR)/$(1)/stamps/final: $(BUILD_DIR)/$(1)/5_3_eco.odb FORCE
+	@$$(STAMP) $$@ $(BUILD_DIR)/$(1)/5_3_eco.odb flow/final.tcl $$(LAYOUT_SCRIPTS) $$($(1)_SDC)
 
 $(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/6_final.def $(BUILD_DIR)/$(1)/6_final.v $(BUILD_DIR)/$(1)/6_final.spef &: \
   $(BUILD_DIR)/$(1)/stamps/final
@@ -166,7 +176,7 @@ $(BUILD_DIR)/psw_port/stamps/abstract: $(BUILD_DIR)/psw_port/6_final.odb $(BUILD
 $(TOP_BLOCK_VIEWS) &: $(BUILD_DIR)/psw_port/stamps/abstract
 	@mkdir -p $(psw_top_VIEWS)
 	for corner in slow fast typ; do \
-	  $(call FLOW_ENV,psw_port) VIEW_CORNER=$$corner SDC_FILE=$(psw_port_SDC) \
+	  $(call FLOW_ENV,psw_port) VIEW_CORNER=$$corner VIEW_DIR=$(psw_top_VIEWS) SDC_FILE=$(psw_port_SDC) \
 	    $(OPENROAD) -log $(BUILD_DIR)/psw_port/logs/4_abstract_$$corner.log flow/abstract.tcl || exit 1; \
 	done
 

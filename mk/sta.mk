@@ -10,10 +10,10 @@ STA_TIMEOUT    ?= 3600
 
 PORT_NETLIST   ?= $(BUILD_DIR)/psw_port/6_final.v
 TOP_NETLIST    ?= $(BUILD_DIR)/psw_top/6_final.v
-PORT_SPEF_slow ?= $(BUILD_DIR)/psw_port/6_final.slow.spef
-PORT_SPEF_fast ?= $(BUILD_DIR)/psw_port/6_final.fast.spef
-TOP_SPEF_slow  ?= $(BUILD_DIR)/psw_top/6_final.slow.spef
-TOP_SPEF_fast  ?= $(BUILD_DIR)/psw_top/6_final.fast.spef
+PORT_SPEF_slow ?= $(BUILD_DIR)/psw_port/6_final.spef
+PORT_SPEF_fast ?= $(BUILD_DIR)/psw_port/6_final.spef
+TOP_SPEF_slow  ?= $(BUILD_DIR)/psw_top/6_final.spef
+TOP_SPEF_fast  ?= $(BUILD_DIR)/psw_top/6_final.spef
 PORT_REPORT    ?= $(BUILD_DIR)/signoff/psw_port/report.json
 TOP_REPORT     ?= $(BUILD_DIR)/signoff/psw_top/report.json
 TOP_PLACED     ?= $(BUILD_DIR)/psw_top/3_place.odb

@@ -22,6 +22,14 @@ set_dont_touch $plain
 scan_replace
 unset_dont_touch $plain
 
+# Clock gates open in shift, so their test enables take scan_en
+set scan_en_net [[$block findBTerm scan_en] getNet]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    [$inst findITerm SCE] connect $scan_en_net
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------

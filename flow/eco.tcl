@@ -1,0 +1,128 @@
+# ============================================================================
+# eco.tcl
+# Timing repair on the routed database
+# ============================================================================
+
+set out_dir $::env(OUT_DIR)
+set level   $::env(LEVEL)
+read_db $out_dir/5_2_route.odb
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/settings.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+read_spef $out_dir/5_2_route.spef
+
+set figures [open $out_dir/reports/5_3_eco.figures w]
+foreach corner {slow fast} {
+  set setup [sta::worst_slack -max -scene $corner]
+  set hold  [sta::worst_slack -min -scene $corner]
+  puts $figures [format "before %-6s wns %8.3f hold %8.3f" $corner $setup $hold]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Cells and nets as routed, so that only new and resized cells move and only
+# the nets whose pins changed lose their wires
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+  dict set signatures [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+}
+
+# Setup is repaired by sizing and pin swaps alone, since rebuffering here
+# stops on nets whose global routes the incremental router no longer holds
+# (RSZ-0074)
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 10 -sequence "sizeup,swap"
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+
+# Hold repair leaves some endpoints in every round (RSZ-0064), mostly SRAM
+# inputs, so each one left gets a delay cell of its own in front of the pin
+set left {}
+foreach corner {slow fast} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max 0.0] {
+    set pin [$path pin]
+    if {![$pin is_top_level_port]} {
+      dict set left [get_full_name $pin] 1
+    }
+  }
+}
+set count 0
+foreach name [dict keys $left] {
+  insert_buffer -load_pins [get_pins $name] -buffer_cell sg13g2_dlygate4sd1_1 \
+    -buffer_name hold_delay_$count -net_name hold_delay_net_$count
+  incr count
+}
+puts "eco: $count delay cells at endpoints that hold repair left"
+
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed_cells $inst
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+set touched {}
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $signatures $name] ||
+      [dict get $signatures $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]} {
+    dict set touched $name 1
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed_cells] new or resized cells, [dict size $touched] nets to route again"
+global_route -end_incremental
+
+set route_options [list -droute_end_iter 64 -output_drc $out_dir/reports/5_3_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+
+# Antennas left by routing get diodes, and the router then joins them
+set round 0
+while {[check_antennas] > 0 && $round < 3} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  global_connect
+  detailed_route {*}$route_options
+  incr round
+}
+check_antennas -report_file $out_dir/reports/5_3_antennas.txt
+write_db $out_dir/5_3_eco.odb
+close $figures
