@@ -1285,6 +1285,7 @@ def case_core_reset():
     case.credits_idle()
     credits_across_core_reset(case)
     case.credits_idle()
+    core_reset_inside_rx(case)
     return case
 
 
@@ -1319,6 +1320,27 @@ def credits_across_core_reset(case):
     case.wait()
     for port in (0, 1):
         case.credit_limits(port, [(16, 128)] * 6)
+
+
+def core_reset_inside_rx(case):
+    """A core reset falls about 15 beats into a 32 DW write at ports 0 and 2.
+
+    Both writes are discarded, so any copy of them at an egress is an error.
+    Their remaining beats, taken once the ports are live again, must be
+    dropped, and the clear must return their credits.
+    """
+    pairs = ((0, 1), (2, 3))
+    for source, dest in pairs:
+        case.write(source, dest, 32, outcome=model.Outcome(model.KIND_DROP))
+    case.delay(120)
+    case.core_reset(100)
+    case.wait_up()
+    case.setup_registers()
+    for source, dest in pairs:
+        case.write(source, dest, 32)
+        case.read(source, dest, 1)
+    case.wait()
+    case.credits_idle()
 
 
 def case_mixed():
