@@ -17,7 +17,8 @@
     "data": ["tests/cases/*"],
     "instance": "dut.u_port0",
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=routing", "+test=malformed", "+test=port_reset",
+                 "+test=core_reset"]
   },
   "spec": "doc/spec.rst",
   "model": "model/psw_model.py",
