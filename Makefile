@@ -9,7 +9,7 @@ export TMPDIR ?= /tmp
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all ci function mutants early signoff clean
+.PHONY: all ci function mutants coverage early signoff clean
 
 all: place
 
@@ -24,6 +24,10 @@ function:
 
 mutants:
 	signoff run signoff/psw_top.toml --only mutants -j $(THREADS) --out build/signoff/mutants
+
+coverage:
+	signoff run signoff/psw_top.toml --only coverage -j $(THREADS) --out build/signoff/coverage-psw_top
+	signoff run signoff/psw_port.toml --only coverage -j $(THREADS) --out build/signoff/coverage-psw_port
 
 early: early-psw_port early-psw_top
 

@@ -41,10 +41,94 @@ foreach net [$block getNets] {
   dict set signatures [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
 }
 
+global_route -start_incremental
+
+# The tree builder balanced the core clock's branch into the PCLK scan mux
+# with a chain of 17 delay buffers, which in shift put the PCLK tree 2.1 ns
+# behind the core tree (input hold -1.28 ns at sign-off). The branch carries
+# no clock in gen2 or gen1, so the chain is taken out here.
+if {$level eq "psw_port"} {
+  set chain {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "delaybuf_*_CORE_PLL" [$inst getName]]} {
+      lappend chain [$inst getName]
+    }
+  }
+  # The chain's loads move to its input net and its cells go, because
+  # remove_buffers stops the incremental router (GRT-0703)
+  set head_net ""
+  set loads {}
+  foreach name $chain {
+    set inst [$block findInst $name]
+    set input_net [[$inst findITerm A] getNet]
+    set driven_by_chain 0
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] getName] in $chain} {
+        set driven_by_chain 1
+      }
+    }
+    if {!$driven_by_chain} {
+      set head_net $input_net
+    }
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $chain} {
+        lappend loads $iterm
+      }
+    }
+  }
+  if {$head_net ne ""} {
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $head_net
+    }
+    foreach name $chain {
+      set inst [$block findInst $name]
+      set output_net [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      if {[llength [$output_net getITerms]] == 0} {
+        odb::dbNet_destroy $output_net
+      }
+    }
+  }
+  puts "eco: [llength $chain] delay buffers taken off the PCLK scan mux branch"
+}
+
+# Nets over their slew or capacitance limit (a long wire on an SRAM output,
+# a weak driver) get a strong buffer beside their driver
+set report $out_dir/reports/5_3_eco_electrical.txt
+report_check_types -max_slew -max_capacitance -violators > $report
+set file [open $report]
+set nets [dict create]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line match name]} {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+}
+close $file
+set count 0
+foreach name [dict keys $nets] {
+  set net [$block findNet $name]
+  set location {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [$iterm getBBox]
+      set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+    }
+  }
+  if {$location ne ""} {
+    insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location $location \
+      -buffer_name electrical_buffer_$count -net_name electrical_net_$count
+    incr count
+  }
+}
+puts "eco: $count buffers on nets over their slew or capacitance limit"
+
 # Setup is repaired by sizing and pin swaps alone, since rebuffering here
 # stops on nets whose global routes the incremental router no longer holds
 # (RSZ-0074)
-global_route -start_incremental
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 10 -sequence "sizeup,swap"
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
 

@@ -90,3 +90,55 @@ input_pct  = [0.0, 40.0]
 output_pct = [0.0, 45.0]
 driver     = "sg13g2_buf_4"
 load_ff    = 20.0
+
+# ----------------------------------------------------------------------------
+# Allowed structures
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where the scan chain passes from the core tree to the PCLK tree"
+
+[[allow]]
+what   = "constant_output"
+names  = ["head_np[0]", "head_np[2]", "head_np[3]", "head_np[5]", "route_req_addr[0]", "route_req_addr[1]"]
+reason = "posted and completion classes never carry a non-posted head, and a route lookup address is DW-aligned"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.u_handoff.ack_q_reg", "u_config.u_handoff.request_q_reg",
+          "u_credit.u_snapshot.ack_q_reg", "u_credit.u_snapshot.request_q_reg",
+          "u_desc_queue.u_desc_fifo.read_gray_q[*]_reg", "u_desc_queue.u_desc_fifo.write_gray_q[*]_reg",
+          "u_egress.read_gray_q[*]_reg", "u_egress.read_pointer_q[4]_reg", "u_egress.write_gray_q[*]_reg",
+          "u_ingress_write.malformed_toggle_reg",
+          "u_release_fifo.read_gray_q[*]_reg", "u_release_fifo.read_pointer_q[2]_reg",
+          "u_release_fifo.write_gray_q[*]_reg", "u_release_fifo.write_pointer_q[2]_reg",
+          "u_reset.core_ack_q_reg", "u_reset.core_request_q_reg", "u_reset.port_ack_q_reg",
+          "u_reset.port_request_q_reg"]
+reason = "Gray pointers of the descriptor, release and egress FIFOs (synthesis merges each pointer's top bit with its Gray copy), request and acknowledge toggles of the handshakes, and the malformed-count toggle, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "the link reset asserts asynchronously and is released through the core and PCLK reset synchronisers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset.core_stage_q_reg"]
+reason = "the core reset stage also resets the PCLK side's crossing ends through their own reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_release_fifo.storage_q[*][*]_reg", "u_egress.storage_q[*][*]_reg",
+          "u_desc_queue.u_desc_fifo.storage_q[*][*]_reg"]
+reason = "FIFO words, read only where the synchronised write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_credit.u_snapshot.hold_q[*]_reg", "u_config.u_handoff.hold_q[*]_reg"]
+reason = "held handshake data, taken only after the synchronised request toggle"
