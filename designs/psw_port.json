@@ -6,7 +6,7 @@
     {"port": "core_clk", "period_ns": 7.272, "target_ns": 7.272},
     {"port": "pclk",     "period_ns": 8.0,   "target_ns": 8.0}
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
     {"port": "rst_n", "active": "low"}
   ],
