@@ -138,8 +138,8 @@ typical-only SRAM model are marked as estimates in the run records.
 7 Outline and pin order
 ------------------------------
 
-The partition outline is 1,794.24 by 910.98 um, around a core of 1,774.08
-by 888.30 um (run P05). The top outline is 7,337.28 by 1,236.06 um (run T05,
+The partition outline is 1,865.76 by 948.78 um, around a core of 1,845.60
+by 926.10 um (run P06). The top outline is 7,623.36 by 1,273.86 um (run T06,
 ``doc/spec.rst`` section 3).
 
 The partition's transaction-layer pins are on its south edge, and its spine

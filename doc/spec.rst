@@ -145,21 +145,22 @@ What a reset of one domain alone does is specified in section 10.
 3.1 Partition
 =============
 
-The partition core is 1,774.08 by 888.30 um (run P05), with a margin of
+The partition core is 1,845.60 by 926.10 um (run P06), with a margin of
 10.08 um east and west and 11.34 um north and south, which gives an outline
-of 1,794.24 by 910.98 um. The core is sized from the cell area after
+of 1,865.76 by 948.78 um. The core is sized from the cell area after
 scan replacement plus the SRAMs at 56% utilization and an aspect ratio of 2,
 and it is never narrower than the two SRAMs of an edge and a pin gap. The
 four SRAMs (702.83 by 136.97 um each) stand in the four corners with their
 pin edges facing a central band of logic. The two northern SRAMs are placed
 in R0 and the two southern ones in MX. The gap between the SRAMs of each
-pair is 1,774.08 - 2 x 702.83 = 368 um and carries the partition's pins: the
+pair is 1,845.60 - 2 x 702.83 = 440 um and carries the partition's pins: the
 spine interface, ``core_clk``, ``core_rst_n`` and the scan pins in the north
 gap, and the transaction-layer ports, ``pclk`` and ``rst_n`` in the south
 gap. In the band, PCLK logic lies toward the south and core logic toward the
 north. SRAM read and write registers lie along the SRAM pin rows.
 
-Signals route on Metal1 to Metal5. The partition grid uses Metal5 and
+Signals route on Metal2 to Metal5, and Metal1 is left to the cells' pins.
+The partition grid uses Metal5 and
 TopMetal1, crosses each SRAM's Metal4 supply pins with Metal5 straps, and has
 its supply pins on TopMetal1.
 
@@ -177,17 +178,18 @@ South           123    ``rx_`` stream 36, ``rx_fc_`` 24, ``tx_`` stream 37,
                        ``tx_fc_`` 24, ``pclk``, ``rst_n``
 ==============  =====  ======================================================
 
-Over 389 um on two layers, the north pins need a pitch of 1.37 um on each
-layer, which is about 2.85 routing tracks of 0.48 um.
+Over 440 um on two layers, the north pins need a pitch of 1.55 um on each
+layer, which is about 3.2 routing tracks of 0.48 um.
 
 3.2 Top
 =======
 
 The four partitions lie in a row along the top's south edge, ``u_port0`` in
-the west, with channels of 40 um between them. The row is 4 x 1,794.24 +
-3 x 40 = 7,296.96 um wide, and the spine above the partitions is 300 um
-tall. The top core is 7,296.96 by 1,213.38 um and its outline 7,337.28 by
-1,236.06 um (run T05).
+the west, with channels of 39.84 um between them (the partition pitch is
+rounded down to the 0.48 um grid). The row is 4 x 1,865.76 + 3 x 39.84 =
+7,582.56 um wide, and the spine above the partitions is 300 um tall. The top
+core is 7,583.04 by 1,251.18 um and its outline 7,623.36 by 1,273.86 um
+(run T06).
 
 The spine carries the slot bus, the scheduler interface and the top's logic:
 ``top_sched``, ``top_route`` and ``top_cfg`` at the centre, the first merge
@@ -198,19 +200,33 @@ Each port's top pins lie on the south edge directly below its partition's
 south pins. The core clock pins, ``core_rst_n``, the register port and the
 scan pins enter the north edge at the centre. The top grid uses TopMetal1 and
 TopMetal2 and joins each partition's TopMetal1 supply pins. Signals route on
-Metal1 to Metal5.
+Metal2 to Metal5.
 
 ------------------------------
 4 Clock trees
 ------------------------------
 
-From the root, one balanced trunk runs along the spine to the top's registers
-and to the ``core_clk`` pin at the centre of each partition's north edge. The
-partition's own tree then reaches its registers and the four SRAM read
-clocks. Each PCLK enters its partition's south edge and passes a scan clock
-mux there before its tree. In ``shift`` that mux selects the partition's
-``core_clk``, which then carries SCAN_CLK, because the partition has no other
-scan clock pin.
+The clock root drives one repeater chain to the ``core_clk`` pin at the
+centre of each partition's north edge, with a buffer every 300 um on the line
+from the root, and the top's own tree from the same net. The feeds are
+first equalised to the latest partition pin, and repeaters are then added at
+the head of whichever side is early until the mean arrival at the top's
+registers equals that at the partitions' registers. The partitions' own
+latency comes from the clock tree path arcs of their timing view
+(``flow/psw_top/clock_balance.tcl``). The OR cell and the scan mux of the
+clock root are sized up to drive 2 in the layout.
+
+Inside the partition the tree is built from ``core_clk`` and from the PCLK
+scan mux with repeaters every 200 um and leaf clusters of at most eight
+sinks, the kit's fanout limit. The SRAM clock pins are taken off before the
+tree is built and hung on the nearest leaf net of their own clock, so that
+they are clocked with the flops around them. The partition has no clock gate,
+so every register of a domain sits on one tree. The top keeps a clock gate
+for every enable of four flops or more, because its gated registers sit
+together in the spine. Each PCLK enters its partition's south edge and
+passes the scan clock mux there before its tree. In ``shift`` that mux
+selects the partition's ``core_clk``, which then carries SCAN_CLK, because
+the partition has no other scan clock pin.
 
 The budgets of the trees are given below. The limits hold in ``gen2`` and
 ``gen1``.
@@ -219,12 +235,13 @@ The budgets of the trees are given below. The limits hold in ``gen2`` and
 Tree           Limit     Target      Measured
 =============  ========  ==========  ===================================================
 Core latency   5.1 ns    4.5 ns      block pin to every register and SRAM read clock,
-                                     through the mux (0.5 ns mux, 2.0 ns top trunk,
-                                     2.0 ns partition)
+                                     through the mux
 Core skew      0.6 ns    0.3 ns      across the top and the four partitions
 PCLK latency   2.7 ns    2.0 ns      partition pin to every sink of its PCLK
 PCLK skew      0.5 ns    0.3 ns      within the partition
 =============  ========  ==========  ===================================================
+
+The measured values and their runs are given in the README's table of targets.
 
 The sixteen SRAM read clocks hang off the one muxed root, while each
 partition's SRAM write clocks come from its own PCLK.
@@ -1176,7 +1193,9 @@ in a core of 1,774.08 by 888.30 um (die 1,794.24 by 910.98 um) with
 880,861 um2 of cells and SRAMs, at 55.9%. The floorplan check
 (``make check-floorplan``, which fails outside 56 +/- 1%) read
 this figure from the placed partition and passed in the CI run of a clean
-clone at 43985e4.
+clone at 43985e4. Without the inferred clock gates (run P06) the core is
+1,845.60 by 926.10 um (die 1,865.76 by 948.78 um) at 55.8%, with 568,464 um2
+of cells and 385,067 um2 of SRAMs.
 
 ------------------------------
 14 Stated limitations

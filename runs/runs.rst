@@ -3,11 +3,14 @@ Kinross-PSW runs
 ==================
 
 Every run that reached a stage is listed below. Timing is gen2 at the slow
-corner (1.08 V, 125 C) with 5% derates, before the clock tree (ideal clocks),
-so hold is the unrepaired figure. Area is the standard-cell area after scan
-replacement plus the four SRAMs for a partition, and the design area with the
-four partitions for the top. Routing has not been run, so overflow and DRC
-columns are empty.
+corner (1.08 V, 125 C) with 5% derates, from the flow's own report of the
+last stage reached. Up to P05 and T05 that is placement with ideal clocks, so
+hold is the figure before any hold repair; P06 and T06 give the routed and
+extracted figures after the ECO stage, with hold at the slow corner. Area is
+the standard-cell area after scan replacement plus the four SRAMs for a
+placed partition, the design area of the final layout for P06, and the design
+area with the four partitions for the top. Overflow is that of global
+routing, and DRC is the router's count at the end of detailed routing.
 
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 Run   Level      Commit      Stage     WNS (ns)   TNS (ns)    Hold      Overflow  DRC    Area (um2)    Note
@@ -22,6 +25,7 @@ T02   psw_top    f19c523     place     -5.408     -5046.3     +0.202    --      
 T03   psw_top    3df87ea     place     --         --          --        --        --     --            scheduler box 1249 um wide: detailed placement failed (r05)
 T04   psw_top    3df87ea     place     --         --          --        --        --     --            scheduler box 1717 um wide: detailed placement failed (r05)
 T05   psw_top    3df87ea     place     -0.062     -0.289      +0.200    --        --     6,956,469     no box; credit gating +0.067 ns, gen1 +1.769 (r05)
+P06   psw_port   c987334     GDS       -0.013     -0.026      +0.118    0         0      1,117,518     no inferred clock gates, core 1845.60 x 926.10 (r06)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
 P01 and P02 used the first partition constraints, which gave the scheduler

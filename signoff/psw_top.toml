@@ -49,3 +49,12 @@ reason = "scan flops and chains are added after synthesis"
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Allowed structures
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where an even chain passes from the top's tree into a partition's core segment"
