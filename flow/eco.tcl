@@ -95,7 +95,10 @@ if {$level eq "psw_port"} {
 
 # Nets over their slew or capacitance limit (a long wire on an SRAM output,
 # a weak driver) get a strong buffer beside their driver
+# The slew limit is tightened by 10%, since sign-off's extraction read more
+# load than the flow's
 set report $out_dir/reports/5_3_eco_electrical.txt
+set_max_transition 2.25 [current_design]
 report_check_types -max_slew -max_capacitance -violators > $report
 set file [open $report]
 set nets [dict create]
@@ -103,14 +106,14 @@ foreach line [split [read $file] "\n"] {
   if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line match name]} {
     set pin [get_pins -quiet $name]
     if {$pin ne ""} {
-      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+      set sta_net [get_nets -of_objects $pin]
+      dict set nets [get_full_name $sta_net] [sta::sta_to_db_net $sta_net]
     }
   }
 }
 close $file
 set count 0
-foreach name [dict keys $nets] {
-  set net [$block findNet $name]
+dict for {name net} $nets {
   set location {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -126,10 +129,41 @@ foreach name [dict keys $nets] {
 }
 puts "eco: $count buffers on nets over their slew or capacitance limit"
 
+# An SRAM read output allows 64 fF, which sign-off's extraction exceeded on
+# wires of about 300 um, so an output whose farthest load lies over 200 um
+# away gets a buffer at the pin
+set count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_name} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match "B_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set farthest 0
+    foreach load [[$iterm getNet] getITerms] {
+      set load_box [[$load getInst] getBBox]
+      set distance [expr {abs([$load_box xMin] - $x) + abs([$load_box yMin] - $y)}]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+    if {$farthest > 200000} {
+      insert_buffer -net [get_full_name [get_nets [[$iterm getNet] getName]]] -buffer_cell sg13g2_buf_4 \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name sram_output_buffer_$count -net_name sram_output_net_$count
+      incr count
+    }
+  }
+}
+puts "eco: $count buffers at SRAM outputs with long wires"
+
 # Setup is repaired by sizing and pin swaps alone, since rebuffering here
 # stops on nets whose global routes the incremental router no longer holds
 # (RSZ-0074)
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 10 -sequence "sizeup,swap"
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10 -sequence "sizeup,swap"
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
 
 # Hold repair leaves some endpoints in every round (RSZ-0064), mostly SRAM

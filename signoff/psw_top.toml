@@ -58,3 +58,27 @@ workload = "test=workload"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch where an even chain passes from the top's tree into a partition's core segment"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["clk_sel_ref", "u_clock_root.u_sync_pll.stage2_q_reg", "u_clock_root.u_sync_ref.stage2_q_reg"]
+reason = "the clock select, and each gate enable of the glitch-free mux into the other clock's two-flop synchroniser and into the core clock's copy of clk_ref_active"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reg_req"]
+reason = "the register port's request enters a two-flop synchroniser on the core clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+reason = "asserts asynchronously and is released by the reset synchroniser at the clock root; it also resets the select synchronisers of the mux"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_we", "reg_addr", "reg_wdata"]
+reason = "settle within one core period of reg_req and are captured two core cycles after the synchronised request"
