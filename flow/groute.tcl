@@ -25,7 +25,17 @@ if {$level eq "psw_top"} {
 # Global routing
 # ----------------------------------------------------------------------------
 
-global_route -congestion_iterations 30 -verbose \
+# The top has few cells but the slot bus runs 7 mm along its spine, so it
+# gets more of each layer than the partition, and leaves what overflow is
+# left to detailed routing rather than iterate for half an hour
+set route_options {}
+if {$level eq "psw_top"} {
+  set_global_routing_layer_adjustment Metal2 0.40
+  set_global_routing_layer_adjustment Metal3 0.30
+  set_global_routing_layer_adjustment Metal4-Metal5 0.10
+  set route_options -allow_congestion
+}
+global_route -congestion_iterations 10 -verbose {*}$route_options \
   -congestion_report_file $out_dir/reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -44,7 +54,7 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out_dir/reports/5_1_congestion_repair.rpt
+global_route -end_incremental {*}$route_options -congestion_report_file $out_dir/reports/5_1_congestion_repair.rpt
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -3,7 +3,7 @@ r06 Partition from placement to GDS (P06)
 ==========================================
 
 Run P06 took the partition from synthesis to GDS with the flow of commits
-9a0c884 to c987334. It is the first routed layout of either level. Timing
+9a0c884 to 0d7fdcf. It is the first routed layout of either level. Timing
 below is ``gen2`` at the slow corner with 5% derates, from the flow's own
 reports (``build/psw_port/reports/*.figures``).
 
@@ -78,11 +78,21 @@ Placement       -0.055      -0.098       -0.635      -0.258      ideal clocks, n
 Clock tree      0.000       0.000        -0.081      -0.095      after setup and hold repair
 Global route    -0.155      -0.376       +0.123      +0.002      estimated from global routes
 Routed          -0.571      -17.503      +0.120      +0.021      extracted (SPEF)
-Final (ECO)     -0.013      -0.026       +0.118      +0.018      extracted, 0 DRC, 0 antenna
+ECO, first      -0.013      -0.026       +0.118      +0.018      extracted, 0 DRC, 0 antenna
+ECO, second     0.000       0.000        +0.119      +0.020      extracted, 0 DRC, 0 antenna
 ==============  ==========  ===========  ==========  ==========  =================================
 
+The second sign-off run (S02) still read -0.083 ns on 29 paths into the
+read unit, slew of 2.64 ns against 2.51 at two read registers and up to
+72 fF against 64 on two SRAM read outputs. The second ECO round (commit
+0d7fdcf) sizes with 0.1 ns of margin, finds slew against a limit 10% below
+the library's and puts a buffer at each of the 102 SRAM read outputs whose
+farthest load is over 200 um away. It ran in a scratch copy of the build
+folder while S02 read the first one, and its results were copied back with
+their stamps.
+
 The final core is 1,845.60 by 926.10 um at 55.8% starting utilization, and
-the design area is 1,117,518 um2 (65% of the core) with the four SRAMs. The
+the design area is 1,119,343 um2 (65% of the core) with the four SRAMs. The
 partition view of the final layout gives a core clock latency of 1.10 to
 1.31 ns and a PCLK latency of 1.14 to 1.37 ns at the slow corner. The
 sign-off runs of this layout are in the runs table (S01, S02).

@@ -5,8 +5,9 @@ Kinross-PSW runs
 Every run that reached a stage is listed below. Timing is gen2 at the slow
 corner (1.08 V, 125 C) with 5% derates, from the flow's own report of the
 last stage reached. Up to P05 and T05 that is placement with ideal clocks, so
-hold is the figure before any hold repair; P06 and T06 give the routed and
-extracted figures after the ECO stage, with hold at the slow corner. Area is
+hold is the figure before any hold repair. P06 gives the routed and
+extracted figures after the ECO stage, with hold at the slow corner, and T06
+and T07 the timing after the clock tree with the overflow of global routing. Area is
 the standard-cell area after scan replacement plus the four SRAMs for a
 placed partition, the design area of the final layout for P06, and the design
 area with the four partitions for the top. Overflow is that of global
@@ -25,7 +26,8 @@ T02   psw_top    f19c523     place     -5.408     -5046.3     +0.202    --      
 T03   psw_top    3df87ea     place     --         --          --        --        --     --            scheduler box 1249 um wide: detailed placement failed (r05)
 T04   psw_top    3df87ea     place     --         --          --        --        --     --            scheduler box 1717 um wide: detailed placement failed (r05)
 T05   psw_top    3df87ea     place     -0.062     -0.289      +0.200    --        --     6,956,469     no box; credit gating +0.067 ns, gen1 +1.769 (r05)
-P06   psw_port   c987334     GDS       -0.013     -0.026      +0.118    0         0      1,117,518     no inferred clock gates, core 1845.60 x 926.10 (r06)
+P06   psw_port   0d7fdcf     GDS       0.000      0.000       +0.119    0         0      1,119,343     no inferred clock gates, core 1845.60 x 926.10 (r06)
+T06   psw_top    0d7fdcf     groute    -0.193     -0.887      +0.071    101,892   --     --            300 um spine; partition clock feeds; not routable (r07)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
 P01 and P02 used the first partition constraints, which gave the scheduler
@@ -55,6 +57,9 @@ F06    2c3e7c2     design, bench, mutants (export)        12 of 12 runs; mutants
 F07    54ef2fe     CI (.ci/run on a clean clone)          lock, design, bench, mutants, placement, both gates and their
                                                           planted faults, early sign-off of both levels: 9 passed
 F08    9e66b62     coverage (export)                      lines 98.89%, branches 97.92%
+F09    b1e27f7     lock, design, bench (working tree)     12 of 12 runs pass after the bench's link map and held-return
+                                                          mask start at zero; sustained 499.3 MB/s
+F10    e27386e     partition coverage (working tree)      lines 98.99%, branches 98.56% (342 of 347); top 99.05% and 98.09%
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and

@@ -11,6 +11,16 @@
 # until the top's registers and the partitions' registers meet. The
 # partition's own latency comes from its view (its clock tree path arcs).
 
+# The merge-register guides serve global placement only. Detailed placement
+# after the tree crashed in its group pass (placeGroups), so the guides are
+# dropped here and the cells keep their places.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 proc worst_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
   set paths [$vertex path_iterator rise max]
@@ -136,6 +146,33 @@ set tree_inputs {}
 foreach iterm [$root_net getITerms] {
   if {[$iterm isInputSignal] && ![string match "*_clock_feed_*" [[$iterm getInst] getName]]} {
     lappend tree_inputs [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+
+# The feeds differ in length, so the early ones are first delayed to the
+# latest partition pin
+set feed_of [dict create]
+foreach head $feed_heads pin $partition_pins {
+  dict set feed_of [get_full_name $pin] $head
+}
+for {set round 0} {$round < 20} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  set arrivals [dict create]
+  foreach pin $partition_pins {
+    dict set arrivals [get_full_name $pin] [worst_arrival $pin]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set early [dict filter $arrivals script {name arrival} {expr {$latest - $arrival > 0.06e-9}}]
+  puts [format "clock feeds %2d: partition pins %s ns" $round \
+    [join [lmap arrival [dict values $arrivals] {format %.3f [expr {$arrival * 1e9}]}] " "]]
+  if {[dict size $early] == 0} {
+    break
+  }
+  foreach name [dict keys $early] {
+    set head [dict get $feed_of $name]
+    insert_buffer -net [$head getName] -buffer_cell sg13g2_buf_16 \
+      -buffer_name [$head getName]_delay_f$round -net_name [$head getName]_delay_f${round}_net
   }
 }
 
