@@ -1,6 +1,6 @@
-=============================================
+================================================
 r04 Bench link partner stopped returning credits
-=============================================
+================================================
 
 Run F01 passed eleven of the twelve bench runs. ``random +seed=2`` ended at
 the watchdog::

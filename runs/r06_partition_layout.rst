@@ -91,6 +91,12 @@ farthest load is over 200 um away. It ran in a scratch copy of the build
 folder while S02 read the first one, and its results were copied back with
 their stamps.
 
+A third round, with 0.2 ns of sizing margin, capacitance held 10% below the
+limits and undersized buffers swapped to ``sg13g2_buf_16``, read -0.028 ns
+in the flow's own extraction (15 nets resized or buffered, 669 nets routed
+again) and was not taken: there was no time left for its sign-off run, and
+the flow read the second round at 0.000 ns. Its script change was set aside.
+
 The final core is 1,845.60 by 926.10 um at 55.8% starting utilization, and
 the design area is 1,119,343 um2 (65% of the core) with the four SRAMs. The
 partition view of the final layout gives a core clock latency of 1.10 to

@@ -37,6 +37,31 @@ scratch build and its area was not recorded.
 
 The synthesis counts that set ``DESC_ENTRIES`` are in record r02.
 
+Sign-off runs
+=============
+
+The whole ``signoff`` runs of a level are listed below. S01 and S02 were
+stopped once the layout they read had been replaced by a later ECO round.
+
+=====  =========  ==========  ==============================================================================
+Run    Level      Layout      Result
+=====  =========  ==========  ==============================================================================
+S01    psw_port   e017d47     stopped after mutants; failed structure (lockup latch and constant outputs
+                              not listed), coverage (89.9% of branches), crossings (none listed), gatesim
+                              (bench variables without a start value), electrical, slack (shift hold
+                              -1.28 ns), clocks (shift port skew 1.26 ns), rtl (reset marked synchronous)
+                              and mutants (14 of 30 with one bench run); LVS, IR and power passed
+S02    psw_port   c987334     stopped after rtl; slack -0.083 ns and electrical (slew 2.64 ns, 72 fF on
+                              SRAM outputs) failed, structure, crossings, coverage, gatesim and shift passed
+S03    psw_port   0d7fdcf     SIGNOFF FAIL, 27 passed; failed slack (-0.092 ns gen2, -0.083 ns gen1 output),
+                              electrical (302.3 fF against 300) and record (no row in runs/signoff.csv);
+                              DRC 0 in 3,561 s, LVS, antenna, IR 0.0975%, power 71.4 mW, gatesim, mutants
+                              86.7% and 90%, coverage 98.99% and 98.56% passed
+=====  =========  ==========  ==============================================================================
+
+The top's ``signoff`` run has not been made, since the top has no routed
+layout.
+
 Function runs
 =============
 
