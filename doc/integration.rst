@@ -114,25 +114,33 @@ are those of the scan netlist of the hand-off.
 6 Hand-off views
 ------------------------------
 
-The views of both levels are built by make from the routed databases and
-stand under ``build/`` with the names below. The constraints of each mode
-are also kept in the repository under ``constraints/``.
+The views of both levels are built by ``make handoff`` from the routed
+databases and collected under ``build/handoff/`` with the names below. The
+constraints of each mode are kept in the repository under ``constraints/``.
 
 =============  ================================================  ================================================
 View           ``psw_port``                                      ``psw_top``
 =============  ================================================  ================================================
-GDS            ``build/psw_port/6_final.gds``                    ``build/psw_top/6_final.gds``
-LEF            ``build/psw_port/views/psw_port.lef``             ``build/psw_top/views/psw_top.lef``
-Liberty        ``build/psw_port/views/psw_port_CORNER.lib``      ``build/psw_top/views/psw_top_CORNER.lib``
-Netlist        ``build/psw_port/views/psw_port.v``               ``build/psw_top/views/psw_top.v``
-SPEF           ``build/psw_port/views/psw_port_CORNER.spef``     ``build/psw_top/views/psw_top_CORNER.spef``
-SDC            ``build/psw_port/views/psw_port.MODE.sdc``        ``build/psw_top/views/psw_top.MODE.sdc``
+GDS            ``build/handoff/psw_port/psw_port.gds``           ``build/handoff/psw_top/psw_top.gds``
+LEF            ``build/handoff/psw_port/psw_port.lef``           ``build/handoff/psw_top/psw_top.lef``
+Liberty        ``build/handoff/psw_port/psw_port_CORNER.lib``    ``build/handoff/psw_top/psw_top_CORNER.lib``
+Netlist        ``build/handoff/psw_port/psw_port.v``             ``build/handoff/psw_top/psw_top.v``
+SPEF           ``build/handoff/psw_port/psw_port.spef``          ``build/handoff/psw_top/psw_top.spef``
+SDC            ``build/handoff/psw_port/psw_port.MODE.sdc``      ``build/handoff/psw_top/psw_top.MODE.sdc``
 =============  ================================================  ================================================
 
 CORNER is ``slow``, ``typ`` or ``fast``, and MODE is ``gen2``, ``gen1`` or
 ``shift``. One Liberty view per corner serves every mode, because the modes
-differ only in the clocks at the block's pins. Figures that rest on an abstract or a
+differ only in the clocks at the block's pins. The kit gives one set of
+extraction rules, so one SPEF serves every corner. The partition's views
+come from run P06. The top has no routed layout yet, so its views are not
+built (``signoff/pending``). Figures that rest on an abstract or a
 typical-only SRAM model are marked as estimates in the run records.
+
+The partition's Liberty view gives its core clock latency from the
+``core_clk`` pin as clock tree path arcs (1.10 to 1.31 ns at the slow
+corner in P06). The top balances its own tree against the mean of these,
+so a chip that uses the partition alone must do the same.
 
 ------------------------------
 7 Outline and pin order
