@@ -2,8 +2,8 @@
 r07 Top clock tree and global routing (T06, T07)
 =====================================================
 
-Run T06 took the top from synthesis to global routing with the partition
-views of run P06. It did not reach detailed routing.
+Runs T06 and T07 took the top from synthesis to global routing with the
+partition views of run P06. Neither reached detailed routing.
 
 Enables and clock gates
 =======================
@@ -53,11 +53,32 @@ overflow::
   Metal4          613140        119126           19.43%             1 /  3 / 3739
   Metal5          757677        335790           44.32%             4 /  0 / 1627
 
-The partitions block Metal1 to Metal5, so every top wire runs in the 300 um
-spine or the 40 um channels, and the horizontal layers there carried about
-1.8 times their capacity. The slot bus leaves each partition at 140 bits and
-returns at 135, and with the head, credit, grant and route interfaces about
-570 wires leave each partition's north edge and cross up to 3.7 mm of spine.
-Detailed routing was not started. Run T07 takes the same RTL with a 600 um
-spine, which adds 300 um to the top's height, and is judged at global
-routing.
+The first reading was that the 300 um spine was too thin for the slot bus,
+so run T07 (commit 3654ca0) took the same RTL with a 600 um spine and was
+judged at global routing. It ended with the same overflow on twice the
+resources::
+
+  Metal2          798618        158697           19.87%             0 /  5 / 24812
+  Metal3         1062517        386119           36.34%             6 /  0 / 72479
+  Total          4425392       1014750           22.93%             9 /  9 / 101943
+
+The congestion report places 19,514 of the 20,000 listed gcells over the
+partitions, where the top has no capacity, 475 in the strip under them and
+one in the spine. The nets are the transaction-layer ports (``p3_tx_data``
+alone in 910 of them). ``buffer_ports`` gave each top port a buffer, and
+with the partitions on the core's south edge there is no row near the south
+ports, so the buffers went to the channels and the spine. The input buffer
+of ``p0_rx_data[3]`` (port at x = 743 um on the south edge) stands at
+(120, 971) um in the spine, and the output buffer of ``p3_tx_data[0]`` (port
+at x = 6,673 um) at (5,724, 68) um in a channel, so each such net crosses a
+partition. Detailed routing was not started in either run.
+
+Two more faults showed in T07. The clock tree's repair strung about 30 rebuffer
+cells on the configuration unit's UR counter path (-2.18 ns after the tree,
+against -0.193 ns in T06), since the top keeps the first repair pass; and
+hold at the fast corner read -0.566 ns after repair.
+
+The spine is back at 300 um. The next run must keep the top's port buffers
+beside the ports, either by no port buffer on a net that runs straight to a
+partition pin or by a row of cells under the partitions, take the rebuffer
+chains out at the top too, and be judged at global routing again.

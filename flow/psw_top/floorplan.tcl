@@ -35,17 +35,16 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # Four partitions stand in a row on the south edge with 40 um channels, and
-# the spine above them holds the bus, the scheduler and the clock root. The
-# partitions block Metal1 to Metal5, so every top wire runs in the spine or a
-# channel. A 300 um spine left 101,892 edges of global-route overflow (run
-# T06, 70,680 on Metal3), about 1.8 times its horizontal capacity, so the
-# spine is 600 um tall.
+# the spine above them holds the bus, the scheduler and the clock root. A
+# 600 um spine (run T07) left the same global-route overflow as 300 um (T06),
+# because the overflow lies over the partitions and not in the spine, so the
+# spine stays at 300 um.
 set partition [[ord::get_db] findMaster psw_port]
 set partition_width  [expr {[$partition getWidth] / double($dbu)}]
 set partition_height [expr {[$partition getHeight] / double($dbu)}]
 
 set channel     40.0
-set spine       600.0
+set spine       300.0
 set margin_x    20.16
 set margin_y    11.34
 set row_height  3.78

@@ -10,91 +10,116 @@ port, and the glitch-free core clock mux. One layout is timed in three modes:
 `gen2` (CORE_PLL at 137.5 MHz), `gen1` (REFCLK at 100 MHz) and `shift`
 (SCAN_CLK at 25 MHz).
 
-![Top level after placement, run T05: four partitions in a row, the spine above](runs/t05_psw_top_small.png)
+![Routed partition, run P06: four SRAMs in the corners, logic between them](runs/p06_psw_port_final.png)
 
-**The design is not signed off.** Both levels are synthesised, floorplanned,
-given their power grids, scan-stitched and placed, and both are placed
-within 5% of the 7.272 ns period at the slow corner (partition -0.020 ns in
-run P05, top -0.062 ns in run T05). No clock tree, routing or GDS exists yet,
-so none of the sign-off checks after placement has been run. Every known miss
-stands in `signoff/pending` with its figure.
+**The design is not signed off.** The partition is routed to GDS (run P06) and its whole
+`signoff` run (S03) fails only on setup of one register path and one output
+by up to 0.092 ns, one net 1% over its capacitance limit, and the missing
+figure record; DRC, LVS, antennas, IR drop, crossings, equivalence, gatesim,
+coverage and mutants pass. The top is placed and has its clock tree, but its
+global routing overflowed over the partitions in runs T06 and T07, because
+the top's port buffers were placed away from the south-edge ports (record
+r07). The top has no
+GDS, so its `signoff` run, the flat timing, the flat clock-tree figures and
+the IR sum have not been run. Every miss stands in `signoff/pending`.
+
+RTL freeze is declared at commit 60828ff (the RTL is that of 3df87ea). From
+then on CI also runs coverage, and an RTL change needs a reason from a report,
+a review or a failing test.
 
 ## Targets and results
 
 Each figure names its run (`runs/runs.rst`) and the commit that made it.
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates and the
-specified uncertainty, after placement with ideal clocks and estimated
-parasitics. It is an estimate until the layout is routed and extracted, and
-the top's figures rest on partition views written from a placed partition
-with a trial clock tree.
+specified uncertainty, from `signoff` on the extracted layout unless the row
+says otherwise.
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Setup, partition, `gen2` | WNS >= 0 (placement goal -0.36 ns) | -0.020 ns | P05, d0e7afb | placement goal met |
-| Setup, partition, `gen1` | WNS >= 0 | -0.013 ns | P05, d0e7afb | placement goal met |
-| Setup, partition, `shift` | WNS >= 0 | +2.747 ns | P05, d0e7afb | met |
-| Setup, top, `gen2` | WNS >= 0 (placement goal -0.36 ns) | -0.062 ns | T05, 3df87ea | placement goal met |
-| Setup, top, `gen1` / `shift` | WNS >= 0 | +1.769 ns / +2.487 ns | T05, 3df87ea | met at placement |
-| Credit gating, one core cycle from registered heads and counters to the grant (R10) | slack >= 0 | +0.067 ns | T05, 3df87ea | met at placement |
-| Hold at fast, both levels | slack >= 0 | -0.263 ns partition (P05), -0.407 ns top (T05), before any hold repair | P05, T05 | open (no clock tree) |
-| Sustained egress rate, least of four ports | >= 490 MB/s | 499.3 MB/s | F05 f19c523, F07 54ef2fe | met |
-| Gen1 egress rate (no limit) | -- | 248 MB/s | F05, f19c523 | recorded |
-| Mixed peer-to-peer rate (no limit) | -- | 362.7 MB/s | F05, f19c523 | recorded |
+| Setup, partition, `gen2` | WNS >= 0 | -0.092 ns (1 endpoint), output -0.001 ns | S03, 0d7fdcf | open |
+| Setup, partition, `gen1` | WNS >= 0 | -0.083 ns (output `bus_out_data[106]`) | S03, 0d7fdcf | open |
+| Setup, partition, `shift` | WNS >= 0 | +2.258 ns | S03, 0d7fdcf | met |
+| Hold, partition, every mode at slow, typical and fast | slack >= 0 | +0.038 ns (fast) | S03, 0d7fdcf | met |
+| Slew, capacitance, fanout, partition | Liberty limits | one net at 302.3 fF against 300 | S03, 0d7fdcf | open |
+| DRC, LVS, antennas, routing, partition | no violation | none | S03, 0d7fdcf | met |
+| Static IR drop, partition | 2% (share of 3%) | 0.0975% (1.17 mV) | S03, 0d7fdcf | met |
+| Power, partition, sustained workload | (no limit) | 71.4 mW | S03, 0d7fdcf | recorded |
+| Setup, top, `gen2`, after the clock tree | WNS >= 0 | -0.193 ns (T06, 300 um spine), -2.177 ns (T07, rebuffer chain) | T06 0d7fdcf, T07 3654ca0 | open (not routed) |
+| Top global routing | no overflow | 101,892 edges (T06), 101,943 (T07), almost all over the partitions | T06, T07 | open (record r07) |
+| Core clock insertion, block pin to every register, both modes | <= 5.1 ns | partition 1.61 ns in sign-off (S03); top and partition registers met at 4.4 ns (T06) and 4.7 ns (T07) after the top's tree, estimated | S03, T07 | not measured flat |
+| Core clock skew across top and partitions | <= 0.6 ns | partition alone 0.439 ns (S03) | S03 | not measured flat |
+| PCLK insertion and skew within a partition | <= 2.7 ns, <= 0.5 ns | 1.14 to 1.37 ns at the partition pin (view of P06) | P06 | met inside the partition; the top's wire to the pin is not added |
+| Credit gating, one core cycle (R10) | slack >= 0 | +0.067 ns at placement | T05, 3df87ea | not measured after the tree |
+| Sustained egress rate, least of four ports | >= 490 MB/s | 499.3 MB/s | S03 and F09 | met |
+| Gen1 and mixed peer-to-peer rates (no limit) | -- | 248 and 362.7 MB/s | F09, b1e27f7 | recorded |
 | Grant to egress FIFO write | <= 9 core cycles | 7 cycles by construction (`doc/spec.rst` section 5) | not measured by a run | open |
-| Starting utilization, partition | 56% | 55.9% | P05, d0e7afb (`check-floorplan`) | met |
-| Channels between partitions | <= 40 um | 40 um | `flow/psw_top/floorplan.tcl` | met in the floorplan |
-| Partition outline | about twice as wide as tall | 1794.24 by 910.98 um die | P05, d0e7afb | met |
-| Partition cells (estimate 17,000) | size check 1.5 x 34,000 | 18,881 logic cells | synthesis at 3df87ea | 11% over the estimate |
-| Top's own cells (estimate 13,000) | size check 1.5 x 26,000 | 19,644 logic cells | synthesis at 3df87ea | 51% over the estimate |
-| Mutants, all modules / control logic | 26 of 30 / 14 of 20 | 28 of 30 / 14 of 20 | F06, 2c3e7c2; F07 (CI) | met |
-| Coverage, lines / branches | 90% / 90% | 98.89% / 97.92% | F08, 9e66b62 | met (not yet in CI) |
-| Core clock insertion and skew | 5.1 ns, 0.6 ns | not built | -- | open |
-| PCLK insertion and skew | 2.7 ns, 0.5 ns | not built | -- | open |
-| Static IR drop, partition + top | 2% + 1% | not run | -- | open |
-| Switch-over netlist simulation | no loss, no pulse under 3.636 ns | not run | -- | open |
-| Scan flush through every chain | every chain shifts | chains stitched, flush not run | P05 | open |
+| Starting utilization, partition | 56% | 55.8% | P06 (`check-floorplan`, `check-outline`) | met |
+| Channels between partitions | <= 40 um | 39.84 um each | T07 (`check-outline`) | met |
+| Partition outline | about twice as wide as tall | 1,865.76 by 948.78 um die | P06 | met |
+| Partition cells (estimate 17,000) | size check 1.5 x 34,000 | 27,611 logic cells in the netlist | S03 | within the size check |
+| Scan flush through every chain | every chain shifts | 2 partition chains and 8 top chains pass | gate checks on the final partition and the placed top (T07) | met on those netlists |
+| Four-state reset (Icarus) | no control output unknown | 19 partition and 88 top outputs known | same | met on those netlists |
+| Switch-over, netlist | no loss, no phase under 3.636 ns | testbench passes, shortest phase 3.636 ns | same | met on those netlists |
+| Mutants, partition (all / control) | 85% / 70% | 86.7% / 90% | S03 | met |
+| Coverage, partition lines / branches | 90% / 90% | 98.99% / 98.56% | S03 | met |
 | Murphi models | no error, under 5 min each | both pass (193 s and 97 s) | `make model` at 600aea0 | met |
 
 ## Open items
 
-- Both levels meet the placement goal but not yet zero slack. The top's
-  worst paths are the configuration unit's UR counter and the scheduler's
-  threshold update (record `runs/r05_credit_gating.rst`).
-- Clock trees, routing, GDS, the whole `signoff` runs of both levels, the
-  flat timing, clock, IR, scan flush, four-state and switch-over scripts
-  have not been written or run.
+- The partition misses setup by up to 0.092 ns on two paths and one net is
+  1% over its capacitance limit (S03). The flow's own extraction reads those
+  paths about 0.1 ns better than sign-off, so the ECO stage needs more
+  margin; a third round with 0.2 ns was run but not signed off (record r06).
+- The top is not routed. Its port buffers must stay beside the south-edge
+  ports and its rebuffer chains must go before detailed routing (record r07).
+  Its clock tree meets in the mean, but the top's
+  insertion and the flat skew are not measured, and the top's `signoff` run,
+  `make flat-timing`, `make clock-tree-check` and `make ir-sum` wait for a
+  routed top.
+- The partition's `signoff` run reads `runs/signoff.csv`, which was written
+  after the whole run S03 by a partial run with `--record`.
 - Broadcast messages take one egress VC for every destination (design
   review F2) and a link partner may not hold 2048 data credits outstanding
   (F5). Both are open rows of `doc/design_review.rst`.
-- RTL freeze has not been declared, so CI does not yet run coverage.
 
 ## Building and testing
 
 The project needs these tools on the path: `signoff` (the sign-off command,
 which judges every check and prints the verdict), `yosys` with `read_slang`,
-`openroad`, `verilator`, `klayout`, and `rumur` for the Murphi models. The IHP
-SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
+`openroad`, `sta`, `verilator`, `iverilog`, `klayout`, and `rumur` for the
+Murphi models. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`, and
+the ORFS platform files (technology LEF, extraction rules, KLayout technology)
+from `$FLOW_HOME/platforms/ihp-sg13g2`.
 
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
 It runs `signoff` on the RTL and bench (`lock`, `design`, `bench`, then
-`mutants`), takes the partition through global placement, holds the placed
-partition to the placement gate (`check-place-psw_port`) and to the floorplan
-and scan targets (`check-floorplan`), checks that both fail on a planted
-fault, and runs `signoff run --early` on both levels. It took about 16
-minutes on 6 cores in run F07.
+`mutants` and the coverage of both levels), takes the partition through
+placement, holds the placed partition to the placement gate
+(`check-place-psw_port`) and to the floorplan and scan targets
+(`check-floorplan`), checks that both fail on a planted fault, and runs
+`signoff run --early` on both levels.
 
-Other targets are listed below.
+`make signoff` rebuilds both levels from RTL to GDS, writes the hand-off
+views, runs `signoff` on each level and then the project's own checks. It
+takes several hours and runs outside CI. Other targets are listed below.
 
 | Target | What it does |
 |---|---|
-| `make place` | synthesis, floorplan, grid, scan chains and placement of both levels |
+| `make place`, `cts`, `route`, `final`, `gds` | the flow of both levels up to that stage |
+| `make eco-LEVEL` | timing, slew and capacitance repair on the routed database, with only the touched nets routed again |
 | `make abstract-psw_port` | the partition's LEF and Liberty views, one corner per session |
-| `make reports` | timing by mode and corner of both placed levels |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and constraints of both levels in `build/handoff/` |
+| `make gate-checks` | scan flush through every chain, four-state reset (Icarus) and clock switch-over on the netlists |
+| `make flat-timing`, `clock-tree-check` | flat timing of the whole hierarchy, core and PCLK insertion and skew |
+| `make ir-sum`, `check-outline` | the two levels' IR drops added, channel widths and the partition's utilization |
 | `make model` | the two Murphi models (outside CI, about five minutes) |
-| `make function` | `signoff` lock, design and bench checks |
+| `make function`, `mutants`, `coverage` | `signoff` on the RTL and bench |
+
+Each of the project's own checks has a `-fault` target that plants a defect
+and succeeds only when the check fails on it.
 
 `build/` holds every result and is rebuilt from the committed files. A stage
 is redone when the content of its inputs changes.
@@ -106,10 +131,10 @@ The folders are listed below.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, with the SRAM, synchroniser and clock-cell wrappers in `rtl/lib/` |
-| `tb/`, `model/`, `tests/cases/` | testbench, Python reference model and the case tables it generates |
+| `tb/`, `model/`, `tests/cases/` | testbench, Python reference model and the case tables it generates; `tb/gate/` holds the netlist simulations |
 | `model/murphi/` | Murphi models of the ordering, credit and scheduler protocol |
 | `constraints/` | SDC by level and mode |
-| `flow/`, `mk/`, `scripts/` | Yosys and OpenROAD scripts by stage, make fragments, Python helpers |
-| `signoff/` | sign-off configurations and the specification's locked limits |
+| `flow/`, `mk/`, `scripts/` | Yosys and OpenROAD scripts by stage, make fragments, Python and Tcl checks |
+| `signoff/` | sign-off configurations, the specification's locked limits and the list of open items |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records and layout pictures |
