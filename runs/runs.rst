@@ -58,6 +58,9 @@ S03    psw_port   0d7fdcf     SIGNOFF FAIL, 27 passed; failed slack (-0.092 ns g
                               electrical (302.3 fF against 300) and record (no row in runs/signoff.csv);
                               DRC 0 in 3,561 s, LVS, antenna, IR 0.0975%, power 71.4 mW, gatesim, mutants
                               86.7% and 90%, coverage 98.99% and 98.56% passed
+S04    psw_port   0d7fdcf     placement, electrical, slack, routing, power, clocks and IR only, with
+                              ``--record``: the same slack and capacitance misses as S03; its eight main
+                              figures were written to ``runs/signoff.csv``
 =====  =========  ==========  ==============================================================================
 
 The top's ``signoff`` run has not been made, since the top has no routed
