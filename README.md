@@ -14,8 +14,8 @@ port, and the glitch-free core clock mux. One layout is timed in three modes:
 
 **The design is not signed off.** The partition is routed to GDS (run P06) and its whole
 `signoff` run (S03) fails only on setup of one register path and one output
-by up to 0.092 ns, one net 1% over its capacitance limit, and the missing
-figure record; DRC, LVS, antennas, IR drop, crossings, equivalence, gatesim,
+by up to 0.092 ns, one net 1% over its capacitance limit, and the figure
+record that had not been written yet (it was written by S04); DRC, LVS, antennas, IR drop, crossings, equivalence, gatesim,
 coverage and mutants pass. The top is placed and has its clock tree, but its
 global routing overflowed over the partitions in runs T06 and T07, because
 the top's port buffers were placed away from the south-edge ports (record
@@ -76,8 +76,9 @@ says otherwise.
   insertion and the flat skew are not measured, and the top's `signoff` run,
   `make flat-timing`, `make clock-tree-check` and `make ir-sum` wait for a
   routed top.
-- The partition's `signoff` run reads `runs/signoff.csv`, which was written
-  after the whole run S03 by a partial run with `--record`.
+- The partition's whole run S03 failed its record check because
+  `runs/signoff.csv` had no row; the partial run S04 wrote it, and no whole
+  run has compared against it yet.
 - Broadcast messages take one egress VC for every destination (design
   review F2) and a link partner may not hold 2048 data credits outstanding
   (F5). Both are open rows of `doc/design_review.rst`.
