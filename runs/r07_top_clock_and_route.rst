@@ -45,6 +45,8 @@ and hold +0.071 ns at slow and +0.045 ns at fast, before routing.
 Global routing
 ==============
 
+The placed top of T06 is pictured in ``runs/t06_psw_top_place.png``.
+
 Global routing with ten congestion iterations ended with 101,892 edges of
 overflow::
 
