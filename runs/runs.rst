@@ -89,6 +89,9 @@ F08    9e66b62     coverage (export)                      lines 98.89%, branches
 F09    b1e27f7     lock, design, bench (working tree)     12 of 12 runs pass after the bench's link map and held-return
                                                           mask start at zero; sustained 499.3 MB/s
 F10    e27386e     partition coverage (working tree)      lines 98.99%, branches 98.56% (342 of 347); top 99.05% and 98.09%
+F11    ddb2095     CI (.ci/run on a clean clone)          function, mutants, coverage of both levels, placement, both gates and their
+                                                          planted faults, early sign-off of both levels: 10 passed, about 22 minutes
+                                                          with 4 threads, HOME empty
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and
