@@ -12,16 +12,17 @@ port, and the glitch-free core clock mux. One layout is timed in three modes:
 
 ![Routed partition, run P06: four SRAMs in the corners, logic between them](runs/p06_psw_port_final.png)
 
-**The design is not signed off.** The partition is routed to GDS (run P06) and its whole
-`signoff` run (S03) fails only on setup of one register path and one output
-by up to 0.092 ns, one net 1% over its capacitance limit, and the figure
-record that had not been written yet (it was written by S04); DRC, LVS, antennas, IR drop, crossings, equivalence, gatesim,
-coverage and mutants pass. The top is placed and has its clock tree, but its
-global routing overflowed over the partitions in runs T06 and T07, because
-the top's port buffers were placed away from the south-edge ports (record
-r07). The top has no
-GDS, so its `signoff` run, the flat timing, the flat clock-tree figures and
-the IR sum have not been run. Every miss stands in `signoff/pending`.
+**The design is not signed off.** The partition is routed to GDS (run P06).
+Its whole `signoff` run (S03) fails only on setup of one register path and
+one output, by up to 0.092 ns, on one net 1% over its capacitance limit, and
+on the figure record, which had not been written yet (S04 wrote it). DRC,
+LVS, antennas, IR drop, crossings, equivalence, gatesim, coverage and
+mutants pass. The top is placed and has its clock tree, but its global
+routing overflowed over the partitions in runs T06 and T07, because the
+top's port buffers were placed away from the south-edge ports (record r07).
+The top has no GDS, so its `signoff` run, the flat timing, the flat
+clock-tree figures and the IR sum have not been run. Every miss stands in
+`signoff/pending`.
 
 RTL freeze is declared at commit 60828ff (the RTL is that of 3df87ea). From
 then on CI also runs coverage, and an RTL change needs a reason from a report,
