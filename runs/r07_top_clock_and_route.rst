@@ -80,7 +80,17 @@ cells on the configuration unit's UR counter path (-2.18 ns after the tree,
 against -0.193 ns in T06), since the top keeps the first repair pass; and
 hold at the fast corner read -0.566 ns after repair.
 
-The spine is back at 300 um. The next run must keep the top's port buffers
-beside the ports, either by no port buffer on a net that runs straight to a
-partition pin or by a row of cells under the partitions, take the rebuffer
-chains out at the top too, and be judged at global routing again.
+The spine is back at 300 um. Run T08 (commit after 3f14818, in a scratch
+folder) placed the top with no port buffer on the 492 ports that run
+straight to a partition pin (``flow/place.tcl``) and routed it globally
+from placement, without the clock tree. The overflow fell from 101,892 to
+177 edges, 158 of the 170 listed gcells in the spine and 12 over the
+partitions::
+
+  Metal3          576346        276877           48.04%             1 /  0 / 25
+  Metal5          757677        311863           41.16%             2 /  0 / 126
+  Total          2369725        785707           33.16%             4 /  5 / 177
+
+T08 placed at -0.103 ns (TNS -0.915). The next run takes T08's placement
+through the clock tree, with the rebuffer chains taken out at the top too,
+and then to detailed routing.

@@ -7,7 +7,8 @@ corner (1.08 V, 125 C) with 5% derates, from the flow's own report of the
 last stage reached. Up to P05 and T05 that is placement with ideal clocks, so
 hold is the figure before any hold repair. P06 gives the routed and
 extracted figures after the ECO stage, with hold at the slow corner, and T06
-and T07 the timing after the clock tree with the overflow of global routing. Area is
+and T07 the timing after the clock tree with the overflow of global routing,
+and T08 the placement timing with the overflow of a global route from placement. Area is
 the standard-cell area after scan replacement plus the four SRAMs for a
 placed partition, the design area of the final layout for P06, and the design
 area with the four partitions for the top. Overflow is that of global
@@ -29,6 +30,7 @@ T05   psw_top    3df87ea     place     -0.062     -0.289      +0.200    --      
 P06   psw_port   0d7fdcf     GDS       0.000      0.000       +0.119    0         0      1,119,343     no inferred clock gates, core 1845.60 x 926.10 (r06)
 T06   psw_top    0d7fdcf     groute    -0.193     -0.887      +0.071    101,892   --     --            300 um spine; partition clock feeds; not routable (r07)
 T07   psw_top    3654ca0     groute    -2.177     -466.8      -0.010    101,943   --     --            600 um spine; overflow over the partitions, not the spine (r07)
+T08   psw_top    see r07     groute    -0.103     -0.915      +0.233    177       --     --            placement only; no buffer on ports wired to a partition (r07)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
 P01 and P02 used the first partition constraints, which gave the scheduler
