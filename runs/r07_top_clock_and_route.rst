@@ -80,7 +80,7 @@ cells on the configuration unit's UR counter path (-2.18 ns after the tree,
 against -0.193 ns in T06), since the top keeps the first repair pass; and
 hold at the fast corner read -0.566 ns after repair.
 
-The spine is back at 300 um. Run T08 (commit after 3f14818, in a scratch
+The spine is back at 300 um. Run T08 (commit 348dcc7, in a scratch
 folder) placed the top with no port buffer on the 492 ports that run
 straight to a partition pin (``flow/place.tcl``) and routed it globally
 from placement, without the clock tree. The overflow fell from 101,892 to

@@ -30,7 +30,7 @@ T05   psw_top    3df87ea     place     -0.062     -0.289      +0.200    --      
 P06   psw_port   0d7fdcf     GDS       0.000      0.000       +0.119    0         0      1,119,343     no inferred clock gates, core 1845.60 x 926.10 (r06)
 T06   psw_top    0d7fdcf     groute    -0.193     -0.887      +0.071    101,892   --     --            300 um spine; partition clock feeds; not routable (r07)
 T07   psw_top    3654ca0     groute    -2.177     -466.8      -0.010    101,943   --     --            600 um spine; overflow over the partitions, not the spine (r07)
-T08   psw_top    see r07     groute    -0.103     -0.915      +0.233    177       --     --            placement only; no buffer on ports wired to a partition (r07)
+T08   psw_top    348dcc7     groute    -0.103     -0.915      +0.233    177       --     --            placement only; no buffer on ports wired to a partition (r07)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
 P01 and P02 used the first partition constraints, which gave the scheduler

@@ -17,9 +17,10 @@ Its whole `signoff` run (S03) fails only on setup of one register path and
 one output, by up to 0.092 ns, on one net 1% over its capacitance limit, and
 on the figure record, which had not been written yet (S04 wrote it). DRC,
 LVS, antennas, IR drop, crossings, equivalence, gatesim, coverage and
-mutants pass. The top is placed and has its clock tree, but its global
-routing overflowed over the partitions in runs T06 and T07, because the
-top's port buffers were placed away from the south-edge ports (record r07).
+mutants pass. The top's global routing overflowed over the partitions in
+runs T06 and T07, because its port buffers stood away from the south-edge
+ports; with no buffer on ports wired straight to a partition, a global route
+of the placed top (T08) leaves 177 edges of overflow (record r07).
 The top has no GDS, so its `signoff` run, the flat timing, the flat
 clock-tree figures and the IR sum have not been run. Every miss stands in
 `signoff/pending`.
@@ -46,7 +47,7 @@ says otherwise.
 | Static IR drop, partition | 2% (share of 3%) | 0.0975% (1.17 mV) | S03, 0d7fdcf | met |
 | Power, partition, sustained workload | (no limit) | 71.4 mW | S03, 0d7fdcf | recorded |
 | Setup, top, `gen2`, after the clock tree | WNS >= 0 | -0.193 ns (T06, 300 um spine), -2.177 ns (T07, rebuffer chain) | T06 0d7fdcf, T07 3654ca0 | open (not routed) |
-| Top global routing | no overflow | 101,892 edges (T06), 101,943 (T07), almost all over the partitions | T06, T07 | open (record r07) |
+| Top global routing | no overflow | 101,892 edges (T06), 101,943 (T07), 177 from placement (T08) | T06, T07, T08 348dcc7 | open (record r07) |
 | Core clock insertion, block pin to every register, both modes | <= 5.1 ns | partition 1.61 ns in sign-off (S03); top and partition registers met at 4.4 ns (T06) and 4.7 ns (T07) after the top's tree, estimated | S03, T07 | not measured flat |
 | Core clock skew across top and partitions | <= 0.6 ns | partition alone 0.439 ns (S03) | S03 | not measured flat |
 | PCLK insertion and skew within a partition | <= 2.7 ns, <= 0.5 ns | 1.14 to 1.37 ns at the partition pin (view of P06) | P06 | met inside the partition; the top's wire to the pin is not added |
@@ -71,8 +72,9 @@ says otherwise.
   1% over its capacitance limit (S03). The flow's own extraction reads those
   paths about 0.1 ns better than sign-off, so the ECO stage needs more
   margin; a third round with 0.2 ns was run but not signed off (record r06).
-- The top is not routed. Its port buffers must stay beside the south-edge
-  ports and its rebuffer chains must go before detailed routing (record r07).
+- The top is not routed. T08's placement still needs its clock tree, with
+  the rebuffer chains taken out at the top too, then detailed routing and
+  the ECO stage (record r07).
   Its clock tree meets in the mean, but the top's
   insertion and the flat skew are not measured, and the top's `signoff` run,
   `make flat-timing`, `make clock-tree-check` and `make ir-sum` wait for a
