@@ -95,10 +95,11 @@ if {$level eq "psw_port"} {
 
 # Nets over their slew or capacitance limit (a long wire on an SRAM output,
 # a weak driver) get a strong buffer beside their driver
-# The slew limit is tightened by 10%, since sign-off's extraction read more
-# load than the flow's
+# The slew and capacitance limits are tightened by 10%, since sign-off's
+# extraction read more load than the flow's
 set report $out_dir/reports/5_3_eco_electrical.txt
 set_max_transition 2.25 [current_design]
+set_max_capacitance 0.27 [current_design]
 report_check_types -max_slew -max_capacitance -violators > $report
 set file [open $report]
 set nets [dict create]
@@ -114,6 +115,22 @@ foreach line [split [read $file] "\n"] {
 close $file
 set count 0
 dict for {name net} $nets {
+  if {[$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  # A buffer that drives too much is sized up to the strongest in place
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [string match "sg13g2_buf_*" [[$driver getMaster] getName]] &&
+      [[$driver getMaster] getName] ne "sg13g2_buf_16"} {
+    $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    incr count
+    continue
+  }
   set location {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -127,7 +144,55 @@ dict for {name net} $nets {
     incr count
   }
 }
-puts "eco: $count buffers on nets over their slew or capacitance limit"
+puts "eco: $count buffers added or sized up on nets over their slew or capacitance limit"
+
+# Sign-off's extraction reads near-critical paths through long wires about
+# 0.2 ns slower than the flow's, mostly in the weak gate that drives the wire.
+# A net on a path with under 0.3 ns of slack whose farthest load lies over
+# 300 um from a weak driver gets a strong buffer beside that driver. Delay
+# cells are left alone, since they hold the hold repair. At 150 um a buffer
+# on a scheduler input cost more than it saved (gen1, -0.033 ns).
+set long_nets [dict create]
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 5000 \
+                    -endpoint_path_count 1 -slack_max 0.3] {
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port] || ![$pin is_driver]} {
+      continue
+    }
+    set sta_net [get_nets -of_objects $pin]
+    set net [sta::sta_to_db_net $sta_net]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match "sg13g2_dlygate*" $master] || $master in {sg13g2_buf_8 sg13g2_buf_16}} {
+      continue
+    }
+    set box [$driver getBBox]
+    set farthest 0
+    foreach load [$net getITerms] {
+      set load_box [$load getBBox]
+      set distance [expr {abs([$load_box xMin] - [$box xMin]) + abs([$load_box yMin] - [$box yMin])}]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+    if {$farthest > 300000} {
+      dict set long_nets [get_full_name $sta_net] [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+    }
+  }
+}
+set count 0
+dict for {name location} $long_nets {
+  insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location $location \
+    -buffer_name long_wire_buffer_$count -net_name long_wire_net_$count
+  incr count
+}
+puts "eco: $count buffers on long wires of near-critical paths"
 
 # An SRAM read output allows 64 fF, which sign-off's extraction exceeded on
 # wires of about 300 um, so an output whose farthest load lies over 200 um
