@@ -29,34 +29,9 @@ repair_tie_fanout [get_lib_pins */sg13g2_tiehi/L_HI]
 
 # Every port that switches gets a buffer of its own. buffer_ports passes over
 # inputs under case analysis, so scan_mode gets its buffer by name. At the
-# top, a port wired straight to a partition pin keeps no buffer: the
-# partition buffers it inside, and the partitions cover the core's south
-# edge, so a buffer here stood in the spine and its net crossed a partition
-# (run T07).
-if {$::env(LEVEL) eq "psw_top"} {
-  set direct {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
-      continue
-    }
-    set blocks_only 1
-    foreach iterm [$net getITerms] {
-      if {![[$iterm getInst] isBlock]} {
-        set blocks_only 0
-      }
-    }
-    if {$blocks_only && ![string match "scan_*" [$bterm getName]]} {
-      lappend direct [get_nets [$net getName]]
-    }
-  }
-  set_dont_touch $direct
-  puts "place: [llength $direct] ports wired straight to a partition keep no buffer"
-}
+# top, the buffers of the transaction-layer ports stand in the strip of rows
+# below the partitions (floorplan.tcl).
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-if {$::env(LEVEL) eq "psw_top"} {
-  unset_dont_touch $direct
-}
 insert_buffer -net scan_mode -buffer_cell sg13g2_buf_4 -buffer_name scan_mode_buffer \
   -net_name scan_mode_buffered
 

@@ -38,7 +38,10 @@ foreach inst [$block getInsts] {
 # the spine above them holds the bus, the scheduler and the clock root. A
 # 600 um spine (run T07) left the same global-route overflow as 300 um (T06),
 # because the overflow lies over the partitions and not in the spine, so the
-# spine stays at 300 um.
+# spine stays at 300 um. Three rows below the partitions hold the buffers of
+# the transaction-layer ports, and the diodes and delay cells on those nets.
+# Without them such cells were legalized into the channels, up to 967 um
+# from their pins (run T09).
 set partition [[ord::get_db] findMaster psw_port]
 set partition_width  [expr {[$partition getWidth] / double($dbu)}]
 set partition_height [expr {[$partition getHeight] / double($dbu)}]
@@ -48,9 +51,11 @@ set spine       300.0
 set margin_x    20.16
 set margin_y    11.34
 set row_height  3.78
+set halo        5.0
+set strip       [expr {5 * $row_height}]
 set row_width   [expr {4 * $partition_width + 3 * $channel}]
 set core_width  [expr {ceil($row_width / 0.48) * 0.48}]
-set core_height [expr {ceil(($partition_height + $spine) / $row_height) * $row_height}]
+set core_height [expr {ceil(($strip + $partition_height + $spine) / $row_height) * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
@@ -82,11 +87,11 @@ set partition_pitch [expr {floor(($partition_width + $channel) / 0.48) * 0.48}]
 set first_x [expr {ceil($core_west / 0.48) * 0.48}]
 foreach port {0 1 2 3} {
   set x [expr {$first_x + $port * $partition_pitch}]
-  place_macro -macro_name u_port$port -location [list $x $core_south] -orientation R0
+  place_macro -macro_name u_port$port -location [list $x [expr {$core_south + $strip}]] -orientation R0
   [$block findInst u_port$port] setPlacementStatus FIRM
 }
 
-cut_rows -halo_width_x 5 -halo_width_y 5
+cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # ----------------------------------------------------------------------------
 # Placement guides
