@@ -223,10 +223,12 @@ if {$level eq "psw_port"} {
 # Top: eight chains through the partitions
 # ----------------------------------------------------------------------------
 
-# Chain k takes the k-th eighth of the top's flops from west to east, then
-# segment k%2 of partition k/2. The even chains enter the partition's core
-# tree from the top's tree through a lockup latch. The odd ones need none at
-# the top, since the partition's PCLK segment starts with its own.
+# Chain 2p+1 is partition p's PCLK segment alone, as the RTL wires it. Chain
+# 2p runs through partition p's core segment, then through a lockup latch
+# onto the top's tree and a quarter of the top's flops, taken west to east.
+# The partitions' scan_in pins so stay on the scan_in ports, as synthesised,
+# and only the even scan_out ports move, from the partitions to the top's
+# last flops.
 if {$level eq "psw_top"} {
   set core_clock [[[$block findInst u_clock_root.u_scan_mux.u_cell] findITerm X] getNet]
   set by_x {}
@@ -235,34 +237,41 @@ if {$level eq "psw_top"} {
   }
   set by_x [lsort -real -index 1 $by_x]
   set total [llength $by_x]
-  foreach chain {0 1 2 3 4 5 6 7} {
-    set first [expr {$chain * $total / 8}]
-    set last [expr {($chain + 1) * $total / 8 - 1}]
+  foreach port {0 1 2 3} {
+    set chain [expr {2 * $port}]
     set share {}
-    foreach item [lrange $by_x $first $last] {
+    foreach item [lrange $by_x [expr {$port * $total / 4}] [expr {($port + 1) * $total / 4 - 1}]] {
       lappend share [lindex $item 0]
     }
 
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    # The port buffer that buffer_ports put on scan_out goes with the wire
+    set partition [$block findInst u_port$port]
+    set partition_out [$partition findITerm "scan_out\[0\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set partition [$block findInst u_port[expr {$chain / 2}]]
-    set segment [expr {$chain % 2}]
-    set partition_in [$partition findITerm "scan_in\[$segment\]"]
-
-    set order [order_by_location $share {*}[centre $scan_in]]
-    set net [$scan_in getNet]
-    $partition_in disconnect
-    set net [stitch $net $order]
-    set elements $order
-    if {$segment == 0} {
-      set latch_name scan_lockup_$chain
-      set net [lockup_latch $latch_name $net $core_clock {*}[centre $partition_in]]
-      lappend elements [$block findInst $latch_name]
+    set port_net [$scan_out getNet]
+    $scan_out disconnect
+    set buffer [driver_of $port_net]
+    if {$buffer ne "NULL" && ![[$buffer getInst] isBlock]} {
+      odb::dbInst_destroy [$buffer getInst]
+      odb::dbNet_destroy $port_net
     }
-    $partition_in connect $net
-    lappend elements $partition
+
+    set net [$partition_out getNet]
+    set latch_name scan_lockup_$chain
+    set net [lockup_latch $latch_name $net $core_clock {*}[centre $partition_out]]
+    set order [order_by_location $share {*}[centre $partition_out]]
+    set net [stitch $net $order]
+    set elements [list $partition [$block findInst $latch_name] {*}$order]
+
+    set buffer [new_inst sg13g2_buf_2 scan_out_buffer_$chain {*}[centre [lindex $order end]]]
+    set out_net [new_net scan_out_net_$chain]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out_net
+    $scan_out connect $out_net
 
     lappend chains [list $chain "scan_in\[$chain\]" "scan_out\[$chain\]" [llength $order] $elements]
+    lappend chains [list [expr {$chain + 1}] "scan_in\[[expr {$chain + 1}]\]" "scan_out\[[expr {$chain + 1}]\]" 0 \
+      [list $partition]]
   }
 }
 
