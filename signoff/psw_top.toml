@@ -55,9 +55,14 @@ workload = "test=workload"
 # ----------------------------------------------------------------------------
 
 [[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port is word-addressed, so the byte offset within a 32-bit register is not decoded"
+
+[[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "lockup latch where an even chain passes from the top's tree into a partition's core segment"
+reason = "lockup latch where an even chain passes from a partition's core segment onto the top's tree"
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
@@ -65,13 +70,23 @@ reason = "lockup latch where an even chain passes from the top's tree into a par
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["clk_sel_ref", "u_clock_root.u_sync_pll.stage2_q_reg", "u_clock_root.u_sync_ref.stage2_q_reg"]
-reason = "the clock select, and each gate enable of the glitch-free mux into the other clock's two-flop synchroniser and into the core clock's copy of clk_ref_active"
+from   = ["clk_sel_ref", "u_clock_root.u_sync_ref.stage2_q_reg"]
+reason = "the clock select into each clock's two-flop synchroniser of the glitch-free mux, and the REFCLK side's enable into the core clock's two-flop copy of clk_ref_active"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["reg_req"]
 reason = "the register port's request enters a two-flop synchroniser on the core clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["p*_rst_n"]
+reason = "each port reset goes straight to its partition's rst_n pin and reaches no cell of the top; the partition's own PCLK and core-clock reset synchronisers release it, and the partition's sign-off checks them as a reset crossing"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_port*.head_np"]
+reason = "bits 0, 2, 3 and 5 of each partition's head_np are tied low inside the partition, since only queues 1 and 4 hold non-posted requests, so they carry no clock"
 
 [[crossing]]
 scheme = "reset"
