@@ -62,6 +62,16 @@ set_input_delay  -max 4.000 {*}$core_clock [get_ports {scan_in[*]}]
 set_input_delay  -min 0.000 {*}$core_clock [get_ports {scan_in[*]}]
 set_output_delay -max 4.500 {*}$core_clock [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6]}]
 set_output_delay -min 0.000 {*}$core_clock [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6]}]
+
+# scan_in reaches only the partitions' scan inputs, and through them lockup
+# latches and scan-flop data inputs, which scan_en = 0 leaves unselected. No
+# register's next state in this mode depends on it: the equivalence checks of
+# both levels hold scan_en at 0 and prove every register against the
+# synthesised netlists, in which scan_in is read by nothing. The half-cycle
+# path into the lockup latch that opens the PCLK segment gets a second cycle.
+set_multicycle_path 2 -setup -from [get_ports {scan_in[*]}]
+set_multicycle_path 1 -hold  -from [get_ports {scan_in[*]}]
+
 foreach port {0 1 2 3} {
   set port_clock [at_mean_arrival PCLK$port]
   set segment_out [get_ports "scan_out\[[expr {2 * $port + 1}]\]"]
