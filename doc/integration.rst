@@ -106,8 +106,9 @@ The scan controller drives SCAN_CLK, ``scan_mode``, ``scan_en`` and the eight
 chains. In functional use ``scan_mode`` and ``scan_en`` must be tied or held
 at 0. In shift, ``scan_mode`` = 1 routes SCAN_CLK to every clock tree and holds
 every reset inactive, and ``scan_en`` = 1 shifts. Chain k runs from
-``scan_in[k]`` to ``scan_out[k]``. Chains 2N and 2N + 1 end in the core and
-PCLK segments of partition N (``doc/spec.rst``, section 12). Their lengths
+``scan_in[k]`` to ``scan_out[k]``. Chain 2N runs through the core segment of
+partition N and then a quarter of the top's flops, and chain 2N + 1 is the
+PCLK segment of partition N (``doc/spec.rst``, section 12). Their lengths
 are those of the scan netlist of the hand-off.
 
 ------------------------------

@@ -187,9 +187,11 @@ layer, which is about 3.2 routing tracks of 0.48 um.
 The four partitions lie in a row along the top's south edge, ``u_port0`` in
 the west, with channels of 39.84 um between them (the partition pitch is
 rounded down to the 0.48 um grid). The row is 4 x 1,865.76 + 3 x 39.84 =
-7,582.56 um wide, and the spine above the partitions is 300 um tall. The top
-core is 7,583.04 by 1,251.18 um and its outline 7,623.36 by 1,273.86 um
-(run T06).
+7,582.56 um wide, and the spine above the partitions is 300 um tall. The
+partitions stand 18.90 um above the core's south edge, over three rows and a
+5 um halo, which hold the buffers, boundary diodes and delay cells of the
+transaction-layer ports. The top core is 7,583.04 by 1,270.08 um and its
+outline 7,623.36 by 1,292.76 um (run T10).
 
 The spine carries the slot bus, the scheduler interface and the top's logic:
 ``top_sched``, ``top_route`` and ``top_cfg`` at the centre, the first merge
@@ -971,20 +973,22 @@ on its PCLK tree (``scan_in[1:0]``, ``scan_out[1:0]`` of ``psw_port``, tied
 low in RTL and stitched in layout).
 
 The eight chains are built as listed below. The top's own scan flops are
-shared out evenly over the eight chains ahead of the partition segments.
+shared out evenly over the four even chains, west to east, so that each
+partition's scan inputs stay on the ``scan_in`` ports as the RTL wires them.
 
 =========  ================================================================
 Chain      Order
 =========  ================================================================
-2N         top share (core tree), then segment 0 of ``u_portN``
-2N + 1     top share (core tree), lockup latch, then segment 1 of
-           ``u_portN``
+2N         segment 0 of ``u_portN``, lockup latch, then a quarter of the
+           top's flops (core tree)
+2N + 1     segment 1 of ``u_portN`` alone
 =========  ================================================================
 
 No chain passes from one clock tree to another without a lockup latch. The
-latch ends the top's share, is clocked by the core tree and is open while the
-clock is low. A chain shift simulation through every chain is one of the
-project's own checks.
+top's latch follows the partition's core segment, is clocked by the top's
+core tree and is open while the clock is low. Segment 1 starts with a lockup
+latch of its own inside the partition. A chain shift simulation through
+every chain is one of the project's own checks.
 
 ------------------------------
 13 Derived sizes and margins
