@@ -45,16 +45,21 @@ report_worst_slack -min
 # Repair on routed wires
 # ----------------------------------------------------------------------------
 
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-# Buffers taken out inside an incremental route overran its edge counts
-# (GRT-0229), so this repair keeps its rebuffer cells
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 20
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-check_placement -verbose
-global_route -end_incremental {*}$route_options -congestion_report_file $out_dir/reports/5_1_congestion_repair.rpt
+# At the top this repair ran on one thread for over 30 minutes without an
+# end (run T10), so the top's timing is repaired after the tree and again on
+# extracted wires in the ECO stage
+if {$level eq "psw_port"} {
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  # Buffers taken out inside an incremental route overran its edge counts
+  # (GRT-0229), so this repair keeps its rebuffer cells
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 20
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental {*}$route_options -congestion_report_file $out_dir/reports/5_1_congestion_repair.rpt
+}
 
 # ----------------------------------------------------------------------------
 # Antennas
