@@ -74,7 +74,7 @@ R10  The credit-gating path had 1.0 ns for           high      The fix under tes
 R11  At 1,680 by 780 um the partition reads 59%      medium    Utilization counts cells after scan           P05 (d0e7afb) placed the partition at     closed
      after scan replacement, which adds about 12%              replacement and the SRAMs. The core is sized  55.9% in 1,774.08 by 888.30 um. The
      of cell area after the core was sized.                    at 56% and an aspect ratio of 2               floorplan check (``make
-                                                               (``doc/spec.rst``, section 13.8).             check-floorplan``, 56 +/- 1%) passed on
+                                                               (``doc/spec.rst``, section 13.9).             check-floorplan``, 56 +/- 1%) passed on
                                                                                                              it in CI at 43985e4
 C1   A one-cycle ``pN_rst_n`` pulse while a TLP to   high      The core side clears only when the scheduler  bench ``port_reset`` passed at b1414ac:   closed
      port N is still on the bus. The core side                 reports ``grant_idle``, which waits until     short resets of a port while TLPs to it

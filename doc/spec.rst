@@ -1175,13 +1175,31 @@ paths of both from register to port are bounded at 7.272 ns. Read data
 therefore settle before ``reg_ack`` rises at the pin, and ``reg_ack`` itself
 within one 137.5 MHz period of its clock edge.
 
-13.7 IR drop
+13.7 Scan inputs in functional modes
+====================================
+
+In ``gen2`` and ``gen1`` the top's ``scan_in`` ports have the 40% input
+delay on the core clock and a multicycle path of two cycles for setup (one
+for hold). Each odd chain's ``scan_in`` goes straight to the lockup latch
+that opens a partition's PCLK segment, which captures half a cycle after the
+launching edge, and this path missed by 1.62 ns at placement whatever its
+wire. The exception is proved, not argued from intent. In these modes
+``scan_en`` is held at 0 by case analysis, and ``scan_in`` reaches only
+lockup latches and the scan data inputs of flops. The equivalence checks of
+both levels (``equiv`` in the sign-off runs, with ``scan_en`` = 0) prove every
+register's next state against the synthesised netlists, in which nothing
+reads ``scan_in`` inside a partition and the top passes it only to the
+partitions' scan inputs. No register therefore depends on ``scan_in`` in
+these modes, and the latch's capture time does not matter. In ``shift``
+the ports are timed on SCAN_CLK without exception.
+
+13.8 IR drop
 ============
 
 The static IR drop limit of 3% per rail is shared out between the levels,
 because their drops add: 2% in the partition and 1% in the top.
 
-13.8 Utilization
+13.9 Utilization
 ================
 
 Starting utilization is 56%, counted as the area of the standard cells after
