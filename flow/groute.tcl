@@ -65,13 +65,13 @@ if {$level eq "psw_port"} {
 # Antennas
 # ----------------------------------------------------------------------------
 
-# At the top a second round did not end within 20 minutes (run T10), so the
-# top takes one round here and leaves the rest to the ECO stage's rounds
-set antenna_rounds 5
-if {$level eq "psw_top"} {
-  set antenna_rounds 1
+# At the top the incremental route after the first round's diodes did not
+# end within 20 minutes (run T10, in the maze router around the spine's
+# overflow), so the top's antennas are left to the ECO stage's rounds on
+# detailed routes
+if {$level eq "psw_port"} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 }
-repair_antennas sg13g2_antennanp -iterations $antenna_rounds -ratio_margin 20
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
