@@ -151,10 +151,16 @@ puts "eco: $count buffers added or sized up on nets over their slew or capacitan
 # A net on a path with under 0.3 ns of slack whose farthest load lies over
 # 300 um from a weak driver gets a strong buffer beside that driver. Delay
 # cells are left alone, since they hold the hold repair. At 150 um a buffer
-# on a scheduler input cost more than it saved (gen1, -0.033 ns).
+# on a scheduler input cost more than it saved (gen1, -0.033 ns). The top
+# leaves this out, because every such buffer reroutes its net through the
+# spine, where the incremental router stalled on the overflow (run T10).
 set long_nets [dict create]
-foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 5000 \
-                    -endpoint_path_count 1 -slack_max 0.3] {
+set near_critical {}
+if {$level eq "psw_port"} {
+  set near_critical [find_timing_paths -path_delay max -corner slow -group_path_count 5000 \
+                       -endpoint_path_count 1 -slack_max 0.3]
+}
+foreach path_end $near_critical {
   foreach pin [[$path_end path] pins] {
     if {[$pin is_top_level_port] || ![$pin is_driver]} {
       continue
