@@ -41,6 +41,14 @@ foreach net [$block getNets] {
   dict set signatures [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
 }
 
+# The top routes with the capacities and congestion setting of groute.tcl
+set incremental_options {}
+if {$level eq "psw_top"} {
+  set_global_routing_layer_adjustment Metal2 0.40
+  set_global_routing_layer_adjustment Metal3 0.30
+  set_global_routing_layer_adjustment Metal4-Metal5 0.10
+  set incremental_options -allow_congestion
+}
 global_route -start_incremental
 
 # The tree builder balanced the core clock's branch into the PCLK scan mux
@@ -299,7 +307,7 @@ foreach name [dict keys $touched] {
   }
 }
 puts "eco: [llength $changed_cells] new or resized cells, [dict size $touched] nets to route again"
-global_route -end_incremental
+global_route -end_incremental {*}$incremental_options
 
 set route_options [list -droute_end_iter 64 -output_drc $out_dir/reports/5_3_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_options
