@@ -8,7 +8,8 @@ last stage reached. Up to P05 and T05 that is placement with ideal clocks, so
 hold is the figure before any hold repair. P06 gives the routed and
 extracted figures after the ECO stage, with hold at the slow corner, and T06
 and T07 the timing after the clock tree with the overflow of global routing,
-and T08 the placement timing with the overflow of a global route from placement. Area is
+and T08 the placement timing with the overflow of a global route from placement. T09
+gives the timing after the clock tree, and P07 and T10 the last stage reached. Area is
 the standard-cell area after scan replacement plus the four SRAMs for a
 placed partition, the design area of the final layout for P06, and the design
 area with the four partitions for the top. Overflow is that of global
@@ -31,6 +32,9 @@ P06   psw_port   0d7fdcf     GDS       0.000      0.000       +0.119    0       
 T06   psw_top    0d7fdcf     groute    -0.193     -0.887      +0.071    101,892   --     --            300 um spine; partition clock feeds; not routable (r07)
 T07   psw_top    3654ca0     groute    -2.177     -466.8      -0.010    101,943   --     --            600 um spine; overflow over the partitions, not the spine (r07)
 T08   psw_top    348dcc7     groute    -0.103     -0.915      +0.233    177       --     --            placement only; no buffer on ports wired to a partition (r07)
+P07   psw_port   44768cc     GDS       0.000      0.000       +0.119    0         0      1,120,200     ECO round three on P06's routes; S06 (r08)
+T09   psw_top    4a35047     cts       -0.711     -6.654      +0.074    3,364     --     --            T08 placement; hold cells legalized into channels (r08)
+T10   psw_top    bac5782     route     -0.400     -7.750      +0.056    673       0      --            port-buffer rows, partitions first in the chains; WNS and hold after the tree (r08)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
 P01 and P02 used the first partition constraints, which gave the scheduler
@@ -63,10 +67,24 @@ S03    psw_port   0d7fdcf     SIGNOFF FAIL, 27 passed; failed slack (-0.092 ns g
 S04    psw_port   0d7fdcf     placement, electrical, slack, routing, power, clocks and IR only, with
                               ``--record``: the same slack and capacitance misses as S03; its eight main
                               figures were written to ``runs/signoff.csv``
+S05    psw_port   0d7fdcf     stopped during DRC once ECO round three replaced the layout; lock, design,
+                              size, structure, placement, grid, equiv, crossings, macros, coverage, bench,
+                              parasitics, corners, sdc, LVS and IR had passed
+S06    psw_port   44768cc     SIGNOFF OPEN, 28 passed, open electrical (302.2 fF against 300 fF at one
+                              ``sg13g2_buf_1``); slack passed in every mode and corner (hold +0.038 ns fast),
+                              DRC 0 in 4,372 s, LVS, IR 0.0988%, power 71.5 mW, clock skew 0.440 ns,
+                              gatesim, rtl, mutants 86.7% and 90%; 17 figures written with ``--record``
 =====  =========  ==========  ==============================================================================
 
-The top's ``signoff`` run has not been made, since the top has no routed
-layout.
+S07 was a partial run (``--only``) of the top's routed database of T10,
+before its ECO stage, with a copy of ``signoff/psw_top.toml`` whose
+``files.odb`` named that database. It is no sign-off. It passed placement,
+grid, structure, macros, equivalence, crossings, parasitics, corners and
+routing, and failed antennas (139 nets), electrical (capacitance and slew on
+long spine wires, the worst 1,541 fF against 1,200) and slack: ``gen2``
+setup -3.151 ns on 1,953 endpoints, ``gen1`` setup -0.505 ns, recovery
+-0.191 ns, and ``gen1`` hold -3.951 ns at one synchroniser input (record
+r08). The top's whole ``signoff`` run has not been made.
 
 Function runs
 =============
@@ -93,6 +111,11 @@ F09    b1e27f7     lock, design, bench (working tree)     12 of 12 runs pass aft
 F10    e27386e     partition coverage (working tree)      lines 98.99%, branches 98.56% (342 of 347); top 99.05% and 98.09%
 F11    ddb2095     CI (.ci/run on a clean clone)          function, mutants, coverage of both levels, placement, both gates and their
                                                           planted faults, early sign-off of both levels: 10 passed, about 22 minutes
+                                                          with 4 threads, HOME empty
+F12    4a35047     top lock, design, bench, coverage,     bench passed (21 items); lines 99.05%, branches 98.09%; mutants 28
+                   mutants (working tree)                 of 30 and 14 of 20 in control logic (PASS)
+F13    ab736d4     CI (.ci/run on a clean clone)          function, mutants, coverage of both levels, placement, both gates and their
+                                                          planted faults, early sign-off of both levels: 10 passed, about 28 minutes
                                                           with 4 threads, HOME empty
 =====  ==========  =====================================  ==============================================================
 

@@ -12,17 +12,20 @@ port, and the glitch-free core clock mux. One layout is timed in three modes:
 
 ![Routed partition, run P06: four SRAMs in the corners, logic between them](runs/p06_psw_port_final.png)
 
-**The design is not signed off.** The partition is routed to GDS (run P06).
-Its whole `signoff` run (S03) fails only on setup of one register path and
-one output, by up to 0.092 ns, on one net 1% over its capacitance limit, and
-on the figure record, which had not been written yet (S04 wrote it). DRC,
-LVS, antennas, IR drop, crossings, equivalence, gatesim, coverage and
-mutants pass. The top's global routing overflowed over the partitions in
-runs T06 and T07, because its port buffers stood away from the south-edge
-ports; with no buffer on ports wired straight to a partition, a global route
-of the placed top (T08) leaves 177 edges of overflow (record r07).
-The top has no GDS, so its `signoff` run, the flat timing, the flat
-clock-tree figures and the IR sum have not been run. Every miss stands in
+**The design is not signed off.** The partition is routed to GDS (run P07)
+and its whole `signoff` run S06 ends SIGNOFF OPEN: every check passes except
+one pin 0.7% over its capacitance limit, which stands in `signoff/pending`.
+Setup and hold pass in all three modes at every corner, and DRC, LVS,
+antennas, IR drop, crossings, equivalence, gatesim, coverage and mutants pass.
+The top is placed, clock-tree built and detail-routed with no router
+violation (run T10), but not closed: a partial `signoff` run on the routed
+database before its ECO stage (S07) read -3.15 ns of setup in `gen2`, 139
+antenna violations, capacitance and slew misses on long spine wires, and a
+gen1 hold miss at the REFCLK enable's synchroniser, while routing, grid,
+placement, macros, structure, crossings and equivalence passed (record r08).
+The spine's global routes overflow around its dense middle, and the detours
+cost the timing. The top's GDS, its whole `signoff` run, the flat timing and
+clock-tree figures and the IR sum have not been made. Every miss stands in
 `signoff/pending`.
 
 RTL freeze is declared at commit 60828ff (the RTL is that of 3df87ea). From
@@ -38,50 +41,54 @@ says otherwise.
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Setup, partition, `gen2` | WNS >= 0 | -0.092 ns (1 endpoint), output -0.001 ns | S03, 0d7fdcf | open |
-| Setup, partition, `gen1` | WNS >= 0 | -0.083 ns (output `bus_out_data[106]`) | S03, 0d7fdcf | open |
-| Setup, partition, `shift` | WNS >= 0 | +2.258 ns | S03, 0d7fdcf | met |
-| Hold, partition, every mode at slow, typical and fast | slack >= 0 | +0.038 ns (fast) | S03, 0d7fdcf | met |
-| Slew, capacitance, fanout, partition | Liberty limits | one net at 302.3 fF against 300 | S03, 0d7fdcf | open |
-| DRC, LVS, antennas, routing, partition | no violation | none | S03, 0d7fdcf | met |
-| Static IR drop, partition | 2% (share of 3%) | 0.0975% (1.17 mV) | S03, 0d7fdcf | met |
-| Power, partition, sustained workload | (no limit) | 71.4 mW | S03, 0d7fdcf | recorded |
-| Setup, top, `gen2`, after the clock tree | WNS >= 0 | -0.193 ns (T06, 300 um spine), -2.177 ns (T07, rebuffer chain) | T06 0d7fdcf, T07 3654ca0 | open (not routed) |
-| Top global routing | no overflow | 101,892 edges (T06), 101,943 (T07), 177 from placement (T08) | T06, T07, T08 348dcc7 | open (record r07) |
-| Core clock insertion, block pin to every register, both modes | <= 5.1 ns | partition 1.61 ns in sign-off (S03); top and partition registers met at 4.4 ns (T06) and 4.7 ns (T07) after the top's tree, estimated | S03, T07 | not measured flat |
-| Core clock skew across top and partitions | <= 0.6 ns | partition alone 0.439 ns (S03) | S03 | not measured flat |
-| PCLK insertion and skew within a partition | <= 2.7 ns, <= 0.5 ns | 1.14 to 1.37 ns at the partition pin (view of P06) | P06 | met inside the partition; the top's wire to the pin is not added |
+| Setup, partition, `gen2` and `gen1` | WNS >= 0 | no negative slack at any corner | S06, layout of P07 (44768cc) | met |
+| Setup, partition, `shift` | WNS >= 0 | +2.257 ns | S06 | met |
+| Hold, partition, every mode at slow, typical and fast | slack >= 0 | +0.038 ns (fast) | S06 | met |
+| Slew, capacitance, fanout, partition | Liberty limits | one pin at 302.2 fF against 300 | S06 | open |
+| DRC, LVS, antennas, routing, partition | no violation | none (DRC in 4,372 s) | S06 | met |
+| Static IR drop, partition | 2% (share of 3%) | 0.0988% (1.19 mV) | S06 | met |
+| Power, partition, sustained workload | (no limit) | 71.5 mW | S06 | recorded |
+| Setup, top, `gen2`, after the clock tree | WNS >= 0 | -0.400 ns (TNS -7.75 ns), flow estimate | T10, bac5782 | open |
+| Hold, top, after the clock tree | slack >= 0 | +0.056 ns slow, +0.045 ns fast, flow estimate | T10 | met before routing |
+| Top global routing | no overflow | 673 edges, in the spine's Metal3 and Metal5 | T10 | open |
+| Top detailed routing | no violation | 0 router violations after 7 passes, `routing` passes; 139 antenna nets | T10, S07 | met for routing, open for antennas |
+| Setup, top, routed, before the ECO stage | WNS >= 0 | -3.151 ns `gen2` (1,953 endpoints), -0.505 ns `gen1` | S07 (partial) | open |
+| Hold, top, routed, before the ECO stage | slack >= 0 | -3.951 ns `gen1` at one synchroniser input | S07 (partial) | open |
+| Core clock insertion, block pin to every register, both modes | <= 5.1 ns | partition 1.61 ns alone (S06); the top's tree met the partitions' mean at 4.37 ns (T10, before routing) | S06, T10 | not measured flat |
+| Core clock skew across top and partitions | <= 0.6 ns | partition alone 0.440 ns (S06) | S06 | not measured flat |
+| PCLK insertion and skew within a partition | <= 2.7 ns, <= 0.5 ns | 1.48 ns mean arrival at the slow corner (S06) | S06 | met inside the partition; the top's wire to the pin is not added |
 | Credit gating, one core cycle (R10) | slack >= 0 | +0.067 ns at placement | T05, 3df87ea | not measured after the tree |
-| Sustained egress rate, least of four ports | >= 490 MB/s | 499.3 MB/s | S03 and F09 | met |
-| Gen1 and mixed peer-to-peer rates (no limit) | -- | 248 and 362.7 MB/s | F09, b1e27f7 | recorded |
+| Sustained egress rate, least of four ports | >= 490 MB/s | 499.3 MB/s | S06 and F12 | met |
+| Gen1 and mixed peer-to-peer rates (no limit) | -- | 248 and 362.7 MB/s | F12, 4a35047 | recorded |
 | Grant to egress FIFO write | <= 9 core cycles | 7 cycles by construction (`doc/spec.rst` section 5) | not measured by a run | open |
-| Starting utilization, partition | 56% | 55.8% | P06 (`check-floorplan`, `check-outline`) | met |
+| Starting utilization, partition | 56% | 55.8% | P06 floorplan (`check-floorplan`), F13 | met |
 | Channels between partitions | <= 40 um | 39.84 um each | T07 (`check-outline`) | met |
-| Partition outline | about twice as wide as tall | 1,865.76 by 948.78 um die | P06 | met |
-| Partition cells (estimate 17,000) | size check 1.5 x 34,000 | 27,611 logic cells in the netlist | S03 | within the size check |
-| Scan flush through every chain | every chain shifts | 2 partition chains and 8 top chains pass | gate checks on the final partition and the placed top (T07) | met on those netlists |
-| Four-state reset (Icarus) | no control output unknown | 19 partition and 88 top outputs known | same | met on those netlists |
+| Partition outline | about twice as wide as tall | 1,865.76 by 948.78 um die | P07 | met |
+| Partition cells (estimate 17,000) | size check 1.5 x 34,000 | 27,611 logic cells in the netlist | S06 | within the size check |
+| Scan flush through every chain | every chain shifts | 2 partition chains and 8 top chains pass (4,597 and 2,158 flops) | final partition netlist of P07 with the placed top of T10 | met on those netlists |
+| Four-state reset (Icarus) | no control output unknown | 19 partition and 88 top outputs known | final partition of P06 with the placed top of T07 | met on those netlists |
 | Switch-over, netlist | no loss, no phase under 3.636 ns | testbench passes, shortest phase 3.636 ns | same | met on those netlists |
-| Mutants, partition (all / control) | 85% / 70% | 86.7% / 90% | S03 | met |
-| Coverage, partition lines / branches | 90% / 90% | 98.99% / 98.56% | S03 | met |
+| Mutants, partition (all / control) | 85% / 70% | 86.7% / 90% | S06 | met |
+| Mutants, top (all / control) | 85% / 70% | 93.3% / 70% | F12 | met |
+| Coverage, lines / branches | 90% / 90% | partition 98.99% / 98.56% (S06), top 99.05% / 98.09% (F12) | S06, F12 | met |
 | Murphi models | no error, under 5 min each | both pass (193 s and 97 s) | `make model` at 600aea0 | met |
 
 ## Open items
 
-- The partition misses setup by up to 0.092 ns on two paths and one net is
-  1% over its capacitance limit (S03). The flow's own extraction reads those
-  paths about 0.1 ns better than sign-off, so the ECO stage needs more
-  margin; a third round with 0.2 ns was run but not signed off (record r06).
-- The top is not routed. T08's placement still needs its clock tree, with
-  the rebuffer chains taken out at the top too, then detailed routing and
-  the ECO stage (record r07).
-  Its clock tree meets in the mean, but the top's
-  insertion and the flat skew are not measured, and the top's `signoff` run,
-  `make flat-timing`, `make clock-tree-check` and `make ir-sum` wait for a
-  routed top.
-- The partition's whole run S03 failed its record check because
-  `runs/signoff.csv` had no row; the partial run S04 wrote it, and no whole
-  run has compared against it yet.
+- The top misses timing after routing (S07): the spine's global routes
+  overflow by 673 edges around its dense middle (x = 2,500 to 5,500 um),
+  the detailed router's detours put long wires behind weak gates, and
+  `gen2` reads -3.15 ns. The next floorplan should try a taller spine with
+  a lower placement density and be judged at global routing (record r08).
+- In `gen1` the core tree runs on REFCLK, so the path from the clock root's
+  REFCLK enable synchroniser into `u_cfg`'s two-flop synchroniser is timed
+  as one clock and misses hold by 3.95 ns; it needs its crossing treated in
+  that mode's constraints.
+- The top's ECO stage, fill, GDS, whole `signoff` run, `make flat-timing`,
+  `make clock-tree-check`, `make ir-sum` and `make handoff` have not run on a
+  final top.
+- One partition pin is 0.7% over its capacitance limit (S06); mending it
+  changes the partition's views and so waits for the next top run.
 - Broadcast messages take one egress VC for every destination (design
   review F2) and a link partner may not hold 2048 data credits outstanding
   (F5). Both are open rows of `doc/design_review.rst`.
@@ -104,8 +111,8 @@ It runs `signoff` on the RTL and bench (`lock`, `design`, `bench`, then
 placement, holds the placed partition to the placement gate
 (`check-place-psw_port`) and to the floorplan and scan targets
 (`check-floorplan`), checks that both fail on a planted fault, and runs
-`signoff run --early` on both levels. It passed on a clean clone of ddb2095
-in about 22 minutes with 4 threads (run F11).
+`signoff run --early` on both levels. It passed on a clean clone of ab736d4
+in about 28 minutes with 4 threads (run F13).
 
 `make signoff` rebuilds both levels from RTL to GDS, writes the hand-off
 views, runs `signoff` on each level and then the project's own checks. It
