@@ -167,6 +167,10 @@ macros, structure, crossings and equivalence, and read these misses::
   fail setup/gen1/slow_1p08V_125C: -0.50518 ns (at least 0), u_route.slot_q[0]_reg/Q to u_route.lookup_type_q[2]_reg/D; 4 of 7899 endpoints miss
   fail hold/gen1/slow_1p08V_125C: -3.9509 ns (at least 0), u_clock_root.u_sync_ref.stage2_q_reg/Q to u_cfg.u_sync_ref_active.stage1_q_reg/D
   fail nets: 139 nets break an antenna rule
+  fail slew/gen2/typ_1p20V_25C: 291.16 ps (at most 150), u_cfg.inband_vc_q_reg/CLK; 14 of 3436 pins over
+
+The same run put the mean clock arrival at the top's registers at 4.52 ns
+at the slow corner, and the port registers within 0.10 ns of it.
 
 The worst ``gen2`` path runs through an ``sg13g2_buf_1`` driving 336 fF
 (1.32 ns), an ``sg13g2_o21ai_1`` driving 214 fF (2.49 ns) and three

@@ -80,7 +80,8 @@ S07 was a partial run (``--only``) of the top's routed database of T10,
 before its ECO stage, with a copy of ``signoff/psw_top.toml`` whose
 ``files.odb`` named that database. It is no sign-off. It passed placement,
 grid, structure, macros, equivalence, crossings, parasitics, corners and
-routing, and failed antennas (139 nets), electrical (capacitance and slew on
+routing, and failed clocks (291 ps of clock slew at 14 pins, against 150 at
+the typical corner), antennas (139 nets), electrical (capacitance and slew on
 long spine wires, the worst 1,541 fF against 1,200) and slack: ``gen2``
 setup -3.151 ns on 1,953 endpoints, ``gen1`` setup -0.505 ns, recovery
 -0.191 ns, and ``gen1`` hold -3.951 ns at one synchroniser input (record

@@ -54,7 +54,8 @@ says otherwise.
 | Top detailed routing | no violation | 0 router violations after 7 passes, `routing` passes; 139 antenna nets | T10, S07 | met for routing, open for antennas |
 | Setup, top, routed, before the ECO stage | WNS >= 0 | -3.151 ns `gen2` (1,953 endpoints), -0.505 ns `gen1` | S07 (partial) | open |
 | Hold, top, routed, before the ECO stage | slack >= 0 | -3.951 ns `gen1` at one synchroniser input | S07 (partial) | open |
-| Core clock insertion, block pin to every register, both modes | <= 5.1 ns | partition 1.61 ns alone (S06); the top's tree met the partitions' mean at 4.37 ns (T10, before routing) | S06, T10 | not measured flat |
+| Clock slew, top, typical corner | <= 150 ps | 291 ps at 14 clock pins behind a clock gate | S07 (partial) | open |
+| Core clock insertion, block pin to every register, both modes | <= 5.1 ns | partition 1.61 ns alone (S06); the top's registers 4.52 ns mean on the routed top (S07, partial); the top's tree met the partitions' mean at 4.37 ns before routing (T10) | S06, S07, T10 | not measured flat |
 | Core clock skew across top and partitions | <= 0.6 ns | partition alone 0.440 ns (S06) | S06 | not measured flat |
 | PCLK insertion and skew within a partition | <= 2.7 ns, <= 0.5 ns | 1.48 ns mean arrival at the slow corner (S06) | S06 | met inside the partition; the top's wire to the pin is not added |
 | Credit gating, one core cycle (R10) | slack >= 0 | +0.067 ns at placement | T05, 3df87ea | not measured after the tree |
