@@ -67,9 +67,9 @@ R10  The credit-gating path had 1.0 ns for           high      The fix under tes
      (0.22), skew (0.30), data derate (0.29) and               sit in ``top_sched`` (fdcfe79), and it        (f19c523): gating -5.23 ns. T05
      derate on 4 ns of unshared clock (0.40) add to            evaluates from the next source's heads        (3df87ea): gating +0.067 ns, worst setup
      1.55 ns, which left 30 ps, so the path failed             registered next to it (222 flops, 3df87ea),   -0.062 ns, within 5% of the period. The
-     at 0.6 ns skew or with ordinary repeaters.                so the path runs from registers in one local  top is not routed (T06 overflowed with
-                                                               tree to the grant registers with 1.71 ns of   a 300 um spine, r07), so the path is
-                                                               margin, and the spine wires end at flops      not yet timed flat after routing
+     at 0.6 ns skew or with ordinary repeaters.                so the path runs from registers in one local  top routes in T10 (record r08) but
+                                                               tree to the grant registers with 1.71 ns of   misses setup by 3.15 ns after routing
+                                                               margin, and the spine wires end at flops      (S07, partial), so the path is not met
                                                                (``doc/spec.rst``, section 13.4).
 R11  At 1,680 by 780 um the partition reads 59%      medium    Utilization counts cells after scan           P05 (d0e7afb) placed the partition at     closed
      after scan replacement, which adds about 12%              replacement and the SRAMs. The core is sized  55.9% in 1,774.08 by 888.30 um. The

@@ -1,6 +1,6 @@
-==================================================================
-r08 Partition ECO round three, top port strip and chains (P07, T09)
-==================================================================
+========================================================================
+r08 Partition ECO round three, top port strip and chains (P07, T09, T10)
+========================================================================
 
 Run T09 took the placement of T08 (commit 348dcc7) through the clock tree
 and into global routing, and was stopped there. Its findings changed the
