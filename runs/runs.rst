@@ -118,6 +118,8 @@ F12    4a35047     top lock, design, bench, coverage,     bench passed (21 items
 F13    ab736d4     CI (.ci/run on a clean clone)          function, mutants, coverage of both levels, placement, both gates and their
                                                           planted faults, early sign-off of both levels: 10 passed, about 28 minutes
                                                           with 4 threads, HOME empty
+F14    be93360     CI (.ci/run on a clean clone)          the same ten checks: 10 passed, about 30 minutes with 4 threads, HOME
+                                                          empty
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and

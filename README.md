@@ -112,8 +112,8 @@ It runs `signoff` on the RTL and bench (`lock`, `design`, `bench`, then
 placement, holds the placed partition to the placement gate
 (`check-place-psw_port`) and to the floorplan and scan targets
 (`check-floorplan`), checks that both fail on a planted fault, and runs
-`signoff run --early` on both levels. It passed on a clean clone of ab736d4
-in about 28 minutes with 4 threads (run F13).
+`signoff run --early` on both levels. It passed on a clean clone of be93360
+in about 30 minutes with 4 threads (run F14).
 
 `make signoff` rebuilds both levels from RTL to GDS, writes the hand-off
 views, runs `signoff` on each level and then the project's own checks. It
