@@ -182,6 +182,24 @@ core tree also runs on REFCLK, so the two are timed as one clock with the
 tree's 4 ns between them. It needs the crossing treated in that mode's
 constraints.
 
+The top's ECO stage was started twice. The first attempt stopped at
+``check_placement`` (DPL-0033): 2,747 of the resized cells could not keep
+their padding beside locked neighbours. The top now checks legality without
+the padding (commit b65565f). In the second attempt the slew and capacitance
+pass sized up or buffered 1,555 nets, and sizing moved the flow's extracted
+``gen2`` figure from -1.872 ns (TNS -526 ns) to -0.615 ns, with 19 hold
+buffers::
+
+  eco: 1555 buffers added or sized up on nets over their slew or capacitance limit
+      final |       0 |    1078 |        0 |      0 |   334 |    +0.1% |   -0.615 |      -60.0 |      -27.6 |    152 | u_sched.take_header_hit_q\[10\]_reg/D
+  eco: 2466 new or resized cells, 4824 nets to route again
+
+The incremental global route of those 4,824 nets then ran in the same maze
+router around the spine's overflow for about 10 minutes, and the run was
+stopped there, since the detailed route, fill and GDS behind it could not
+finish within the session. Relieving the spine's congestion comes before
+any further top ECO.
+
 Not run on T10: the end of the ECO stage, fill, GDS, the top's whole ``signoff`` run,
 ``make flat-timing``, ``make clock-tree-check``, ``make ir-sum`` and the
 hand-off views. The scan flush (eight chains), the four-state reset (88

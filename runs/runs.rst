@@ -34,7 +34,7 @@ T07   psw_top    3654ca0     groute    -2.177     -466.8      -0.010    101,943 
 T08   psw_top    348dcc7     groute    -0.103     -0.915      +0.233    177       --     --            placement only; no buffer on ports wired to a partition (r07)
 P07   psw_port   44768cc     GDS       0.000      0.000       +0.119    0         0      1,120,200     ECO round three on P06's routes; S06 (r08)
 T09   psw_top    4a35047     cts       -0.711     -6.654      +0.074    3,364     --     --            T08 placement; hold cells legalized into channels (r08)
-T10   psw_top    bac5782     route     -0.400     -7.750      +0.056    673       0      --            port-buffer rows, partitions first in the chains; WNS and hold after the tree (r08)
+T10   psw_top    bac5782     route     -0.400     -7.750      +0.056    673       0      --            port-buffer rows; WNS, hold after the tree; ECO stopped (r08)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
 P01 and P02 used the first partition constraints, which gave the scheduler

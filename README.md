@@ -24,7 +24,9 @@ antenna violations, capacitance and slew misses on long spine wires, and a
 gen1 hold miss at the REFCLK enable's synchroniser, while routing, grid,
 placement, macros, structure, crossings and equivalence passed (record r08).
 The spine's global routes overflow around its dense middle, and the detours
-cost the timing. The top's GDS, its whole `signoff` run, the flat timing and
+cost the timing. The top's ECO stage sized the top to -0.615 ns in the flow's
+own extraction, then stalled in the incremental global route of 4,824 nets
+and was stopped. The top's GDS, its whole `signoff` run, the flat timing and
 clock-tree figures and the IR sum have not been made. Every miss stands in
 `signoff/pending`.
 
