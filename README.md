@@ -65,7 +65,7 @@ says otherwise.
 | Gen1 and mixed peer-to-peer rates (no limit) | -- | 248 and 362.7 MB/s | F12, 4a35047 | recorded |
 | Grant to egress FIFO write | <= 9 core cycles | 7 cycles by construction (`doc/spec.rst` section 5) | not measured by a run | open |
 | Starting utilization, partition | 56% | 55.8% | P06 floorplan (`check-floorplan`), F13 | met |
-| Channels between partitions | <= 40 um | 39.84 um each | T07 (`check-outline`) | met |
+| Channels between partitions | <= 40 um | 39.84 um each, partitions 18.90 um above the core edge over the port-buffer rows | T10 (`check-outline`, and its planted fault caught) | met |
 | Partition outline | about twice as wide as tall | 1,865.76 by 948.78 um die | P07 | met |
 | Partition cells (estimate 17,000) | size check 1.5 x 34,000 | 27,611 logic cells in the netlist | S06 | within the size check |
 | Scan flush through every chain | every chain shifts | 2 partition chains and 8 top chains pass (4,597 and 2,158 flops) | final partition netlist of P07 with the placed top of T10 | met on those netlists |
