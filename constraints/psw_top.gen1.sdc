@@ -117,3 +117,15 @@ set_max_delay 7.272 -ignore_clock_latency -from [get_clocks CORE_PLL] -to [get_c
 set_max_delay 7.272 -ignore_clock_latency -from [get_clocks REFCLK] -to [get_clocks CORE_PLL]
 set_false_path -hold -from [get_clocks CORE_PLL] -to [get_clocks REFCLK]
 set_false_path -hold -from [get_clocks REFCLK] -to [get_clocks CORE_PLL]
+
+# In this mode the core tree carries REFCLK, so the REFCLK side's enable
+# flop at the clock root and the first stage of u_cfg's copy of it meet on
+# one clock, 4.5 ns of core tree apart (sign-off run S07: hold -3.951 ns).
+# That stage is the first flop of a two-flop synchroniser, read only by its
+# second flop, whose output is the clk_ref_active status bit of a register
+# read; the level changes only at a clock switch. A capture one REFCLK cycle
+# early, or a metastable one, moves the bit's change by at most one cycle,
+# which the synchroniser allows in every mode (doc/spec.rst section 13.10).
+# Setup stays timed.
+set_false_path -hold -from [get_cells u_clock_root.u_sync_ref.stage2_q_reg] \
+  -to [get_cells u_cfg.u_sync_ref_active.stage1_q_reg]

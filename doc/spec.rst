@@ -1219,6 +1219,29 @@ clone at 43985e4. Without the inferred clock gates (run P06) the core is
 1,845.60 by 926.10 um (die 1,865.76 by 948.78 um) at 55.8%, with 568,464 um2
 of cells and 385,067 um2 of SRAMs.
 
+13.10 Clock status synchroniser in ``gen1``
+===========================================
+
+``clk_ref_active`` is the REFCLK side's enable of the glitch-free mux
+(``u_clock_root.u_sync_ref.stage2_q_reg``, on REFCLK ahead of the mux).
+``top_cfg`` reads it through a two-flop synchroniser on the core clock
+(``u_cfg.u_sync_ref_active``, ``psw_sync``), whose first flop is read only
+by the second, and the second only by the register read mux as a status
+bit. In ``gen2`` the two flops are on different clocks and the crossing has
+no hold check (the CORE_PLL/REFCLK pair). In ``gen1`` the core tree carries
+REFCLK, so the crossing is timed as one clock with the core tree's 4.5 ns
+of insertion between launch and capture, and sign-off run S07 read hold
+-3.951 ns there. The ``gen1`` constraints lift hold on this one pair and
+keep setup. The argument: the enable is a level that changes only when the
+clock is switched; a hold miss makes the first flop take the value launched
+on the same REFCLK edge, that is one cycle early, or go metastable, which
+is the case the second flop exists for. Either way the status bit changes at
+most one core cycle earlier than with the hold met, and nothing else
+reads it: the register read returns a status level whose time of change
+this specification does not fix to a cycle. The proof rests on the RTL's
+structure (``rtl/lib/psw_sync.sv``, ``rtl/top/top_cfg.sv``); no formal
+check or bench assertion of the early capture was run.
+
 ------------------------------
 14 Stated limitations
 ------------------------------

@@ -107,7 +107,7 @@ if {$level eq "psw_port"} {
 # extraction read more load than the flow's
 set report $out_dir/reports/5_3_eco_electrical.txt
 set_max_transition 2.25 [current_design]
-set_max_capacitance 0.27 [current_design]
+set_max_capacitance 0.25 [current_design]
 report_check_types -max_slew -max_capacitance -violators > $report
 set file [open $report]
 set nets [dict create]

@@ -43,11 +43,17 @@ insert_buffer -net scan_mode -buffer_cell sg13g2_buf_4 -buffer_name scan_mode_bu
 # a worse slack after repair
 # Routability mode diverged at the top (GPL-0305), whose few spine cells lie
 # among the four partitions, so it serves the partition alone
+# At the top the spine's cells gathered in its middle 3 mm at 40 to 58%
+# (run T10), and the global routes overflowed where the outer ports' nets
+# meet that cluster, so the top's target density is 0.50.
 set modes {}
+set density 0.60
 if {$::env(LEVEL) eq "psw_port"} {
   set modes -routability_driven
+} else {
+  set density 0.50
 }
-global_placement -density 0.60 {*}$modes -pad_left 1 -pad_right 1
+global_placement -density $density {*}$modes -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -74,7 +80,14 @@ report_worst_slack -max
 # Repair, slow and fast corners loaded
 # ----------------------------------------------------------------------------
 
-repair_design -slew_margin 10 -cap_margin 10
+# At the top, weak gates drove up to 336 fF of routed spine wire on the
+# worst paths after routing (sign-off run S07), so no top net keeps a wire
+# over 500 um without a buffer
+if {$::env(LEVEL) eq "psw_top"} {
+  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 500
+} else {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/repair.tcl
 repair_setup 0.05 -placement

@@ -37,8 +37,12 @@ foreach inst [$block getInsts] {
 # Four partitions stand in a row on the south edge with 40 um channels, and
 # the spine above them holds the bus, the scheduler and the clock root. A
 # 600 um spine (run T07) left the same global-route overflow as 300 um (T06),
-# because the overflow lies over the partitions and not in the spine, so the
-# spine stays at 300 um. Three rows below the partitions hold the buffers of
+# because the overflow lay over the partitions and not in the spine. Once
+# that was mended, a 300 um spine (run T10) left 673 edges of overflow in its
+# horizontal layers (Metal3 226, Metal5 446) where the nets of the outer
+# ports meet the dense middle of the spine, and the router's detours there
+# cost about 1.5 ns of setup. The spine is 420 um tall, which gives each
+# horizontal layer 40% more tracks across it. Three rows below the partitions hold the buffers of
 # the transaction-layer ports, and the diodes and delay cells on those nets.
 # Without them such cells were legalized into the channels, up to 967 um
 # from their pins (run T09).
@@ -47,7 +51,7 @@ set partition_width  [expr {[$partition getWidth] / double($dbu)}]
 set partition_height [expr {[$partition getHeight] / double($dbu)}]
 
 set channel     40.0
-set spine       300.0
+set spine       420.0
 set margin_x    20.16
 set margin_y    11.34
 set row_height  3.78
