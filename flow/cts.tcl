@@ -40,7 +40,14 @@ if {$level eq "psw_top"} {
 clock_tree_synthesis {*}$tree_options
 attach_macro_clocks $detached 8
 set_propagated_clock [all_clocks]
-repair_clock_nets
+# At the top a leaf of the tree behind a clock gate in top_cfg drove a sink
+# 900 um away (310 fF of wire, 291 ps of slew at the typical corner against
+# 150 ps in sign-off run S07), so no top clock wire runs over 300 um
+if {$level eq "psw_top"} {
+  repair_clock_nets -max_wire_length 300
+} else {
+  repair_clock_nets
+}
 if {$level eq "psw_top"} {
   source $::env(FLOW_DIR)/psw_top/clock_balance.tcl
 }
