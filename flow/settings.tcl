@@ -13,6 +13,13 @@ set_dont_use {
   sg13g2_fill_* sg13g2_decap_*
 }
 
+# At the top, repair's fanout buffers of sg13g2_buf_1 drove up to 336 fF of
+# routed spine wire, 1.3 ns a stage, on the worst setup and recovery paths
+# (sign-off run S07), so the top's repair starts from sg13g2_buf_2
+if {$::env(LEVEL) eq "psw_top"} {
+  set_dont_use sg13g2_buf_1
+}
+
 # ----------------------------------------------------------------------------
 # Wire parasitics
 # ----------------------------------------------------------------------------
