@@ -116,9 +116,7 @@ foreach {west east} {u_port0 u_port1 u_port1 u_port2 u_port2 u_port3} {
 
 # The placer pulls the first merge registers to the centre, where their loads
 # are, which doubles the wire from the ports. Each group is held to a box,
-# and other cells may share it. The box is 300 by 200 um: at the top's
-# target density of 0.50 the group did not fit a box 120 um tall, and global
-# placement diverged (GPL-0302, GPL-0305).
+# and other cells may share it.
 proc guide {name pattern x_min y_min x_max y_max} {
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType INCLUSIVE
@@ -143,7 +141,7 @@ set spine_south [expr {[[[$block findInst u_port0] getBBox] yMax] / double($dbu)
 foreach {name west east} {first_merge_a u_port0 u_port1 first_merge_b u_port2 u_port3} {
   set channel [expr {([[[$block findInst $west] getBBox] xMax] + [[[$block findInst $east] getBBox] xMin]) / 2.0 / $dbu}]
   set pattern "u_bus.[string map {first_merge_ first_} $name]_*_reg"
-  guide $name $pattern [expr {$channel - 150.0}] $spine_south [expr {$channel + 150.0}] [expr {$spine_south + 200.0}]
+  guide $name $pattern [expr {$channel - 150.0}] $spine_south [expr {$channel + 150.0}] [expr {$spine_south + 120.0}]
 }
 
 # ----------------------------------------------------------------------------
