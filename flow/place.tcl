@@ -43,14 +43,17 @@ insert_buffer -net scan_mode -buffer_cell sg13g2_buf_4 -buffer_name scan_mode_bu
 # a worse slack after repair
 # Routability mode diverged at the top (GPL-0305), whose few spine cells lie
 # among the four partitions, so it serves the partition alone
-# A target density of 0.50 or 0.40 at the top made the placer give the
-# first-merge guides a negative density (GPL-0302) and diverge (GPL-0305),
-# so both levels place at 0.60
+# At the top the spine's cells gathered in its middle 3 mm at 40 to 58%
+# (run T10), and the global routes overflowed where the outer ports' nets
+# meet that cluster, so the top's target density is 0.50
 set modes {}
+set density 0.60
 if {$::env(LEVEL) eq "psw_port"} {
   set modes -routability_driven
+} else {
+  set density 0.50
 }
-global_placement -density 0.60 {*}$modes -pad_left 1 -pad_right 1
+global_placement -density $density {*}$modes -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -95,20 +95,15 @@ foreach port {0 1 2 3} {
   [$block findInst u_port$port] setPlacementStatus FIRM
 }
 
-cut_rows -halo_width_x $halo -halo_width_y $halo
-
-# The channels between the partitions hold no cells. With the spine spread
+# The channels between the partitions hold no rows. With the spine spread
 # out, the placer put first-merge cells into the rows of the 40 um channels,
 # where the global router has no capacity beside the partitions' edges, and
-# 1,700 edges of overflow stood there (scratch trial at placement). A hard
-# placement blockage fills each channel from the port-buffer strip up to the
-# partitions' top edge and halo.
-foreach {west east} {u_port0 u_port1 u_port1 u_port2 u_port2 u_port3} {
-  set west_box [[$block findInst $west] getBBox]
-  set east_box [[$block findInst $east] getBBox]
-  odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] \
-    [expr {[$west_box yMax] + round($halo * $dbu)}]
-}
+# 1,700 edges of overflow stood there (scratch trial at placement). Rows are
+# cut 20 um either side of each partition, which empties the channels and
+# leaves the port-buffer strip below the partitions whole. Placement
+# blockages in the channels made the global placer give the first-merge
+# guides a negative density and diverge (GPL-0302, GPL-0305).
+cut_rows -halo_width_x [expr {$channel / 2.0}] -halo_width_y $halo
 
 # ----------------------------------------------------------------------------
 # Placement guides
