@@ -95,15 +95,60 @@ foreach port {0 1 2 3} {
   [$block findInst u_port$port] setPlacementStatus FIRM
 }
 
-# The channels between the partitions hold no rows. With the spine spread
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# The channels between the partitions hold no logic. With the spine spread
 # out, the placer put first-merge cells into the rows of the 40 um channels,
 # where the global router has no capacity beside the partitions' edges, and
-# 1,700 edges of overflow stood there (scratch trial at placement). Rows are
-# cut 20 um either side of each partition, which empties the channels and
-# leaves the port-buffer strip below the partitions whole. Placement
-# blockages in the channels made the global placer give the first-merge
-# guides a negative density and diverge (GPL-0302, GPL-0305).
-cut_rows -halo_width_x [expr {$channel / 2.0}] -halo_width_y $halo
+# 1,700 edges of overflow stood there (scratch trial at placement). Placement
+# blockages there made global placement give the first-merge guides a
+# negative density and diverge (GPL-0302, GPL-0305), and rows cut 20 um from
+# the partitions stopped check_placement (a vector range error), so the
+# channels' rows are filled here with fixed filler cells.
+set fillers {}
+foreach name {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} {
+  set master [[ord::get_db] findMaster $name]
+  lappend fillers [list $master [$master getWidth]]
+}
+set channel_fillers 0
+foreach {west east} {u_port0 u_port1 u_port1 u_port2 u_port2 u_port3} {
+  set x_min [[[$block findInst $west] getBBox] xMax]
+  set x_max [[[$block findInst $east] getBBox] xMin]
+  set y_min [[[$block findInst $west] getBBox] yMin]
+  set y_max [[[$block findInst $west] getBBox] yMax]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y_min || [$box yMax] > $y_max + round($halo * $dbu)} {
+      continue
+    }
+    if {[$box xMax] <= $x_min || [$box xMin] >= $x_max} {
+      continue
+    }
+    set x [expr {max([$box xMin], $x_min)}]
+    set end [expr {min([$box xMax], $x_max)}]
+    set orient [$row getOrient]
+    while {$x < $end} {
+      set placed 0
+      foreach filler $fillers {
+        lassign $filler master width
+        if {$x + $width <= $end} {
+          set inst [odb::dbInst_create $block $master channel_fill_$channel_fillers]
+          $inst setOrient $orient
+          $inst setLocation $x [$box yMin]
+          $inst setPlacementStatus FIRM
+          incr channel_fillers
+          set x [expr {$x + $width}]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        break
+      }
+    }
+  }
+}
+puts "floorplan: $channel_fillers filler cells fill the channels' rows"
 
 # ----------------------------------------------------------------------------
 # Placement guides
