@@ -187,11 +187,13 @@ layer, which is about 3.2 routing tracks of 0.48 um.
 The four partitions lie in a row along the top's south edge, ``u_port0`` in
 the west, with channels of 39.84 um between them (the partition pitch is
 rounded down to the 0.48 um grid). The row is 4 x 1,865.76 + 3 x 39.84 =
-7,582.56 um wide, and the spine above the partitions is 300 um tall. The
-partitions stand 18.90 um above the core's south edge, over three rows and a
-5 um halo, which hold the buffers, boundary diodes and delay cells of the
-transaction-layer ports. The top core is 7,583.04 by 1,270.08 um and its
-outline 7,623.36 by 1,292.76 um (run T10).
+7,582.56 um wide, and the spine above the partitions is 420 um tall (300 um
+up to run T10, whose global routes overflowed in the spine's horizontal
+layers; record r09). The partitions stand 18.90 um above the core's south
+edge, over three rows and a 5 um halo, which hold the buffers, boundary
+diodes and delay cells of the transaction-layer ports. The channels' rows
+hold fixed filler cells and no logic. The top core is 7,583.04 by
+1,391.04 um and its outline 7,623.36 by 1,413.72 um (run T11).
 
 The spine carries the slot bus, the scheduler interface and the top's logic:
 ``top_sched``, ``top_route`` and ``top_cfg`` at the centre, the first merge

@@ -35,6 +35,7 @@ T08   psw_top    348dcc7     groute    -0.103     -0.915      +0.233    177     
 P07   psw_port   44768cc     GDS       0.000      0.000       +0.119    0         0      1,120,200     ECO round three on P06's routes; S06 (r08)
 T09   psw_top    4a35047     cts       -0.711     -6.654      +0.074    3,364     --     --            T08 placement; hold cells legalized into channels (r08)
 T10   psw_top    bac5782     route     -0.400     -7.750      +0.056    673       0      --            port-buffer rows; WNS, hold after the tree; ECO stopped (r08)
+P08   psw_port   8d7b128     GDS       0.000      0.000       +0.120    0         0      1,120,361     ECO with 250 fF capacitance margin on P06's routes; S08 (r09)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
 P01 and P02 used the first partition constraints, which gave the scheduler
@@ -74,6 +75,11 @@ S06    psw_port   44768cc     SIGNOFF OPEN, 28 passed, open electrical (302.2 fF
                               ``sg13g2_buf_1``); slack passed in every mode and corner (hold +0.038 ns fast),
                               DRC 0 in 4,372 s, LVS, IR 0.0988%, power 71.5 mW, clock skew 0.440 ns,
                               gatesim, rtl, mutants 86.7% and 90%; 17 figures written with ``--record``
+S08    psw_port   8d7b128     SIGNOFF PASS, 30 passed (frozen, rebuilt, levels and faults not applicable);
+                              setup met in every mode and corner, hold +0.038 ns (fast), shift setup
+                              +2.255 ns, DRC 0 in 4,858 s, LVS, IR 0.100% (1.2 mV), power 71.5 mW, clock
+                              skew 0.441 ns, latency 1.61 ns, mutants 86.7% and 90%, coverage 98.99% and
+                              98.56% (record r09)
 =====  =========  ==========  ==============================================================================
 
 S07 was a partial run (``--only``) of the top's routed database of T10,

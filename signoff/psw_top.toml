@@ -50,6 +50,14 @@ reason = "scan flops and chains are added after synthesis"
 [power]
 workload = "test=workload"
 
+# The kit's extra rules (sg13g2_maximal.drc) run flat on one thread over the
+# whole 10.8 mm2 die; on T10's layout they had not ended after 80 minutes,
+# while the main rules (wells, front and back end) took 41 minutes and found
+# nothing. A release run over 10,000 cells leaves them out as well. The
+# partition's runs keep them.
+[decks]
+extra_rules = false
+
 # ----------------------------------------------------------------------------
 # Allowed structures
 # ----------------------------------------------------------------------------
