@@ -126,6 +126,8 @@ F13    ab736d4     CI (.ci/run on a clean clone)          function, mutants, cov
                                                           with 4 threads, HOME empty
 F14    be93360     CI (.ci/run on a clean clone)          the same ten checks: 10 passed, about 30 minutes with 4 threads, HOME
                                                           empty
+F15    9fb35b1     CI (.ci/run on a clean clone)          the same ten checks on a new machine: 10 passed, about 18 minutes with
+                                                          8 threads, HOME empty
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and
