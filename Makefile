@@ -37,9 +37,10 @@ early: early-psw_port early-psw_top
 
 # The partition is the main level, so CI takes it through global placement.
 # Coverage joined at RTL freeze.
-ci: function mutants coverage place-psw_port check-place-psw_port check-place-fault check-floorplan check-floorplan-fault early
-	@echo "ci: function, mutants, coverage of both levels, placement, placement gate and its fault, floorplan check and its fault, early sign-off of both levels"
-	@echo "ci: 10 passed, 0 failed"
+ci: function mutants coverage grant-latency grant-latency-fault place-psw_port check-place-psw_port check-place-fault \
+    check-floorplan check-floorplan-fault early
+	@echo "ci: function, mutants, coverage of both levels, grant latency and its fault, placement, placement gate and its fault, floorplan check and its fault, early sign-off of both levels"
+	@echo "ci: 12 passed, 0 failed"
 
 clean:
 	rm -rf build/*

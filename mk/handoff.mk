@@ -58,4 +58,4 @@ signoff-psw_top: $(BUILD_DIR)/psw_top/6_final.gds $(TOP_BLOCK_VIEWS) signoff-psw
 	signoff run signoff/psw_top.toml -j $(FLOW_THREADS)
 
 signoff: handoff signoff-psw_port signoff-psw_top
-	$(MAKE) gate-checks flat-timing clock-tree-check ir-sum check-outline check-floorplan
+	$(MAKE) gate-checks grant-latency flat-timing clock-tree-check ir-sum check-outline check-floorplan

@@ -128,6 +128,9 @@ F14    be93360     CI (.ci/run on a clean clone)          the same ten checks: 1
                                                           empty
 F15    9fb35b1     CI (.ci/run on a clean clone)          the same ten checks on a new machine: 10 passed, about 18 minutes with
                                                           8 threads, HOME empty
+F16    9fb35b1     top lock, design, bench, coverage;     bench passed (21 items); lines 99.05%, branches 98.09%; grant to
+                   ``make grant-latency`` and its fault   egress FIFO write 7 cycles on all 13,605 lines of the twelve runs,
+                   (working tree)                         and the planted 6-cycle limit failed every run
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and

@@ -63,7 +63,7 @@ says otherwise.
 | Credit gating, one core cycle (R10) | slack >= 0 | +0.067 ns at placement | T05, 3df87ea | not measured after the tree |
 | Sustained egress rate, least of four ports | >= 490 MB/s | 499.3 MB/s | S06 and F12 | met |
 | Gen1 and mixed peer-to-peer rates (no limit) | -- | 248 and 362.7 MB/s | F12, 4a35047 | recorded |
-| Grant to egress FIFO write | <= 9 core cycles | 7 cycles by construction (`doc/spec.rst` section 5) | not measured by a run | open |
+| Grant to egress FIFO write | <= 9 core cycles | 7 cycles on each of 13,605 lines, all twelve bench runs | F16, RTL of 9fb35b1 (`make grant-latency`) | met |
 | Starting utilization, partition | 56% | 55.8% | P06 floorplan (`check-floorplan`), F13 | met |
 | Channels between partitions | <= 40 um | 39.84 um each, partitions 18.90 um above the core edge over the port-buffer rows | T10 (`check-outline`, and its planted fault caught) | met |
 | Partition outline | about twice as wide as tall | 1,865.76 by 948.78 um die | P07 | met |
@@ -110,12 +110,13 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff` on the RTL and bench (`lock`, `design`, `bench`, then
-`mutants` and the coverage of both levels), takes the partition through
-placement, holds the placed partition to the placement gate
-(`check-place-psw_port`) and to the floorplan and scan targets
-(`check-floorplan`), checks that both fail on a planted fault, and runs
-`signoff run --early` on both levels. It passed on a clean clone of be93360
-in about 30 minutes with 4 threads (run F14).
+`mutants` and the coverage of both levels), measures the grant latency on the
+RTL (`grant-latency`), takes the partition through placement, holds the
+placed partition to the placement gate (`check-place-psw_port`) and to the
+floorplan and scan targets (`check-floorplan`), checks that the latency
+check and both gates fail on a planted fault, and runs `signoff run --early`
+on both levels. It passed on a clean clone of be93360 in about 30 minutes
+with 4 threads (run F14), before the grant latency check was added.
 
 `make signoff` rebuilds both levels from RTL to GDS, writes the hand-off
 views, runs `signoff` on each level and then the project's own checks. It
@@ -128,6 +129,7 @@ takes several hours and runs outside CI. Other targets are listed below.
 | `make abstract-psw_port` | the partition's LEF and Liberty views, one corner per session |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and constraints of both levels in `build/handoff/` |
 | `make gate-checks` | scan flush through every chain, four-state reset (Icarus) and clock switch-over on the netlists |
+| `make grant-latency` | slot grant to egress FIFO write in every bench run on the RTL, with a monitor bound into `psw_top` |
 | `make flat-timing`, `clock-tree-check` | flat timing of the whole hierarchy, core and PCLK insertion and skew |
 | `make ir-sum`, `check-outline` | the two levels' IR drops added, channel widths and the partition's utilization |
 | `make model` | the two Murphi models (outside CI, about five minutes) |
@@ -146,7 +148,7 @@ The folders are listed below.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, with the SRAM, synchroniser and clock-cell wrappers in `rtl/lib/` |
-| `tb/`, `model/`, `tests/cases/` | testbench, Python reference model and the case tables it generates; `tb/gate/` holds the netlist simulations |
+| `tb/`, `model/`, `tests/cases/` | testbench, Python reference model and the case tables it generates; `tb/gate/` holds the netlist simulations and `tb/latency/` the grant latency monitor |
 | `model/murphi/` | Murphi models of the ordering, credit and scheduler protocol |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `mk/`, `scripts/` | Yosys and OpenROAD scripts by stage, make fragments, Python and Tcl checks |
