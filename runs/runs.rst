@@ -36,6 +36,7 @@ P07   psw_port   44768cc     GDS       0.000      0.000       +0.119    0       
 T09   psw_top    4a35047     cts       -0.711     -6.654      +0.074    3,364     --     --            T08 placement; hold cells legalized into channels (r08)
 T10   psw_top    bac5782     route     -0.400     -7.750      +0.056    673       0      --            port-buffer rows; WNS, hold after the tree; ECO stopped (r08)
 P08   psw_port   8d7b128     GDS       0.000      0.000       +0.120    0         0      1,120,361     ECO with 250 fF capacitance margin on P06's routes; S08 (r09)
+P09   psw_port   9fb35b1     GDS       0.000      0.000       +0.121    0         0      1,120,178     clean rebuild from RTL on a new machine, 8 threads; S10 (r10)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
 P01 and P02 used the first partition constraints, which gave the scheduler
