@@ -107,3 +107,16 @@ repair had reached +0.053 ns before it. The worst paths after the tree and
 at global routing are no longer wires but logic depth in ``top_route``: from
 ``u_route.lookup_addr_q`` through about 30 gates of address comparison to
 ``u_route.route_rsp_vc_reg`` (7.8 ns of logic at global routing).
+
+Detailed routing of T11 ended with no violation after nine passes in 76
+minutes on 10 threads. The count stayed at 49 for passes six to eight, in one
+area of the spine near x = 3,000 to 3,200 um and y = 1,000 to 1,100 um, and
+162 nets had antenna violations. The ECO stage read -2.055 ns (TNS -777 ns)
+on the extracted routes, worst at the enable of a clock gate in
+``top_sched``, and sizing brought the flow's figure to -0.703 ns on 189
+endpoints (worst ``u_sched.cfg_vc[1]``), with 292 nets buffered or sized for
+slew and capacitance and 2 hold buffers. Its detailed route of 2,495 nets was
+in its first pass (5,644 violations) when the machine was replaced. That
+ended T11 and sign-off run S09 on T11's routed database, and every
+database and log of the build was lost. The figures above were read from
+T11's logs while it ran.

@@ -36,6 +36,7 @@ P07   psw_port   44768cc     GDS       0.000      0.000       +0.119    0       
 T09   psw_top    4a35047     cts       -0.711     -6.654      +0.074    3,364     --     --            T08 placement; hold cells legalized into channels (r08)
 T10   psw_top    bac5782     route     -0.400     -7.750      +0.056    673       0      --            port-buffer rows; WNS, hold after the tree; ECO stopped (r08)
 P08   psw_port   8d7b128     GDS       0.000      0.000       +0.120    0         0      1,120,361     ECO with 250 fF capacitance margin on P06's routes; S08 (r09)
+T11   psw_top    944e5b9     route     -1.137     -291.1      +0.150    45        0      --            420 um spine, filled channels; WNS, hold at global route; ECO stopped (r09)
 P09   psw_port   9fb35b1     GDS       0.000      0.000       +0.121    0         0      1,120,178     clean rebuild from RTL on a new machine, 8 threads; S10 (r10)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
@@ -81,6 +82,13 @@ S08    psw_port   8d7b128     SIGNOFF PASS, 30 passed (frozen, rebuilt, levels a
                               +2.255 ns, DRC 0 in 4,858 s, LVS, IR 0.100% (1.2 mV), power 71.5 mW, clock
                               skew 0.441 ns, latency 1.61 ns, mutants 86.7% and 90%, coverage 98.99% and
                               98.56% (record r09)
+S09    psw_top    944e5b9     whole run on T11's routed database before its ECO stage, stopped unfinished
+                              when the machine was replaced; no result was kept
+S10    psw_port   9fb35b1     SIGNOFF PASS, 30 passed on P09 (frozen, rebuilt, levels and faults not
+                              applicable); setup met in every mode and corner, hold +0.037 ns (fast), shift
+                              setup +2.255 ns, DRC 0 in 3,575 s, LVS, IR 0.098% (1.18 mV), power 71.5 mW,
+                              clock skew 0.442 ns, latency 1.62 ns, mutants 86.7% and 90%, coverage 98.99%
+                              and 98.56% (record r10)
 =====  =========  ==========  ==============================================================================
 
 S07 was a partial run (``--only``) of the top's routed database of T10,

@@ -43,13 +43,13 @@ says otherwise.
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Setup, partition, `gen2` and `gen1` | WNS >= 0 | no negative slack at any corner | S06, layout of P07 (44768cc) | met |
-| Setup, partition, `shift` | WNS >= 0 | +2.257 ns | S06 | met |
-| Hold, partition, every mode at slow, typical and fast | slack >= 0 | +0.038 ns (fast) | S06 | met |
-| Slew, capacitance, fanout, partition | Liberty limits | one pin at 302.2 fF against 300 | S06 | open |
-| DRC, LVS, antennas, routing, partition | no violation | none (DRC in 4,372 s) | S06 | met |
-| Static IR drop, partition | 2% (share of 3%) | 0.0988% (1.19 mV) | S06 | met |
-| Power, partition, sustained workload | (no limit) | 71.5 mW | S06 | recorded |
+| Setup, partition, `gen2` and `gen1` | WNS >= 0 | no negative slack at any corner | S10, layout of P09 (9fb35b1) | met |
+| Setup, partition, `shift` | WNS >= 0 | +2.255 ns | S10 | met |
+| Hold, partition, every mode at slow, typical and fast | slack >= 0 | +0.037 ns (fast) | S10 | met |
+| Slew, capacitance, fanout, partition | Liberty limits | no violation | S10 | met |
+| DRC, LVS, antennas, routing, partition | no violation | none (DRC in 3,575 s) | S10 | met |
+| Static IR drop, partition | 2% (share of 3%) | 0.098% (1.18 mV) | S10 | met |
+| Power, partition, sustained workload | (no limit) | 71.5 mW | S10 | recorded |
 | Setup, top, `gen2`, after the clock tree | WNS >= 0 | -0.400 ns (TNS -7.75 ns), flow estimate | T10, bac5782 | open |
 | Hold, top, after the clock tree | slack >= 0 | +0.056 ns slow, +0.045 ns fast, flow estimate | T10 | met before routing |
 | Top global routing | no overflow | 673 edges, in the spine's Metal3 and Metal5 | T10 | open |
@@ -61,19 +61,19 @@ says otherwise.
 | Core clock skew across top and partitions | <= 0.6 ns | partition alone 0.440 ns (S06) | S06 | not measured flat |
 | PCLK insertion and skew within a partition | <= 2.7 ns, <= 0.5 ns | 1.48 ns mean arrival at the slow corner (S06) | S06 | met inside the partition; the top's wire to the pin is not added |
 | Credit gating, one core cycle (R10) | slack >= 0 | +0.067 ns at placement | T05, 3df87ea | not measured after the tree |
-| Sustained egress rate, least of four ports | >= 490 MB/s | 499.3 MB/s | S06 and F12 | met |
+| Sustained egress rate, least of four ports | >= 490 MB/s | 499.3 MB/s | S10 and F16 | met |
 | Gen1 and mixed peer-to-peer rates (no limit) | -- | 248 and 362.7 MB/s | F12, 4a35047 | recorded |
 | Grant to egress FIFO write | <= 9 core cycles | 7 cycles on each of 13,605 lines, all twelve bench runs | F16, RTL of 9fb35b1 (`make grant-latency`) | met |
 | Starting utilization, partition | 56% | 55.8% | P06 floorplan (`check-floorplan`), F13 | met |
 | Channels between partitions | <= 40 um | 39.84 um each, partitions 18.90 um above the core edge over the port-buffer rows | T10 (`check-outline`, and its planted fault caught) | met |
-| Partition outline | about twice as wide as tall | 1,865.76 by 948.78 um die | P07 | met |
-| Partition cells (estimate 17,000) | size check 1.5 x 34,000 | 27,611 logic cells in the netlist | S06 | within the size check |
+| Partition outline | about twice as wide as tall | 1,865.76 by 948.78 um die | P09, S10 | met |
+| Partition cells (estimate 17,000) | size check 1.5 x 34,000 | 27,611 logic cells in the netlist | S10 | within the size check |
 | Scan flush through every chain | every chain shifts | 2 partition chains and 8 top chains pass (4,597 and 2,158 flops) | final partition netlist of P07 with the placed top of T10 | met on those netlists |
 | Four-state reset (Icarus) | no control output unknown | 19 partition and 88 top outputs known | final partition of P06 with the placed top of T07 | met on those netlists |
 | Switch-over, netlist | no loss, no phase under 3.636 ns | testbench passes, shortest phase 3.636 ns | same | met on those netlists |
-| Mutants, partition (all / control) | 85% / 70% | 86.7% / 90% | S06 | met |
+| Mutants, partition (all / control) | 85% / 70% | 86.7% / 90% | S10 | met |
 | Mutants, top (all / control) | 85% / 70% | 93.3% / 70% | F12 | met |
-| Coverage, lines / branches | 90% / 90% | partition 98.99% / 98.56% (S06), top 99.05% / 98.09% (F12) | S06, F12 | met |
+| Coverage, lines / branches | 90% / 90% | partition 98.99% / 98.56% (S10), top 99.05% / 98.09% (F16) | S10, F16 | met |
 | Murphi models | no error, under 5 min each | both pass (193 s and 97 s) | `make model` at 600aea0 | met |
 
 ## Open items
