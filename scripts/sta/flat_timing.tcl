@@ -16,6 +16,18 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
+# Credit-gating path into the slot grant registers
+set grant_registers [get_pins -quiet {u_sched.grant_*_reg/D}]
+if {[llength $grant_registers] == 0} {
+  puts "flat_timing: FAIL $mode $corner no slot grant register input u_sched.grant_*_reg/D in the netlist"
+  exit 1
+}
+set gating_report $out_dir/credit_gating.$mode.$corner.txt
+report_checks -path_delay max -to $grant_registers -format full_clock_expanded > $gating_report
+set gating_path [lindex [find_timing_paths -path_delay max -to $grant_registers] 0]
+puts [format "note: credit gating %s %s setup slack %.3f ns at %s" $mode $corner \
+  [get_property $gating_path slack] [get_full_name [get_property $gating_path endpoint]]]
+
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------

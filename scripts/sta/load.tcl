@@ -78,3 +78,15 @@ if {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""} {
 
 read_cleanly read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# The top's constraints see no path between the core clocks and PCLK, which
+# meet only inside the partitions. Their crossings get the partition's own
+# bound of one core period and no hold check.
+foreach core_clock [get_clocks -quiet {CORE_PLL REFCLK}] {
+  foreach port_clock [get_clocks -quiet {PCLK*}] {
+    set_max_delay 7.272 -ignore_clock_latency -from $core_clock -to $port_clock
+    set_max_delay 7.272 -ignore_clock_latency -from $port_clock -to $core_clock
+    set_false_path -hold -from $core_clock -to $port_clock
+    set_false_path -hold -from $port_clock -to $core_clock
+  }
+}
