@@ -43,6 +43,9 @@ def drops(report, path, level):
         match = FIGURE.match(key)
         if not match:
             continue
+        # A check's own figures carry their value in a record
+        if isinstance(value, dict) and "value" in value:
+            value = value["value"]
         if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value) or value < 0:
             fail(f"{level}: {key} = {value!r} in {path} is not a drop in percent")
         found[match.group("net") or "*"] = float(value)
