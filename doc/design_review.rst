@@ -15,8 +15,8 @@ Every finding is listed below with its failing case, its severity, the fix now
 in ``doc/spec.rst``, and the run that shows the fix. A row is closed only
 where that run has passed. Bench results are those of the RTL at commit
 b1414ac, or at 347be03 where that commit is named (``doc/spec.rst``, section
-15.2). The netlists have not yet been
-simulated, so every bench result is of the RTL.
+15.2). Those results are of the RTL, and the final netlists of both levels
+pass the bench in sign-off's ``gatesim`` check (S10, S11).
 
 ===  ==============================================  ========  ============================================  ========================================  ======
 ID   Failing case                                    Severity  Fix, or the reason for none                   Test or run                               Status
@@ -65,17 +65,20 @@ R9   A core reset alone cleared the credits          high      Limits and consum
 R10  The credit-gating path had 1.0 ns for           high      The fix under test takes the partitions and   Top placement at slow in ``gen2``         open
      overhead. Scan flop setup (0.34), uncertainty             the spine off the path. The credit counters   (``doc/spec.rst``, section 13.4). T02
      (0.22), skew (0.30), data derate (0.29) and               sit in ``top_sched`` (fdcfe79), and it        (f19c523): gating -5.23 ns. T05
-     derate on 4 ns of unshared clock (0.40) add to            evaluates from the next source's heads        (3df87ea): gating +0.067 ns, worst setup
-     1.55 ns, which left 30 ps, so the path failed             registered next to it (222 flops, 3df87ea),   -0.062 ns, within 5% of the period. The
-     at 0.6 ns skew or with ordinary repeaters.                so the path runs from registers in one local  top routes in T10 (record r08) but
-                                                               tree to the grant registers with 1.71 ns of   misses setup by 3.15 ns after routing
-                                                               margin, and the spine wires end at flops      (S07, partial), so the path is not met
-                                                               (``doc/spec.rst``, section 13.4).
+     derate on 4 ns of unshared clock (0.40) add to            evaluates from the next source's heads        (3df87ea): gating +0.067 ns. Flat timing
+     1.55 ns, which left 30 ps, so the path failed             registered next to it (222 flops, 3df87ea),   of the routed top without its ECO stage
+     at 0.6 ns skew or with ordinary repeaters.                so the path runs from registers in one local  (S11, T12): -1.557 ns at
+                                                               tree to the grant registers with 1.71 ns of   ``u_sched.grant_dest[1]``, behind an
+                                                               margin, and the spine wires end at flops      ``sg13g2_o21ai_1`` driving a long wire
+                                                               (``doc/spec.rst``, section 13.4).             (1.73 ns)
 R11  At 1,680 by 780 um the partition reads 59%      medium    Utilization counts cells after scan           P05 (d0e7afb) placed the partition at     closed
      after scan replacement, which adds about 12%              replacement and the SRAMs. The core is sized  55.9% in 1,774.08 by 888.30 um. The
      of cell area after the core was sized.                    at 56% and an aspect ratio of 2               floorplan check (``make
                                                                (``doc/spec.rst``, section 13.9).             check-floorplan``, 56 +/- 1%) passed on
-                                                                                                             it in CI at 43985e4
+                                                                                                             it in CI at 43985e4. The rebuilt
+                                                                                                             partition of P09 reads 55.8% in
+                                                                                                             ``check-outline`` on T12's placed top
+                                                                                                             and in CI (F17)
 C1   A one-cycle ``pN_rst_n`` pulse while a TLP to   high      The core side clears only when the scheduler  bench ``port_reset`` passed at b1414ac:   closed
      port N is still on the bus. The core side                 reports ``grant_idle``, which waits until     short resets of a port while TLPs to it
      clears the egress FIFO, and the TLP's last                the last line to or from the port left the    are in the bus pipeline

@@ -9,7 +9,8 @@ hold is the figure before any hold repair. P06 gives the routed and
 extracted figures after the ECO stage, with hold at the slow corner, and T06
 and T07 the timing after the clock tree with the overflow of global routing,
 and T08 the placement timing with the overflow of a global route from placement. T09
-gives the timing after the clock tree, and P07 and T10 the last stage reached. Area is
+gives the timing after the clock tree, and P07 and T10 the last stage reached. T12 gives
+sign-off's timing of its routed database (S11). Area is
 the standard-cell area after scan replacement plus the four SRAMs for a
 placed partition, the design area of the final layout for P06, and the design
 area with the four partitions for the top. Overflow is that of global
@@ -38,6 +39,7 @@ T10   psw_top    bac5782     route     -0.400     -7.750      +0.056    673     
 P08   psw_port   8d7b128     GDS       0.000      0.000       +0.120    0         0      1,120,361     ECO with 250 fF capacitance margin on P06's routes; S08 (r09)
 T11   psw_top    944e5b9     route     -1.137     -291.1      +0.150    45        0      --            420 um spine, filled channels; WNS, hold at global route; ECO stopped (r09)
 P09   psw_port   9fb35b1     GDS       0.000      0.000       +0.121    0         0      1,120,178     clean rebuild from RTL on a new machine, 8 threads; S10 (r10)
+T12   psw_top    9fb35b1     route     -3.506     -1,589      +0.0015   31        0      7,721,401     rebuild on P09; ECO route stopped at 749; timing from S11 (r10)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
 P01 and P02 used the first partition constraints, which gave the scheduler
@@ -89,6 +91,12 @@ S10    psw_port   9fb35b1     SIGNOFF PASS, 30 passed on P09 (frozen, rebuilt, l
                               setup +2.255 ns, DRC 0 in 3,575 s, LVS, IR 0.098% (1.18 mV), power 71.5 mW,
                               clock skew 0.442 ns, latency 1.62 ns, mutants 86.7% and 90%, coverage 98.99%
                               and 98.56% (record r10)
+S11    psw_top    9fb35b1     whole run of a copy of ``signoff/psw_top.toml`` on T12's routed database
+                              without its ECO stage (final.tcl and gds.sh on ``5_2_route.odb``): SIGNOFF
+                              FAIL, 27 passed; failed slack (setup -3.506 ns ``gen2``, -0.860 ns ``gen1``),
+                              electrical (166 slew, 3 capacitance), antenna (166 nets) and record; DRC 0
+                              (main deck) in 1,691 s, LVS, IR 0.165%, hold +0.0015 ns (fast), clocks,
+                              crossings, equiv, gatesim, power 342.6 mW, mutants 93.3% and 70% (record r10)
 =====  =========  ==========  ==============================================================================
 
 S07 was a partial run (``--only``) of the top's routed database of T10,
@@ -140,6 +148,8 @@ F15    9fb35b1     CI (.ci/run on a clean clone)          the same ten checks on
 F16    9fb35b1     top lock, design, bench, coverage;     bench passed (21 items); lines 99.05%, branches 98.09%; grant to
                    ``make grant-latency`` and its fault   egress FIFO write 7 cycles on all 13,605 lines of the twelve runs,
                    (working tree)                         and the planted 6-cycle limit failed every run
+F17    da28af1     CI (.ci/run on a clean clone)          the ten checks and the grant latency with its fault: 12 passed, about
+                                                          19 minutes with 8 threads, HOME empty
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and

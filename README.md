@@ -10,25 +10,26 @@ port, and the glitch-free core clock mux. One layout is timed in three modes:
 `gen2` (CORE_PLL at 137.5 MHz), `gen1` (REFCLK at 100 MHz) and `shift`
 (SCAN_CLK at 25 MHz).
 
-![Routed partition, run P06: four SRAMs in the corners, logic between them](runs/p06_psw_port_final.png)
+![Routed top, run T12: four partitions along the south edge, the spine above them](runs/t12_psw_top_route.png)
 
-**The design is not signed off.** The partition is routed to GDS (run P07)
-and its whole `signoff` run S06 ends SIGNOFF OPEN: every check passes except
-one pin 0.7% over its capacitance limit, which stands in `signoff/pending`.
-Setup and hold pass in all three modes at every corner, and DRC, LVS,
-antennas, IR drop, crossings, equivalence, gatesim, coverage and mutants pass.
-The top is placed, clock-tree built and detail-routed with no router
-violation (run T10), but not closed: a partial `signoff` run on the routed
-database before its ECO stage (S07) read -3.15 ns of setup in `gen2`, 139
-antenna violations, capacitance and slew misses on long spine wires, and a
-gen1 hold miss at the REFCLK enable's synchroniser, while routing, grid,
-placement, macros, structure, crossings and equivalence passed (record r08).
-The spine's global routes overflow around its dense middle, and the detours
-cost the timing. The top's ECO stage sized the top to -0.615 ns in the flow's
-own extraction, then stalled in the incremental global route of 4,824 nets
-and was stopped. The top's GDS, its whole `signoff` run, the flat timing and
-clock-tree figures and the IR sum have not been made. Every miss stands in
-`signoff/pending`.
+**The design is not signed off.** The partition was rebuilt from RTL by
+`make` (run P09), and its whole `signoff` run S10 ends SIGNOFF PASS: setup
+and hold pass in all three modes at every corner, and DRC, LVS, antennas, IR
+drop, electrical limits, crossings, equivalence, gatesim, coverage and
+mutants pass. The top is placed, its clock tree built and detail-routed with
+no router violation (run T12), but its ECO stage did not finish. The
+detailed route of the 2,490 nets that the ECO changed stood at 749
+violations after 15 passes and was stopped. The whole check list of
+`signoff` was run on the routed top without the ECO (S11, a copy of
+`signoff/psw_top.toml` that names that database). It ends SIGNOFF FAIL
+with 27 checks passing, among them DRC, LVS, IR drop, hold in every mode,
+clocks, crossings, equivalence, gatesim, coverage and mutants. It fails setup
+(-3.51 ns in `gen2` and -0.86 ns in `gen1`, worst in the route lookup), slew
+and capacitance on long spine wires and 166 antenna nets, which are the
+ECO stage's work. Flat timing of the whole hierarchy, the flat clock-tree
+figures, the IR sum, the scan flush, the four-state reset and the
+switch-over test ran on that layout. Every miss stands in `signoff/pending`
+(record r10).
 
 RTL freeze is declared at commit 60828ff (the RTL is that of 3df87ea). From
 then on CI also runs coverage, and an RTL change needs a reason from a report,
@@ -50,48 +51,54 @@ says otherwise.
 | DRC, LVS, antennas, routing, partition | no violation | none (DRC in 3,575 s) | S10 | met |
 | Static IR drop, partition | 2% (share of 3%) | 0.098% (1.18 mV) | S10 | met |
 | Power, partition, sustained workload | (no limit) | 71.5 mW | S10 | recorded |
-| Setup, top, `gen2`, after the clock tree | WNS >= 0 | -0.400 ns (TNS -7.75 ns), flow estimate | T10, bac5782 | open |
-| Hold, top, after the clock tree | slack >= 0 | +0.056 ns slow, +0.045 ns fast, flow estimate | T10 | met before routing |
-| Top global routing | no overflow | 673 edges, in the spine's Metal3 and Metal5 | T10 | open |
-| Top detailed routing | no violation | 0 router violations after 7 passes, `routing` passes; 139 antenna nets | T10, S07 | met for routing, open for antennas |
-| Setup, top, routed, before the ECO stage | WNS >= 0 | -3.151 ns `gen2` (1,953 endpoints), -0.505 ns `gen1` | S07 (partial) | open |
-| Hold, top, routed, before the ECO stage | slack >= 0 | -3.951 ns `gen1` at one synchroniser input | S07 (partial) | open |
-| Clock slew, top, typical corner | <= 150 ps | 291 ps at 14 clock pins behind a clock gate | S07 (partial) | open |
-| Core clock insertion, block pin to every register, both modes | <= 5.1 ns | partition 1.61 ns alone (S06); the top's registers 4.52 ns mean on the routed top (S07, partial); the top's tree met the partitions' mean at 4.37 ns before routing (T10) | S06, S07, T10 | not measured flat |
-| Core clock skew across top and partitions | <= 0.6 ns | partition alone 0.440 ns (S06) | S06 | not measured flat |
-| PCLK insertion and skew within a partition | <= 2.7 ns, <= 0.5 ns | 1.48 ns mean arrival at the slow corner (S06) | S06 | met inside the partition; the top's wire to the pin is not added |
-| Credit gating, one core cycle (R10) | slack >= 0 | +0.067 ns at placement | T05, 3df87ea | not measured after the tree |
+| Top global routing | no overflow | 31 edges (Metal3 12, Metal4 1, Metal5 18) | T12, 9fb35b1 | open |
+| DRC, LVS, routing, antennas, top | no violation | DRC 0 (main deck), LVS and `routing` pass; 166 antenna nets | T12, S11 | open for antennas |
+| Setup, top, routed, without the ECO stage | WNS >= 0 | -3.506 ns `gen2` (1,773 endpoints), -0.860 ns `gen1`, `shift` +0.448 ns | S11, layout of T12 | open |
+| Hold, top, every mode at slow, typical and fast | slack >= 0 | +0.0015 ns (fast, `gen1`) | S11 | met |
+| Slew, capacitance, top | Liberty limits | 166 pins over the slew limit (worst 4.785 ns), 3 over capacitance (worst 364.1 fF) | S11 | open |
+| Flat timing, both levels in one session | WNS >= 0 | setup -3.613 ns `gen2`, -0.967 ns `gen1`, `shift` +0.143 ns; hold +0.013 ns (fast) | `make flat-timing` on S10 and S11 | open |
+| Static IR drop, both levels added | <= 3% | 0.26% (partition 0.10%, top 0.16%) | `make ir-sum` on S10 and S11 | met |
+| Power, top with four partitions, sustained workload | (no limit) | 342.6 mW | S11 | recorded |
+| Clock slew, top | <= 150 ps at typical | `clocks` passes (clock slew figure 134.5 ps) | S11 | met |
+| Core clock insertion, block pin to every register, both modes | <= 5.1 ns | 5.671 ns `gen2`, 5.660 ns `gen1` (latest `u_sched.grant_idle[3]`, behind a clock gate) | `make clock-tree-check` on S10 and S11 | open |
+| Core clock skew across top and partitions | <= 0.6 ns | 1.415 ns over 18,556 sinks in both modes | `make clock-tree-check` on S10 and S11 | open |
+| PCLK insertion and skew within a partition | <= 2.7 ns, <= 0.5 ns | 1.645 ns and 0.205 ns, from the top's PCLK ports | `make clock-tree-check` on S10 and S11 | met |
+| Credit gating, one core cycle (R10) | slack >= 0 | -1.557 ns flat at `u_sched.grant_dest[1]`, routed without the ECO stage | `make flat-timing` on S11 | open |
 | Sustained egress rate, least of four ports | >= 490 MB/s | 499.3 MB/s | S10 and F16 | met |
 | Gen1 and mixed peer-to-peer rates (no limit) | -- | 248 and 362.7 MB/s | F12, 4a35047 | recorded |
 | Grant to egress FIFO write | <= 9 core cycles | 7 cycles on each of 13,605 lines, all twelve bench runs | F16, RTL of 9fb35b1 (`make grant-latency`) | met |
-| Starting utilization, partition | 56% | 55.8% | P06 floorplan (`check-floorplan`), F13 | met |
-| Channels between partitions | <= 40 um | 39.84 um each, partitions 18.90 um above the core edge over the port-buffer rows | T10 (`check-outline`, and its planted fault caught) | met |
+| Starting utilization, partition | 56% | 55.8% | `check-floorplan` in CI (F17), `check-outline` on T12 | met |
+| Channels between partitions | <= 40 um | 39.84 um each, partitions 18.90 um above the core edge over the port-buffer rows | T12 (`check-outline`, and its planted fault caught) | met |
 | Partition outline | about twice as wide as tall | 1,865.76 by 948.78 um die | P09, S10 | met |
 | Partition cells (estimate 17,000) | size check 1.5 x 34,000 | 27,611 logic cells in the netlist | S10 | within the size check |
-| Scan flush through every chain | every chain shifts | 2 partition chains and 8 top chains pass (4,597 and 2,158 flops) | final partition netlist of P07 with the placed top of T10 | met on those netlists |
-| Four-state reset (Icarus) | no control output unknown | 19 partition and 88 top outputs known | final partition of P06 with the placed top of T07 | met on those netlists |
-| Switch-over, netlist | no loss, no phase under 3.636 ns | testbench passes, shortest phase 3.636 ns | same | met on those netlists |
+| Scan flush through every chain | every chain shifts | 2 partition chains (3,742 and 2,158 flops) and 8 top chains (4,597 and 2,158) pass | final netlists of P09 and T12 (without the ECO stage) | met |
+| Four-state reset (Icarus) | no control output unknown | 19 partition and 88 top outputs known | same netlists | met |
+| Switch-over, netlist | no loss, no phase under 3.636 ns | testbench passes, shortest phase 3.636 ns | same netlists | met |
 | Mutants, partition (all / control) | 85% / 70% | 86.7% / 90% | S10 | met |
-| Mutants, top (all / control) | 85% / 70% | 93.3% / 70% | F12 | met |
-| Coverage, lines / branches | 90% / 90% | partition 98.99% / 98.56% (S10), top 99.05% / 98.09% (F16) | S10, F16 | met |
+| Mutants, top (all / control) | 85% / 70% | 93.3% / 70% | S11 | met |
+| Coverage, lines / branches | 90% / 90% | partition 98.99% / 98.56% (S10), top 99.05% / 98.09% (S11) | S10, S11 | met |
 | Murphi models | no error, under 5 min each | both pass (193 s and 97 s) | `make model` at 600aea0 | met |
 
 ## Open items
 
-- The top misses timing after routing (S07): the spine's global routes
-  overflow by 673 edges around its dense middle (x = 2,500 to 5,500 um),
-  the detailed router's detours put long wires behind weak gates, and
-  `gen2` reads -3.15 ns. The next floorplan should try a taller spine with
-  a lower placement density and be judged at global routing (record r08).
-- In `gen1` the core tree runs on REFCLK, so the path from the clock root's
-  REFCLK enable synchroniser into `u_cfg`'s two-flop synchroniser is timed
-  as one clock and misses hold by 3.95 ns; it needs its crossing treated in
-  that mode's constraints.
-- The top's ECO stage, fill, GDS, whole `signoff` run, `make flat-timing`,
-  `make clock-tree-check`, `make ir-sum` and `make handoff` have not run on a
-  final top.
-- One partition pin is 0.7% over its capacitance limit (S06); mending it
-  changes the partition's views and so waits for the next top run.
+- The top's ECO stage does not finish. Its detailed route of 2,490 changed
+  nets fell from 23,051 violations to 749 in 15 passes (80 minutes on 12
+  threads) and was stopped, so `make gds-psw_top` does not yet end and
+  `signoff/psw_top.toml`, which names the flow's final database, has no run.
+  The ECO's legalisation moved some new cells up to 131 um. The next step is
+  to find where the router's violations sit and to hold the ECO's new cells
+  near their nets (record r10).
+- The top misses setup on the routed database without the ECO stage (S11):
+  -3.51 ns in `gen2` and -0.86 ns in `gen1`. The worst paths are the route
+  lookup, whose compare logic and response registers lie up to 1.3 mm apart
+  in the spine, the credit-gating path into `u_sched.grant_dest`, and the
+  enables of the scheduler's clock gates, which the tree reaches 1.7 ns
+  before their launching registers. The ECO's sizing reached -0.768 ns in
+  the flow's own extraction, which reads about 0.7 ns better than sign-off
+  on these paths.
+- Slew and capacitance on 166 spine pins and 166 antenna nets (S11) wait for
+  the ECO stage.
+- `make handoff` has not run, since it needs the top's final database.
 - Broadcast messages take one egress VC for every destination (design
   review F2) and a link partner may not hold 2048 data credits outstanding
   (F5). Both are open rows of `doc/design_review.rst`.
@@ -115,8 +122,8 @@ RTL (`grant-latency`), takes the partition through placement, holds the
 placed partition to the placement gate (`check-place-psw_port`) and to the
 floorplan and scan targets (`check-floorplan`), checks that the latency
 check and both gates fail on a planted fault, and runs `signoff run --early`
-on both levels. It passed on a clean clone of be93360 in about 30 minutes
-with 4 threads (run F14), before the grant latency check was added.
+on both levels. It passed on a clean clone of da28af1 in about 19 minutes
+with 8 threads and an empty HOME (run F17).
 
 `make signoff` rebuilds both levels from RTL to GDS, writes the hand-off
 views, runs `signoff` on each level and then the project's own checks. It
