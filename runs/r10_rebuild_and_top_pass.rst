@@ -114,11 +114,25 @@ slowly::
 
 The run was stopped after 15 passes and 80 minutes on 12 threads, since at
 that rate the ECO and its antenna rounds would not have ended in time for a
-sign-off run. The router's report is written only at its end, so where the
-violations lay was not seen. The ECO's legalisation had moved some new cells
-up to 131 um (``max displacement 130.8 u``) while every unchanged cell was
-locked, which leaves wires of their old places across the new cells. That is
-the first thing to look at.
+sign-off run. The router's report is written only at its end, so the same
+ECO stage was run again in scratch on T12's routed database with the router
+held to four passes and no antenna rounds. It repeated T12's figures exactly
+(-0.768 ns, 1,109 cells, 2,490 nets, 23,051 violations in the first pass)
+and ended at 1,952 violations, which lie as follows::
+
+  types   Short 1834, Metal Spacing 110, Recheck 6, Cut Short 2
+  layers  Metal3 1106, Metal2 673, Metal4 158, Metal5 13
+  tiles   (2750, 750) 719, (3000, 750) 467, (2500, 750) 396, (3250, 750) 102
+  sources inst:u_port1 in 1,247 of them
+
+Nearly all lie from x = 2,500 to 3,500 um and y = 740 to 967 um, inside the
+outline of ``u_port1`` below the spine's dense middle, and two thirds are
+shorts against the partition's own obstructions. The ECO's incremental
+global route, which allows congestion at the top, has led rerouted spine
+nets across the partition, where the detailed router cannot go. The main
+detailed route had no such violation. Routing the ECO's nets without
+allowing congestion over the partitions, or with the partitions' area
+blocked in the incremental global route, is the next step.
 
 Sign-off run S11
 ================

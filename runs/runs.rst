@@ -150,6 +150,8 @@ F16    9fb35b1     top lock, design, bench, coverage;     bench passed (21 items
                    (working tree)                         and the planted 6-cycle limit failed every run
 F17    da28af1     CI (.ci/run on a clean clone)          the ten checks and the grant latency with its fault: 12 passed, about
                                                           19 minutes with 8 threads, HOME empty
+F18    4918688     CI (.ci/run on a clean clone)          the same twelve checks: 12 passed, about 19 minutes with 8 threads, HOME
+                                                          empty
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and

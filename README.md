@@ -85,9 +85,10 @@ says otherwise.
   nets fell from 23,051 violations to 749 in 15 passes (80 minutes on 12
   threads) and was stopped, so `make gds-psw_top` does not yet end and
   `signoff/psw_top.toml`, which names the flow's final database, has no run.
-  The ECO's legalisation moved some new cells up to 131 um. The next step is
-  to find where the router's violations sit and to hold the ECO's new cells
-  near their nets (record r10).
+  A shortened repeat of the stage put 1,247 of its 1,952 remaining
+  violations against `u_port1`'s obstructions below the spine's dense
+  middle, where the incremental global route, which allows congestion at the
+  top, had led rerouted nets across the partition (record r10).
 - The top misses setup on the routed database without the ECO stage (S11):
   -3.51 ns in `gen2` and -0.86 ns in `gen1`. The worst paths are the route
   lookup, whose compare logic and response registers lie up to 1.3 mm apart
@@ -122,8 +123,8 @@ RTL (`grant-latency`), takes the partition through placement, holds the
 placed partition to the placement gate (`check-place-psw_port`) and to the
 floorplan and scan targets (`check-floorplan`), checks that the latency
 check and both gates fail on a planted fault, and runs `signoff run --early`
-on both levels. It passed on a clean clone of da28af1 in about 19 minutes
-with 8 threads and an empty HOME (run F17).
+on both levels. It passed on a clean clone of 4918688 in about 19 minutes
+with 8 threads and an empty HOME (run F18).
 
 `make signoff` rebuilds both levels from RTL to GDS, writes the hand-off
 views, runs `signoff` on each level and then the project's own checks. It
