@@ -1,6 +1,6 @@
-=====================================================================
+=========================================================================
 r09 Partition sign-off pass, taller spine and emptied channels (P08, T11)
-=====================================================================
+=========================================================================
 
 Partition, run P08 and sign-off run S08
 =======================================

@@ -1,6 +1,6 @@
-=====================================================================
-r10 Rebuild from RTL, grant latency and the top's first GDS (P09, T12)
-=====================================================================
+=========================================================================
+r10 Rebuild from RTL, grant latency and the top's sign-off run (P09, T12)
+=========================================================================
 
 The build machine was replaced while T11 was in its ECO stage, and every
 database under ``build/`` was lost. Both levels were therefore built again
