@@ -127,11 +127,11 @@ and ended at 1,952 violations, which lie as follows::
 
 Nearly all lie from x = 2,500 to 3,500 um and y = 740 to 967 um, inside the
 outline of ``u_port1`` below the spine's dense middle, and two thirds are
-shorts against the partition's own obstructions. The main detailed route
-had no such violation. This points to the ECO's incremental global route,
-which allows congestion at the top, leading rerouted spine nets across the
-partition, where the detailed router cannot go. The route guides themselves
-were not inspected. Routing the ECO's nets without
+shorts against the partition's own obstructions. No cell of the ECO lies
+inside the partition's outline, so these are top wires run across it, and
+the main detailed route had no such violation. The rerouted nets' guides
+from the incremental global route are the next thing to inspect. Both the
+main and the incremental global route allow congestion at the top. Routing the ECO's nets without
 allowing congestion over the partitions, or with the partitions' area
 blocked in the incremental global route, is the next step.
 

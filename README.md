@@ -87,9 +87,9 @@ says otherwise.
   `signoff/psw_top.toml`, which names the flow's final database, has no run.
   A shortened repeat of the stage put 1,247 of its 1,952 remaining
   violations against `u_port1`'s obstructions below the spine's dense
-  middle. That points to the incremental global route, which allows
-  congestion at the top, leading rerouted nets across the partition; the
-  route guides were not inspected (record r10).
+  middle. No new cell lies inside the partition, so these are top wires run
+  across it, and the incremental global route's guides are the next thing to
+  inspect (record r10).
 - The top misses setup on the routed database without the ECO stage (S11):
   -3.51 ns in `gen2` and -0.86 ns in `gen1`. The worst paths are the route
   lookup, whose compare logic and response registers lie up to 1.3 mm apart
