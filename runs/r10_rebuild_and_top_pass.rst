@@ -134,8 +134,9 @@ from the incremental global route are the next thing to inspect. Both the
 main and the incremental global route allow congestion at the top. The
 shorts against ``u_port1`` involve only 29 nets, among them
 ``bus_out_data[220]``, ``bus_out_data[236]``, ``bus_out_last[3]`` and nets of
-buffers that repair and the ECO added, so they are nets that end at the
-partition's north pins and reach as far as 240 um into its outline. Routing the ECO's nets without
+buffers that repair and the ECO added. The bus nets end at the
+partition's north pins, and the shorts reach as far as 240 um into its
+outline. Routing the ECO's nets without
 allowing congestion over the partitions, or with the partitions' area
 blocked in the incremental global route, is the next step.
 
