@@ -45,6 +45,10 @@ psw_port_TOP_SCRIPTS :=
 psw_top_TOP_SCRIPTS  := flow/psw_top/antenna_cells.tcl
 psw_port_CTS_SCRIPTS :=
 psw_top_CTS_SCRIPTS  := flow/psw_top/clock_balance.tcl
+# The partition repairs and routes its ECO incrementally; the top routes again
+# from scratch after its repairs (flow/psw_top/eco.tcl)
+psw_port_ECO_SCRIPTS := flow/eco.tcl
+psw_top_ECO_SCRIPTS  := flow/psw_top/eco.tcl flow/psw_top/reroute.tcl
 psw_top_VIEWS  := $(BUILD_DIR)/psw_port/views
 SYNTH_SCRIPTS  := flow/synth.tcl flow/abc.script
 LAYOUT_SCRIPTS := flow/kit.tcl flow/settings.tcl
@@ -127,13 +131,15 @@ $(BUILD_DIR)/$(1)/5_2_route.odb: $(BUILD_DIR)/$(1)/stamps/route
 	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/5_2_route.log flow/droute.tcl
 
 $(BUILD_DIR)/$(1)/stamps/eco: $(BUILD_DIR)/$(1)/5_2_route.odb FORCE
-	@$$(STAMP) $$@ $(BUILD_DIR)/$(1)/5_2_route.odb flow/extract.tcl flow/eco.tcl $$(LAYOUT_SCRIPTS) $$($(1)_SDC)
+	@$$(STAMP) $$@ $(BUILD_DIR)/$(1)/5_2_route.odb flow/extract.tcl $$($(1)_ECO_SCRIPTS) $$(LAYOUT_SCRIPTS) $$($(1)_SDC)
 
 $(BUILD_DIR)/$(1)/5_3_eco.odb: $(BUILD_DIR)/$(1)/stamps/eco
 	$$(call FLOW_ENV,$(1)) STAGE=5_2_route $(if $(filter psw_top,$(1)),BLOCK_VIEWS=$$(psw_top_VIEWS)) \
 	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/5_3_extract.log flow/extract.tcl
 	$$(call FLOW_ENV,$(1)) SDC_FILE=$$($(1)_SDC) $(if $(filter psw_top,$(1)),BLOCK_VIEWS=$$(psw_top_VIEWS)) \
-	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/5_3_eco.log flow/eco.tcl
+	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/5_3_eco.log $$(firstword $$($(1)_ECO_SCRIPTS))
+	$(if $(filter psw_top,$(1)),$$(call FLOW_ENV,$(1)) BLOCK_VIEWS=$$(psw_top_VIEWS) \
+	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/5_3_reroute.log flow/psw_top/reroute.tcl)
 
 $(BUILD_DIR)/$(1)/stamps/final: $(BUILD_DIR)/$(1)/5_3_eco.odb FORCE
 	@$$(STAMP) $$@ $(BUILD_DIR)/$(1)/5_3_eco.odb flow/final.tcl $$(LAYOUT_SCRIPTS) $$($(1)_SDC)
