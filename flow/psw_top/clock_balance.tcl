@@ -7,9 +7,9 @@
 # tree, 4.0 ns from the pin, and balanced nothing against the latency inside
 # the partitions. The partition pins are therefore taken off before the tree
 # is built, and each gets a repeater chain of its own from the clock root.
-# Repeaters are then added at the head of whichever side arrives early,
-# until the top's registers and the partitions' registers meet. The
-# partition's own latency comes from its view (its clock tree path arcs).
+# The top's branches and the partitions' feeds are then delayed until every
+# register of both levels lies in one window. The partition's own latency
+# comes from its view (its clock tree path arcs).
 
 # The merge-register guides serve global placement only. Detailed placement
 # after the tree crashed in its group pass (placeGroups), so the guides are
@@ -36,23 +36,6 @@ proc worst_arrival {pin} {
   return $worst
 }
 
-proc mean_arrival {pins} {
-  sta::worst_slack -max
-  set total 0.0
-  set count 0
-  foreach pin $pins {
-    set arrival [worst_arrival $pin]
-    if {$arrival ne ""} {
-      set total [expr {$total + $arrival}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    error "clock balance: no arrival at any of [llength $pins] clock pins"
-  }
-  return [expr {$total / $count}]
-}
-
 proc partition_latency {view} {
   set file [open $view]
   set text [read $file]
@@ -67,7 +50,7 @@ proc partition_latency {view} {
     }
     lappend values $value
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0 * 1e-9}]
+  return [lmap value $values {expr {$value * 1e-9}}]
 }
 
 proc place_buffer {block master name x y} {
@@ -80,7 +63,7 @@ proc place_buffer {block master name x y} {
 set block    [ord::get_db_block]
 set buffer   [[ord::get_db] findMaster sg13g2_buf_16]
 set microns  [$block getDbUnitsPerMicron]
-set latency  [partition_latency $::env(BLOCK_VIEWS)/psw_port_slow.lib]
+lassign [partition_latency $::env(BLOCK_VIEWS)/psw_port_slow.lib] latency_min latency_max
 set root_net [$block findNet core_clk]
 
 # ----------------------------------------------------------------------------
@@ -91,6 +74,20 @@ set root_net [$block findNet core_clk]
 # sized up here
 [$block findInst u_clock_root.u_clock_or.u_cell] swapMaster [[ord::get_db] findMaster sg13g2_or2_2]
 [$block findInst u_clock_root.u_scan_mux.u_cell] swapMaster [[ord::get_db] findMaster sg13g2_mux2_2]
+
+# The mux still drove the five branch heads over up to 300 um of wire
+# (226 fF, 0.72 ns of slew and 1.0 ns to the next stage at slow in S11), so a
+# strong buffer beside it now drives the root net
+set mux [$block findInst u_clock_root.u_scan_mux.u_cell]
+set mux_box [$mux getBBox]
+set root_buffer [place_buffer $block $buffer clock_root_buffer [$mux_box xMax] [$mux_box yMin]]
+set mux_net [odb::dbNet_create $block core_clk_mux]
+$mux_net setSigType CLOCK
+set mux_output [$mux findITerm X]
+$mux_output disconnect
+$mux_output connect $mux_net
+[$root_buffer findITerm A] connect $mux_net
+[$root_buffer findITerm X] connect $root_net
 
 # ----------------------------------------------------------------------------
 # Partition feeds
@@ -140,15 +137,6 @@ foreach pin [all_registers -clock CORE_PLL -clock_pins] {
 }
 set partition_pins [lmap entry $partition_clocks {get_pins [[[lindex $entry 0] getInst] getName]/core_clk}]
 
-# The top's tree hangs on the root through its first buffer, which a
-# repeater can delay without touching the feeds
-set tree_inputs {}
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal] && ![string match "*_clock_feed_*" [[$iterm getInst] getName]]} {
-    lappend tree_inputs [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  }
-}
-
 # The feeds differ in length, so the early ones are first delayed to the
 # latest partition pin
 set feed_of [dict create]
@@ -176,34 +164,176 @@ for {set round 0} {$round < 20} {incr round} {
   }
 }
 
-set step 0
-while {$step < 40} {
-  estimate_parasitics -placement
-  set register_mean  [mean_arrival $registers]
-  set partition_mean [expr {[mean_arrival $partition_pins] + $latency}]
-  set gap [expr {$partition_mean - $register_mean}]
-  puts [format "clock balance %2d: top registers %.3f ns, partition registers %.3f ns" \
-    $step [expr {$register_mean * 1e9}] [expr {$partition_mean * 1e9}]]
-  if {abs($gap) < 0.06e-9} {
-    break
+# ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+
+# The tree builder left the top's sinks from 4.15 to 5.51 ns after the pin
+# (T12, extracted), with the clock gates' branches early, while the
+# partitions' registers sat at 5.0 to 5.3 ns. Every branch of the top is
+# brought to within 0.45 ns of the latest sink of either level. The delay
+# each branch needs is put as high in the tree as its neighbours allow,
+# as chains of small buffers, and a clock gate's branch is delayed ahead of
+# the gate, which also gives its enable more of the cycle.
+proc is_clock_node {inst} {
+  return [string match "sg13g2_buf_*" [[$inst getMaster] getName]]
+}
+
+proc is_clock_gate {inst} {
+  return [string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]]
+}
+
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
   }
-  if {$gap > 0} {
-    insert_buffer -load_pins $tree_inputs -buffer_cell sg13g2_buf_16 \
-      -buffer_name clock_balance_tree_$step -net_name clock_balance_tree_net_$step
-    # The new repeater now drives the tree, and the next one goes ahead of it
-    set tree_inputs {}
-    foreach iterm [[$block findNet core_clk] getITerms] {
-      set name [[$iterm getInst] getName]
-      if {[$iterm isInputSignal] && [string match "clock_balance_tree_*" $name]} {
-        lappend tree_inputs [get_pins $name/A]
+  return ""
+}
+
+# Parent of a tree node, up to the first buffer below the root net
+proc tree_parent {inst root_net} {
+  set input [clock_input $inst]
+  if {$input eq "NULL" || [$input getNet] eq "NULL" || [$input getNet] eq $root_net} {
+    return ""
+  }
+  set parent [driver_of [$input getNet]]
+  if {$parent eq "" || !([is_clock_node $parent] || [is_clock_gate $parent])} {
+    return ""
+  }
+  return $parent
+}
+
+proc branch_means {registers} {
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  set sinks [dict create]
+  foreach pin $registers {
+    set leaf [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+    if {$leaf eq "" || !([is_clock_node $leaf] || [is_clock_gate $leaf])} {
+      continue
+    }
+    set arrival [worst_arrival $pin]
+    if {$arrival ne ""} {
+      dict lappend sinks [$leaf getName] $arrival
+    }
+  }
+  set means [dict create]
+  dict for {name arrivals} $sinks {
+    dict set means $name [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $means
+}
+
+proc delay_node {inst seconds tag} {
+  set stages [expr {int(round($seconds / 0.1e-9))}]
+  set name [$inst getName]
+  set pin [get_pins $name/[[[clock_input $inst] getMTerm] getName]]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 \
+      -buffer_name ${name}_delay_${tag}_$stage -net_name ${name}_delay_${tag}_net_$stage
+  }
+  return $stages
+}
+
+# A buffer or gate that drives registers and further tree nodes could only
+# be delayed with its whole subtree, so its registers first get a leaf
+# buffer of their own
+set loads [dict create]
+foreach pin $registers {
+  set leaf [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+  if {$leaf ne "" && ([is_clock_node $leaf] || [is_clock_gate $leaf])} {
+    dict lappend loads [$leaf getName] $pin
+  }
+}
+set split 0
+dict for {name pins} $loads {
+  set nodes 0
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && ([is_clock_node [$load getInst]] || [is_clock_gate [$load getInst]])} {
+        incr nodes
       }
     }
-  } else {
-    foreach head $feed_heads {
-      set name [$head getName]
-      insert_buffer -net $name -buffer_cell sg13g2_buf_16 \
-        -buffer_name ${name}_delay_$step -net_name ${name}_delay_net_$step
+  }
+  if {$nodes > 0} {
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 \
+      -buffer_name ${name}_leaf -net_name ${name}_leaf_net
+    incr split
+  }
+}
+puts "branch balance: $split shared buffers given a leaf of their own"
+
+set branch_window 0.45e-9
+for {set round 0} {$round < 4} {incr round} {
+  set means [branch_means $registers]
+  sta::worst_slack -max
+  set partition_latest [expr {[tcl::mathfunc::max {*}[lmap pin $partition_pins {worst_arrival $pin}]] + $latency_max}]
+  set partition_earliest [expr {[tcl::mathfunc::min {*}[lmap pin $partition_pins {worst_arrival $pin}]] + $latency_min}]
+  set latest [tcl::mathfunc::max $partition_latest {*}[dict values $means]]
+  set floor [expr {$latest - $branch_window}]
+  set sorted [lsort -real [dict values $means]]
+  set count [llength $sorted]
+  puts [format "branch balance %d: %d top branches, deciles %s ns; partitions %.3f to %.3f ns; floor %.3f ns" \
+    $round $count \
+    [join [lmap decile {0 1 2 3 4 5 6 7 8 9 10} {format %.3f [expr {[lindex $sorted [expr {$decile * ($count - 1) / 10}]] * 1e9}]}] " "] \
+    [expr {$partition_earliest * 1e9}] [expr {$partition_latest * 1e9}] [expr {$floor * 1e9}]]
+
+  # What each branch lacks, and the least that any branch below a node lacks
+  set need [dict create]
+  set parent_of [dict create]
+  dict for {name mean} $means {
+    set lack [expr {max(0.0, $floor + 0.05e-9 - $mean)}]
+    if {$lack < 0.08e-9} {
+      set lack 0.0
+    }
+    set inst [$block findInst $name]
+    while {$inst ne ""} {
+      set key [$inst getName]
+      if {![dict exists $need $key] || [dict get $need $key] > $lack} {
+        dict set need $key $lack
+      }
+      set parent [tree_parent $inst $root_net]
+      dict set parent_of $key [expr {$parent eq "" ? "" : [$parent getName]}]
+      set inst $parent
     }
   }
-  incr step
+  set added 0
+  dict for {name lack} $need {
+    set parent [dict get $parent_of $name]
+    set above [expr {$parent eq "" ? 0.0 : [dict get $need $parent]}]
+    if {$lack - $above >= 0.05e-9} {
+      incr added [delay_node [$block findInst $name] [expr {$lack - $above}] b$round]
+    }
+  }
+  puts "branch balance $round: $added buffers"
+  if {$added == 0} {
+    break
+  }
+}
+
+# Partitions that start before the floor wait at their feeds
+set means [branch_means $registers]
+set floor [expr {[tcl::mathfunc::max {*}[dict values $means]] - $branch_window}]
+foreach pin $partition_pins head $feed_heads {
+  set early [expr {$floor - ([worst_arrival $pin] + $latency_min)}]
+  set count 0
+  while {$early > 0.05e-9 && $count < 10} {
+    insert_buffer -net [$head getName] -buffer_cell sg13g2_buf_16 \
+      -buffer_name [$head getName]_delay_p$count -net_name [$head getName]_delay_p${count}_net
+    incr count
+    estimate_parasitics -placement
+    sta::worst_slack -max
+    set early [expr {$floor - ([worst_arrival $pin] + $latency_min)}]
+  }
+  puts [format "clock balance %s: %d repeaters, registers from %.3f ns" [get_full_name $pin] $count \
+    [expr {([worst_arrival $pin] + $latency_min) * 1e9}]]
 }
