@@ -48,7 +48,9 @@ psw_top_CTS_SCRIPTS  := flow/psw_top/clock_balance.tcl
 # The partition repairs and routes its ECO incrementally; the top routes again
 # from scratch after its repairs (flow/psw_top/eco.tcl)
 psw_port_ECO_SCRIPTS := flow/eco.tcl
-psw_top_ECO_SCRIPTS  := flow/psw_top/eco.tcl flow/psw_top/reroute.tcl
+psw_top_ECO_SCRIPTS  := flow/psw_top/eco.tcl
+ECO_OUTPUT_psw_port  := 5_3_eco.odb
+ECO_OUTPUT_psw_top   := 5_3_eco_placed.odb
 psw_top_VIEWS  := $(BUILD_DIR)/psw_port/views
 SYNTH_SCRIPTS  := flow/synth.tcl flow/abc.script
 LAYOUT_SCRIPTS := flow/kit.tcl flow/settings.tcl
@@ -133,13 +135,11 @@ $(BUILD_DIR)/$(1)/5_2_route.odb: $(BUILD_DIR)/$(1)/stamps/route
 $(BUILD_DIR)/$(1)/stamps/eco: $(BUILD_DIR)/$(1)/5_2_route.odb FORCE
 	@$$(STAMP) $$@ $(BUILD_DIR)/$(1)/5_2_route.odb flow/extract.tcl $$($(1)_ECO_SCRIPTS) $$(LAYOUT_SCRIPTS) $$($(1)_SDC)
 
-$(BUILD_DIR)/$(1)/5_3_eco.odb: $(BUILD_DIR)/$(1)/stamps/eco
+$(BUILD_DIR)/$(1)/$(ECO_OUTPUT_$(1)): $(BUILD_DIR)/$(1)/stamps/eco
 	$$(call FLOW_ENV,$(1)) STAGE=5_2_route $(if $(filter psw_top,$(1)),BLOCK_VIEWS=$$(psw_top_VIEWS)) \
 	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/5_3_extract.log flow/extract.tcl
 	$$(call FLOW_ENV,$(1)) SDC_FILE=$$($(1)_SDC) $(if $(filter psw_top,$(1)),BLOCK_VIEWS=$$(psw_top_VIEWS)) \
-	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/5_3_eco.log $$(firstword $$($(1)_ECO_SCRIPTS))
-	$(if $(filter psw_top,$(1)),$$(call FLOW_ENV,$(1)) BLOCK_VIEWS=$$(psw_top_VIEWS) \
-	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/5_3_reroute.log flow/psw_top/reroute.tcl)
+	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/5_3_eco.log $$($(1)_ECO_SCRIPTS)
 
 $(BUILD_DIR)/$(1)/stamps/final: $(BUILD_DIR)/$(1)/5_3_eco.odb FORCE
 	@$$(STAMP) $$@ $(BUILD_DIR)/$(1)/5_3_eco.odb flow/final.tcl $$(LAYOUT_SCRIPTS) $$($(1)_SDC)
@@ -168,6 +168,28 @@ reports-$(1): $(BUILD_DIR)/$(1)/3_place.odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Top routing after its ECO
+# ----------------------------------------------------------------------------
+
+.PHONY: reroute-psw_top
+
+reroute-psw_top: $(BUILD_DIR)/psw_top/5_3_eco_routed.odb
+
+$(BUILD_DIR)/psw_top/stamps/reroute: $(BUILD_DIR)/psw_top/5_3_eco_placed.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/psw_top/5_3_eco_placed.odb flow/psw_top/reroute.tcl $(LAYOUT_SCRIPTS)
+
+$(BUILD_DIR)/psw_top/5_3_eco_routed.odb: $(BUILD_DIR)/psw_top/stamps/reroute
+	$(call FLOW_ENV,psw_top) BLOCK_VIEWS=$(psw_top_VIEWS) \
+	  $(OPENROAD) -log $(BUILD_DIR)/psw_top/logs/5_3_reroute.log flow/psw_top/reroute.tcl
+
+$(BUILD_DIR)/psw_top/stamps/antenna: $(BUILD_DIR)/psw_top/5_3_eco_routed.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/psw_top/5_3_eco_routed.odb flow/psw_top/antennas.tcl $(LAYOUT_SCRIPTS)
+
+$(BUILD_DIR)/psw_top/5_3_eco.odb: $(BUILD_DIR)/psw_top/stamps/antenna
+	$(call FLOW_ENV,psw_top) BLOCK_VIEWS=$(psw_top_VIEWS) \
+	  $(OPENROAD) -log $(BUILD_DIR)/psw_top/logs/5_3_antennas.log flow/psw_top/antennas.tcl
 
 # ----------------------------------------------------------------------------
 # Partition views for the top

@@ -3,15 +3,11 @@
 # Timing and electrical repair of the top on its extracted routes
 # ============================================================================
 
-# The top's ECO is split from the partition's (flow/eco.tcl) because its
-# changes are not routed incrementally. In run T12 the incremental route of
-# the ECO's 2,490 nets put guides across u_port1 below the spine's dense
-# middle, and the detailed router was still at 749 violations after 15 passes
-# and 80 minutes, 1,247 of the last 1,952 being shorts against the partition's
-# obstructions (record r10), while the whole top routed from scratch with no
-# violation in 48 minutes. This stage therefore makes the repairs and writes
-# the placed database 5_3_eco_placed.odb, and psw_top/reroute.tcl routes the
-# whole top again from it.
+# The top's changes are not routed incrementally. In run T12 the
+# incremental route of the ECO's 2,490 nets put guides across u_port1, and
+# the detailed router still had 749 violations after 15 passes and 80
+# minutes, while the whole top routed from scratch with none in 48 minutes.
+# The repaired placement is therefore routed again by psw_top/reroute.tcl.
 
 set out_dir $::env(OUT_DIR)
 set level   $::env(LEVEL)
@@ -162,13 +158,7 @@ check_placement -verbose
 global_connect
 puts "eco: $changed_cells new or resized cells"
 
-# The incremental session is closed without routing: every signal wire goes
-# in reroute.tcl
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -allow_congestion
+# The incremental session is left open, since reroute.tcl routes every net
+# again; closing it took 16 minutes in the maze router (run T13)
 close $figures
 write_db $out_dir/5_3_eco_placed.odb
