@@ -159,6 +159,6 @@ global_connect
 puts "eco: $changed_cells new or resized cells"
 
 # The incremental session is left open, since reroute.tcl routes every net
-# again; closing it took 16 minutes in the maze router (run T13)
+# again; closing it took a quarter of an hour in the maze router (run T13)
 close $figures
 write_db $out_dir/5_3_eco_placed.odb
