@@ -40,6 +40,7 @@ P08   psw_port   8d7b128     GDS       0.000      0.000       +0.120    0       
 T11   psw_top    944e5b9     route     -1.137     -291.1      +0.150    45        0      --            420 um spine, filled channels; WNS, hold at global route; ECO stopped (r09)
 P09   psw_port   9fb35b1     GDS       0.000      0.000       +0.121    0         0      1,120,178     clean rebuild from RTL on a new machine, 8 threads; S10 (r10)
 T12   psw_top    9fb35b1     route     -3.506     -1,589      +0.0015   31        0      7,721,401     rebuild on P09; ECO route stopped at 749; timing from S11 (r10)
+T13   psw_top    f003e3e     route     -0.768     -54.7       +0.051    32        0      --            ECO on T12's routes (WNS, hold before the new route); routed clean; antenna round stopped (r11)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
 P01 and P02 used the first partition constraints, which gave the scheduler
@@ -152,6 +153,8 @@ F17    da28af1     CI (.ci/run on a clean clone)          the ten checks and the
                                                           19 minutes with 8 threads, HOME empty
 F18    4918688     CI (.ci/run on a clean clone)          the same twelve checks: 12 passed, about 19 minutes with 8 threads, HOME
                                                           empty
+F19    708b668     CI (.ci/run on a clean clone)          the same twelve checks: 12 passed, about 24 minutes with 8 threads at
+                                                          low priority beside two top runs, HOME empty
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and
