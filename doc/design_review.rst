@@ -66,11 +66,12 @@ R10  The credit-gating path had 1.0 ns for           high      The fix under tes
      overhead. Scan flop setup (0.34), uncertainty             the spine off the path. The credit counters   (``doc/spec.rst``, section 13.4). T02
      (0.22), skew (0.30), data derate (0.29) and               sit in ``top_sched`` (fdcfe79), and it        (f19c523): gating -5.23 ns. T05
      derate on 4 ns of unshared clock (0.40) add to            evaluates from the next source's heads        (3df87ea): gating +0.067 ns. Flat timing
-     1.55 ns, which left 30 ps, so the path failed             registered next to it (222 flops, 3df87ea),   of the routed top without its ECO stage
-     at 0.6 ns skew or with ordinary repeaters.                so the path runs from registers in one local  (S11, T12): -1.557 ns at
-                                                               tree to the grant registers with 1.71 ns of   ``u_sched.grant_dest[1]``, behind an
-                                                               margin, and the spine wires end at flops      ``sg13g2_o21ai_1`` driving a long wire
-                                                               (``doc/spec.rst``, section 13.4).             (1.73 ns)
+     1.55 ns, which left 30 ps, so the path failed             registered next to it (222 flops, 3df87ea),   of T12 without its ECO stage (S11):
+     at 0.6 ns skew or with ordinary repeaters.                so the path runs from registers in one local  -1.557 ns at ``u_sched.grant_dest[1]``.
+                                                               tree to the grant registers with 1.71 ns of   Flat timing of T14 with the balanced
+                                                               margin, and the spine wires end at flops      core clock (S12): -0.734 ns at
+                                                               (``doc/spec.rst``, section 13.4).             ``u_sched.grant_dest[2]`` in ``gen2``,
+                                                                                                             +1.912 ns in ``gen1``
 R11  At 1,680 by 780 um the partition reads 59%      medium    Utilization counts cells after scan           P05 (d0e7afb) placed the partition at     closed
      after scan replacement, which adds about 12%              replacement and the SRAMs. The core is sized  55.9% in 1,774.08 by 888.30 um. The
      of cell area after the core was sized.                    at 56% and an aspect ratio of 2               floorplan check (``make

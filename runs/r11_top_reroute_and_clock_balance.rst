@@ -91,3 +91,126 @@ Hold, slow / fast (ns)             +0.180 / +0.052     +0.074 / +0.049
 
 Before the balance the same tree's branch means ran from 3.15 to 4.48 ns
 (tenth to ninetieth percentile 3.36 to 3.89 ns).
+
+Antenna stage, trial on T12's routes
+====================================
+
+``flow/psw_top/antennas.tcl`` was first run in scratch on T12's routed
+database, which has the 166 antenna nets of sign-off run S11, on 3 threads
+beside two top runs. In a session of its own the diodes' global route left
+no guide marked as congested, and the detailed router converged in both
+rounds:
+
+=======  ==============  ========  =================================
+Round    Antenna nets    Diodes    Router violations by pass
+=======  ==============  ========  =================================
+1        166             214       3490 346 278 3 3 0
+2        4               7         237 15 11 4 3 3 0
+after    0               --        --
+=======  ==============  ========  =================================
+
+The two rounds took 44 minutes.
+
+Top, run T14
+============
+
+``make gds-psw_top`` at commit 708b668 on 12 threads rebuilt the top from
+the clock tree, since ``clock_balance.tcl`` had changed. The balance
+repeated the scratch trial's figures exactly. Global routing left 44 edges
+of overflow, and the detailed router converged in 13 passes::
+
+  28221 8799 8705 990 400 127 127 66 14 7 2 2 0
+
+=====================  ==========  ==========  ==========  ==========
+Stage                  WNS (ns)    TNS (ns)    Hold slow   Hold fast
+=====================  ==========  ==========  ==========  ==========
+Clock tree             -0.447      -0.846      +0.074      +0.049
+Global route           -1.487      -311.6      +0.037      +0.001
+Routed, extracted      -2.242      -821.3      -0.017      -0.069
+ECO sizing             -0.821      -11.2       +0.167      +0.051
+=====================  ==========  ==========  ==========  ==========
+
+Against T12 the routed and extracted top read 0.55 ns better on the worst
+path and 222 ns better in total. The ECO buffered or sized 318 nets for slew
+and capacitance, sized 908 gates up and swapped 325 pins (1,115 cells).
+
+The ECO's placement was routed again with 33 edges of global overflow
+(Metal3 15, Metal5 18), and the detailed router converged in 9 passes::
+
+  26816 8610 7966 1002 210 42 29 29 0
+
+The antenna stage then found 156 nets over the ratio and put 211 diodes in
+its first round.
+A second round put 2 diodes, and none was left after it. The flow's final
+report read setup -1.286 ns (104.3 ns in all) and hold +0.026 ns at the fast
+corner, so the new route gave back 0.47 ns of the ECO's estimate. The
+design area is 7,738,920 um2. ``make handoff`` then wrote the top's LEF and
+its three timing views, one corner a session, and copied both levels' views
+to ``build/handoff``.
+
+Sign-off run S12
+================
+
+``signoff run signoff/psw_top.toml -j 10 --record`` on T14 ended::
+
+  SIGNOFF OPEN psw_top (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, faults, record
+
+  fail setup/gen2/slow_1p08V_125C: -1.6314 ns (at least 0), u_route.lookup_id_q[14]_reg/Q to u_route.route_rsp_vc_reg/D; 821 of 7909 endpoints miss, by 259.6 ns in all
+  fail slew/gen2/slow_1p08V_125C: 17 pins over; worst wire1434/A 3.526 ns (at most 2.507), _28215_/Y 3.523 ns (at most 2.507)
+  fail capacitance/gen2/slow_1p08V_125C: 1 pins over; worst u_cfg.primary_q[11]_reg/Q 353 fF (at most 300)
+  fail fanout/gen2/slow_1p08V_125C: 2 pins over; worst electrical_buffer_9311311/X 72 (at most 8), electrical_buffer_9411312/X 71 (at most 8)
+
+======================  ===================  ===================
+Figure                  S11 (T12, no ECO)    S12 (T14)
+======================  ===================  ===================
+Setup ``gen2``, slow    -3.506 ns            -1.631 ns
+Failing endpoints       1,773                821
+Setup ``gen1``, slow    -0.860 ns            +1.015 ns
+Setup ``shift``, slow   +0.448 ns            +0.519 ns
+Hold, fast              +0.0015 ns           +0.053 ns
+Slew, capacitance       166, 3 pins          17, 1 pins
+Antenna nets            166                  0
+Clock slew (typical)    134.5 ps             97.6 ps
+IR drop                 0.165%               0.169%
+Power                   342.6 mW             345.2 mW
+======================  ===================  ===================
+
+DRC (main deck, 1,946 s), LVS (1,630 s), routing, antennas, clocks,
+crossings, equivalence, gatesim, coverage and mutants passed. Antennas at
+the partitions' inputs were not checked, since the partition's abstract has
+no gate areas; the diodes beside them come from ``antenna_cells.tcl``.
+
+The ECO's electrical repair put an ``sg13g2_buf_8`` in front of every load
+of ``bus_out_valid[0]`` and ``bus_out_valid[2]``, so each buffer drives 71
+or 72 loads against the fanout limit of 8. The repair inserts one buffer a
+net whatever its fanout, which was not seen before this run. The slew
+misses are on spine nets that the new route made longer than the ECO's
+estimate, the worst behind ``_28215_`` (``sg13g2_o21ai_1``).
+
+Project checks on S12
+=====================
+
+The project's own checks ran on S12's netlist and parasitics with those of
+S10 and on T14's netlists:
+
+=====================  ======================================================================
+Check                  Result
+=====================  ======================================================================
+``flat-timing``        setup -1.815 ns ``gen2``, +0.538 ns ``gen1``, +0.300 ns ``shift`` at
+                       slow; hold +0.172 ns slow and +0.013 ns fast (FAIL); credit gating
+                       -0.734 ns ``gen2`` at ``u_sched.grant_dest[2]``, +1.912 ns ``gen1``
+``clock-tree-check``   core insertion 4.776 ns ``gen2`` and 4.794 ns ``gen1`` (limit 5.1),
+                       skew 0.610 ns over 18,556 sinks (limit 0.6, FAIL); PCLK0-3 1.644 ns,
+                       skew 0.205 ns
+``ir-sum``             0.10% + 0.17% = 0.27% against 3% (PASS)
+``scan-flush``         2 partition chains and 8 top chains (PASS)
+``four-state``         19 partition and 88 top control outputs known after reset (PASS)
+``switch-over``        no TLP lost, shortest phase 3.636 ns (PASS)
+``check-outline``      channels 39.84 um, partition utilization 55.8% (PASS, T12's placement,
+                       which T14 keeps)
+=====================  ======================================================================
+
+The latest core sink is ``u_cfg.inband_requester_q[12]`` (4.776 ns) and
+the earliest ``u_cfg.ur_count_q[32]`` (4.166 ns). The planted faults of
+these checks were not run again in this session. The flat ``shift``
+session at the fast corner had not ended when this record was written.

@@ -10,7 +10,8 @@ extracted figures after the ECO stage, with hold at the slow corner, and T06
 and T07 the timing after the clock tree with the overflow of global routing,
 and T08 the placement timing with the overflow of a global route from placement. T09
 gives the timing after the clock tree, and P07 and T10 the last stage reached. T12 gives
-sign-off's timing of its routed database (S11). Area is
+sign-off's timing of its routed database (S11), and T14 the flow's final
+report, with the overflow of its main and its ECO's global route. Area is
 the standard-cell area after scan replacement plus the four SRAMs for a
 placed partition, the design area of the final layout for P06, and the design
 area with the four partitions for the top. Overflow is that of global
@@ -41,6 +42,7 @@ T11   psw_top    944e5b9     route     -1.137     -291.1      +0.150    45      
 P09   psw_port   9fb35b1     GDS       0.000      0.000       +0.121    0         0      1,120,178     clean rebuild from RTL on a new machine, 8 threads; S10 (r10)
 T12   psw_top    9fb35b1     route     -3.506     -1,589      +0.0015   31        0      7,721,401     rebuild on P09; ECO route stopped at 749; timing from S11 (r10)
 T13   psw_top    f003e3e     route     -0.768     -54.7       +0.051    32        0      --            ECO on T12's routes (WNS, hold before the new route); routed clean; antenna round stopped (r11)
+T14   psw_top    708b668     GDS       -1.286     -104.3      +0.026    44 / 33   0      7,738,920     balanced core clock, ECO routed again, antennas 156 to 0; S12 (r11)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
 P01 and P02 used the first partition constraints, which gave the scheduler
@@ -98,6 +100,12 @@ S11    psw_top    9fb35b1     whole run of a copy of ``signoff/psw_top.toml`` on
                               electrical (166 slew, 3 capacitance), antenna (166 nets) and record; DRC 0
                               (main deck) in 1,691 s, LVS, IR 0.165%, hold +0.0015 ns (fast), clocks,
                               crossings, equiv, gatesim, power 342.6 mW, mutants 93.3% and 70% (record r10)
+S12    psw_top    708b668     SIGNOFF OPEN, 28 passed on T14 (frozen, rebuilt, faults and record not
+                              applicable), open slack (setup -1.631 ns ``gen2`` at slow, 821 endpoints) and
+                              electrical (17 slew pins, 1 capacitance pin, 2 ECO buffers over the fanout
+                              limit); ``gen1`` +1.015 ns, ``shift`` +0.519 ns, hold +0.053 ns (fast), DRC 0
+                              in 1,946 s, LVS in 1,630 s, antennas, IR 0.169%, clock slew 97.6 ps, power
+                              345.2 mW, mutants 93.3% and 70%; 20 figures written with ``--record`` (r11)
 =====  =========  ==========  ==============================================================================
 
 S07 was a partial run (``--only``) of the top's routed database of T10,
@@ -109,7 +117,7 @@ the typical corner), antennas (139 nets), electrical (capacitance and slew on
 long spine wires, the worst 1,541 fF against 1,200) and slack: ``gen2``
 setup -3.151 ns on 1,953 endpoints, ``gen1`` setup -0.505 ns, recovery
 -0.191 ns, and ``gen1`` hold -3.951 ns at one synchroniser input (record
-r08). The top's whole ``signoff`` run has not been made.
+r08).
 
 Function runs
 =============
