@@ -180,10 +180,15 @@ crossings, equivalence, gatesim, coverage and mutants passed. Antennas at
 the partitions' inputs were not checked, since the partition's abstract has
 no gate areas; the diodes beside them come from ``antenna_cells.tcl``.
 
-The ECO's electrical repair put an ``sg13g2_buf_8`` in front of every load
-of ``bus_out_valid[0]`` and ``bus_out_valid[2]``, so each buffer drives 71
+``bus_out_valid`` of each partition drives 71 or 72 gates of the slot bus
+at the top (``sg13g2_nand2_1``, and a ``sg13g2_buf_16``), which the
+partition's output pin may do, since its view carries no fanout limit. On
+``u_port0`` and ``u_port2`` these nets broke the tightened slew or
+capacitance limit, and the ECO's electrical repair put one
+``sg13g2_buf_8`` in front of all their loads, so each buffer now drives 71
 or 72 loads against the fanout limit of 8. The repair inserts one buffer a
-net whatever its fanout, which was not seen before this run. The slew
+net whatever its fanout, which was not seen before this run; it needs to
+split such nets into groups of at most eight loads. The slew
 misses are on spine nets that the new route made longer than the ECO's
 estimate, the worst behind ``_28215_`` (``sg13g2_o21ai_1``).
 
@@ -213,4 +218,4 @@ Check                  Result
 The latest core sink is ``u_cfg.inband_requester_q[12]`` (4.776 ns) and
 the earliest ``u_cfg.ur_count_q[32]`` (4.166 ns). The planted faults of
 these checks were not run again in this session. The flat ``shift``
-session at the fast corner had not ended when this record was written.
+session at the fast corner passed too (+1.790 ns, hold +0.013 ns).

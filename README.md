@@ -92,10 +92,10 @@ says otherwise.
   in the flow, and the new route it needs gave back 0.47 ns in the flow's
   own extraction (-1.286 ns).
 - 17 spine pins exceed the slew limit and one configuration register output
-  the capacitance limit after the ECO's new route (S12). The ECO's buffers on
-  `bus_out_valid[0]` and `bus_out_valid[2]` drive 71 and 72 loads, against
-  a fanout limit of 8, since its electrical repair puts one buffer in front
-  of all the loads of a net.
+  the capacitance limit after the ECO's new route (S12). The partitions'
+  `bus_out_valid` outputs each drive 71 or 72 gates of the slot bus, and the
+  ECO's electrical repair put one buffer in front of all of them on
+  `u_port0` and `u_port2`, so those buffers break the fanout limit of 8.
 - The core clock skew across both levels is 0.610 ns against 0.6 ns
   (`make clock-tree-check` on S10 and S12).
 - A second ECO round on the routed top, and an electrical repair that keeps
