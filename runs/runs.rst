@@ -163,6 +163,8 @@ F18    4918688     CI (.ci/run on a clean clone)          the same twelve checks
                                                           empty
 F19    708b668     CI (.ci/run on a clean clone)          the same twelve checks: 12 passed, about 24 minutes with 8 threads at
                                                           low priority beside two top runs, HOME empty
+F20    118a6ec     CI (.ci/run on a clean clone)          the same twelve checks: 12 passed, about 25 minutes with 8 threads
+                                                          beside the project checks, HOME empty
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and

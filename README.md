@@ -123,8 +123,8 @@ RTL (`grant-latency`), takes the partition through placement, holds the
 placed partition to the placement gate (`check-place-psw_port`) and to the
 floorplan and scan targets (`check-floorplan`), checks that the latency
 check and both gates fail on a planted fault, and runs `signoff run --early`
-on both levels. It passed on a clean clone of 708b668 in about 24 minutes
-with 8 threads at low priority and an empty HOME (run F19).
+on both levels. It passed on a clean clone of 118a6ec in about 25 minutes
+with 8 threads and an empty HOME (run F20).
 
 `make signoff` rebuilds both levels from RTL to GDS, writes the hand-off
 views, runs `signoff` on each level and then the project's own checks. It
