@@ -130,8 +130,8 @@ Routed, extracted      -2.242      -821.3      -0.017      -0.069
 ECO sizing             -0.821      -11.2       +0.167      +0.051
 =====================  ==========  ==========  ==========  ==========
 
-Against T12 the routed and extracted top read 0.55 ns better on the worst
-path and 222 ns better in total. The ECO buffered or sized 318 nets for slew
+Against T13's reading of T12's routes, the routed and extracted top read 0.54 ns
+better on the worst path and 225 ns better in total. The ECO buffered or sized 318 nets for slew
 and capacitance, sized 908 gates up and swapped 325 pins (1,115 cells).
 
 The ECO's placement was routed again with 33 edges of global overflow
