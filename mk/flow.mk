@@ -51,6 +51,10 @@ psw_top_CTS_SCRIPTS  := flow/psw_top/clock_balance.tcl flow/psw_top/useful_skew.
 # from scratch after its repairs (flow/psw_top/eco.tcl)
 psw_port_ECO_SCRIPTS := flow/eco.tcl
 psw_top_ECO_SCRIPTS  := flow/psw_top/eco.tcl
+# The top's first detailed route only feeds the ECO's extraction and stops
+# after 15 iterations (flow/psw_top/droute.tcl)
+psw_port_ROUTE_SCRIPT := flow/droute.tcl
+psw_top_ROUTE_SCRIPT  := flow/psw_top/droute.tcl
 psw_port_ECO_DEPS    :=
 psw_top_ECO_DEPS     := flow/psw_top/groute_options.tcl
 ECO_OUTPUT_psw_port  := 5_3_eco.odb
@@ -131,11 +135,11 @@ $(BUILD_DIR)/$(1)/5_1_grt.odb: $(BUILD_DIR)/$(1)/stamps/grt
 	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/5_1_grt.log flow/groute.tcl
 
 $(BUILD_DIR)/$(1)/stamps/route: $(BUILD_DIR)/$(1)/5_1_grt.odb FORCE
-	@$$(STAMP) $$@ $(BUILD_DIR)/$(1)/5_1_grt.odb flow/droute.tcl $$(LAYOUT_SCRIPTS)
+	@$$(STAMP) $$@ $(BUILD_DIR)/$(1)/5_1_grt.odb $$($(1)_ROUTE_SCRIPT) $$(LAYOUT_SCRIPTS)
 
 $(BUILD_DIR)/$(1)/5_2_route.odb: $(BUILD_DIR)/$(1)/stamps/route
 	$$(call FLOW_ENV,$(1)) $(if $(filter psw_top,$(1)),BLOCK_VIEWS=$$(psw_top_VIEWS)) \
-	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/5_2_route.log flow/droute.tcl
+	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/5_2_route.log $$($(1)_ROUTE_SCRIPT)
 
 $(BUILD_DIR)/$(1)/stamps/eco: $(BUILD_DIR)/$(1)/5_2_route.odb FORCE
 	@$$(STAMP) $$@ $(BUILD_DIR)/$(1)/5_2_route.odb flow/extract.tcl $$($(1)_ECO_SCRIPTS) $$($(1)_ECO_DEPS) $$(LAYOUT_SCRIPTS) $$($(1)_SDC)
