@@ -54,6 +54,10 @@ T21   psw_top    c43d01a     grt       -2.157     -208.5      +0.200    --      
 T22   psw_top    b1915a8     cts       -0.756     -27.8       +0.179    --        --     --            as T21, scheduler take select; placed -0.272; stopped in global route (r12)
 T23   psw_top    3aa5cba     grt       -1.162     -60.8       +0.046    51        --     --            T22's placement; balance of bb1bde7, top's own route layers; tree -0.831 ns; routing stopped (r13)
 T24   psw_top    b879bd5     grt       -0.535     -2.9        +0.051    68        --     --            as T23 with useful skew in the window; tree -0.658 ns; routing stopped at landing (r13)
+P11   psw_port   64fd533     GDS       0.000      0.000       +0.150    0         0      --            clean rebuild on a new machine, 12 threads, 16 minutes; S14 (r14)
+T25   psw_top    64fd533     route     -0.535     -2.9        +0.051    0 / 68    1      --            clean ``make`` on P11, equals T24 to global route; detailed route kept one short from iteration 14, stopped in 53 (r14)
+T26   psw_top    64fd533     grt       --         --          --        --        --     --            T25's tree; global-route region adjustment over u_port1's pin band; stopped in the congestion rounds (r14)
+T27   psw_top    64fd533     grt       -1.070     -25.2       +0.051    none      --     --            filler band 100 um over each partition's pin window; placement -1.286, tree -1.463 ns; scratch (r14)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
 P01 and P02 used the first partition constraints, which gave the scheduler
@@ -122,6 +126,11 @@ S13    psw_port   c2cba72     SIGNOFF PASS, 29 passed on P10 (frozen, rebuilt, l
                               met in every mode and corner, hold +0.032 ns (fast), shift setup +2.275 ns,
                               DRC 0 in 3,789 s, LVS, IR 0.099% (1.18 mV), power 71.5 mW, clock skew 0.459
                               ns, latency 1.63 ns, mutants 90%, coverage 98.99% and 98.56% (record r12)
+S14    psw_port   64fd533     SIGNOFF PASS, 29 passed on P11 (frozen, rebuilt, levels, faults not
+                              applicable; record not compared, and its 18 figures left runs/signoff.csv as
+                              it was); as in S13: hold +0.032 ns (fast), shift setup +2.275
+                              ns, DRC 0, LVS, IR 0.099%, power 71.5 mW, clock skew 0.459 ns, coverage
+                              98.99% and 98.56%; about 25 minutes with 4 cores (record r14)
 =====  =========  ==========  ==============================================================================
 
 S07 was a partial run (``--only``) of the top's routed database of T10,

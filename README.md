@@ -12,13 +12,12 @@ port, and the glitch-free core clock mux. One layout is timed in three modes:
 
 ![Final top, run T14: four partitions along the south edge, the spine above them](runs/t14_psw_top_final.png)
 
-**The design is not signed off.** The partition was rebuilt by `make` with
-the flow's wire estimates fitted to sign-off's extraction, its cells timed
-with sign-off's Liberty and new views (run P10, commit c2cba72), and its
-whole `signoff` run S13 ends SIGNOFF PASS: setup and hold pass in all three
-modes at every corner (hold +0.032 ns at fast), and DRC, LVS, antennas, IR
-drop, electrical limits, crossings, equivalence, gatesim, coverage and
-mutants pass.
+**The design is not signed off.** The partition was last rebuilt from a
+clean `build/` by `make` on a new machine (run P11, commit 64fd533), and its
+whole `signoff` run S14 ends SIGNOFF PASS with the same figures as S13 on P10
+(commit c2cba72): setup and hold pass in all three modes at every corner
+(hold +0.032 ns at fast), and DRC, LVS, antennas, IR drop, electrical
+limits, crossings, equivalence, gatesim, coverage and mutants pass.
 
 The top's last whole sign-off is still S12 on run T14 (commit 708b668,
 before the broadcast fix of 65cd557): SIGNOFF OPEN with 28 checks passing,
@@ -26,14 +25,16 @@ setup in `gen2` at slow -1.631 ns and electrical limits open (record r11).
 Its flow has since been reworked from placement (records r12, r13): the
 wire estimates read within about 0.3 ns of the extraction on the same
 paths, placement is timing-driven, the clock balance works on the registers
-behind the clock root only and counts its delay stages as they come out
-(commit bb1bde7), the top has its own global-route layer figures (3aa5cba),
-and failing registers whose outputs have room capture later within the
-clock window (useful skew, b879bd5). Run T24 (commit b879bd5, T22's
-placement) reached global routing at -0.535 ns (TNS -2.9, hold +0.051 ns),
-against -1.108 ns for T17 and -1.162 ns for T23 without the useful skew;
-its first route left 68 edges of one track above `u_port1`'s pins. No top
-has been routed since T14: T24's detailed route was stopped at landing.
+behind the clock root only (commit bb1bde7), the top has its own
+global-route layer figures (3aa5cba), and failing registers whose outputs
+have room capture later within the clock window (useful skew, b879bd5).
+Run T25 (commit 64fd533, `make` from a clean `build/`) reached global
+routing at -0.535 ns (TNS -2.9, hold +0.051 ns), the same figures as T24;
+its first route left no overflow, its repair's incremental route 68 edges
+of one track. Its detailed route fell to one violation in 14
+iterations but could not clear that last short above `u_port1`'s pins, where
+the placement packs spine logic into the band that the partition's pin nets
+cross, and was stopped after 3 hours 12 minutes (record r14).
 `make handoff` last wrote the views from T14 and P09.
 
 RTL freeze is declared at commit 60828ff (the RTL is that of 3df87ea). From
@@ -58,7 +59,7 @@ says otherwise.
 | Power, partition, sustained workload | (no limit) | 71.5 mW | S13 | recorded |
 | Die area, partition | <= 1,771,000 um2 | 1,770,200 um2 (1,865.76 by 948.78 um) | S13 | met |
 | Die area, top | <= 10,780,000 um2 | 10,777,300 um2 (7,623.36 by 1,413.72 um) | S12 | met |
-| Top global routing | no overflow | T24 (b879bd5): 68 edges of one track after the first route, above `u_port1`'s pins; T17 (2c77fa6) had none with the earlier layer figures; T14, the last routed top, had 44 and 33 edges | T24, T17 | open |
+| Top global routing | no overflow | none after the first route; 68 edges of one track after the bounded repair's incremental route, above `u_port1`'s pins, where detailed routing does not converge (one Metal5 short from iteration 14 to 53) | T25, 64fd533 (record r14) | open |
 | DRC, LVS, routing, antennas, top | no violation | DRC 0 (main deck, 1,946 s), LVS, `routing` and `antenna` pass (156 antenna nets repaired in two rounds) | S12, layout of T14 | met |
 | Setup, top | WNS >= 0 | -1.631 ns `gen2` (821 of 7,909 endpoints, 259.6 ns in all), `gen1` +1.015 ns, `shift` +0.519 ns | S12, layout of T14 | open |
 | Hold, top, every mode at slow, typical and fast | slack >= 0 | +0.053 ns (fast) | S12 | met |
