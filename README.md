@@ -91,9 +91,19 @@ says otherwise.
 
 - The top is not closed. Its last whole sign-off, S12 on T14, misses setup
   in `gen2` at slow by 1.631 ns and has electrical misses (record r11). The
-  best top since, T24 (commit b879bd5), reads -0.535 ns (TNS -2.9) at
-  global routing, with 68 edges of one-track overflow left after its first
-  route, and has not been detail-routed (record r13).
+  best top since, T24 (commit b879bd5) and again T25 from a clean `make`
+  (64fd533), reads -0.535 ns (TNS -2.9) at global routing, and has not
+  been routed through its ECO (record r14).
+- The top's detailed route does not converge above `u_port1`'s north pin
+  window: the timing-driven placement puts 834 spine cells in the band
+  x 2,400 to 3,000 um, y 979 to 1,100 um, which 511 of the partition's pin
+  nets cross, and the router kept one Metal5 short there from iteration 14
+  to 53 (T25). A global-route region adjustment there (T26) stalled the
+  global router; an empty 100 um band over each pin window (T27) routed
+  globally with no congestion but read -1.070 ns, 0.5 ns worse (record
+  r14). The top's first detailed route, which only feeds the ECO's
+  extraction, now stops after 15 iterations (a89b3d8); the reroute after
+  the ECO still needs the congestion fixed.
 - T24's worst endpoints are `u_sched.cfg_vc[0..3]`, a scheduler clock-gate
   enable and `grant_dest[0]`, then the take registers, whose outputs reach
   the take registers again, so that useful skew cannot serve them. The
