@@ -196,6 +196,9 @@ F21    443cd57     CI (.ci/run on a clean clone)          the same twelve checks
 F22    b1915a8     CI (.ci/run on a clean clone)          the same twelve checks on the route lookup and scheduler changes:
                                                           12 passed, about 18 minutes with 8 threads beside two top runs,
                                                           HOME empty
+F23    1aa1a8f     CI (.ci/run on a clean clone)          the same twelve checks with the top's own first detailed route in
+                                                          mk/flow.mk: 12 passed, about 14 minutes with 8 threads at low
+                                                          priority beside a top route, HOME empty
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and
