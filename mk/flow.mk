@@ -280,3 +280,14 @@ check-place-fault: $(BUILD_DIR)/psw_port/3_place.odb
 	else \
 	  echo "check-place-fault: the missing port was not caught"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Congestion picture of the top's global route
+# ----------------------------------------------------------------------------
+
+.PHONY: congestion-image-psw_top
+
+congestion-image-psw_top: $(BUILD_DIR)/psw_top/5_1_grt.odb
+	$(call FLOW_ENV,psw_top) BLOCK_VIEWS=$(psw_top_VIEWS) \
+	  xvfb-run -a openroad -gui -no_init -threads $(FLOW_THREADS) \
+	  -log $(BUILD_DIR)/psw_top/logs/5_1_congestion_image.log flow/psw_top/congestion_image.tcl

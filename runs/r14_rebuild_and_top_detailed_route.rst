@@ -14,7 +14,7 @@ committed files by ``make`` at commit 64fd533 (``build/`` empty).
   nets after the ECO.
 - S14 (``signoff run signoff/psw_port.toml -j 4 --record`` on P11): SIGNOFF
   PASS, 29 passed (frozen, rebuilt, levels, faults not applicable; record
-  not compared). Its figures equal S13's: setup met in every mode and
+  not compared). As in S13: setup met in every mode and
   corner, hold +0.0315 ns (fast), shift setup +2.275 ns, IR 0.0985% (1.18
   mV), power 71.5 mW, clock skew 0.459 ns, coverage 98.99% / 98.56%; the
   18 recorded figures left ``runs/signoff.csv`` unchanged. The whole run took
@@ -77,6 +77,15 @@ The congestion is therefore not the partitions' buses alone: the
 timing-driven placement packs spine logic into the band where ``u_port1``'s
 511 pin nets leave the partition, and the router has to bring both through
 the same tracks.
+
+.. figure:: t25_psw_top_congestion.png
+
+   T25's global-route congestion, x 1,500 to 4,300 um, y 900 to 1,413 um
+   (``make congestion-image-psw_top``, flow/psw_top/congestion_image.tcl,
+   which routes ``5_1_grt.odb`` again with the top's layer figures). The
+   partitions (dark red, fully blocked) fill the bottom with the channels
+   at x 1,906 and 3,811 um; the band of high use runs along the spine's
+   bottom 120 um, hottest at x 2,450 to 3,000 um.
 
 Experiments, judged at global route
 ===================================

@@ -137,8 +137,8 @@ RTL (`grant-latency`), takes the partition through placement, holds the
 placed partition to the placement gate (`check-place-psw_port`) and to the
 floorplan, scan and pin order targets (`check-floorplan`), checks that the
 latency check and both gates fail on a planted fault, and runs `signoff run
---early` on both levels. It passed on a clean clone of b1915a8 in about 18
-minutes with 8 threads and an empty HOME (run F22 on b1915a8).
+--early` on both levels. It passed on a clean clone of 1aa1a8f in about 14
+minutes with 8 threads and an empty HOME (run F23 on 1aa1a8f).
 
 `make signoff` rebuilds both levels from RTL to GDS, writes the hand-off
 views, runs `signoff` on each level and then the project's own checks. It
