@@ -122,5 +122,41 @@ again with the iterations capped at 15 (14 threads), then ``final.tcl`` and
 ``gds.sh`` as they are, without the ECO, its reroute and the antenna rounds.
 It measures the routed top and its clock; it is not a candidate for sign-off.
 
-T28 was still routing when this record was first committed; its figures
-follow in a later commit of this record, or it is listed as stopped.
+T28's route repeated T25's counts iteration by iteration (36,030, 14,020,
+13,326, 2,429 ... 30, 2, 1) and ended after iteration 14 with the same one
+Metal5 short at x 2,849 um, y 1,041 um, in 68 minutes. ``final.tcl`` then
+read the flow's own extraction (slow capacitance scaled by 1.12):
+
+=========================  ===========================  ====================
+T25 (stage, estimate)      slow WNS / TNS               hold slow / fast
+=========================  ===========================  ====================
+Global route               -0.535 ns / -2.862 ns        +0.215 / +0.051 ns
+T28 final, extracted       -0.408 ns / -3.732 ns        +0.215 / +0.051 ns
+=========================  ===========================  ====================
+
+The worst endpoints are ``u_sched.cfg_vc[3]``, ``[1]``, ``[0]``, ``[2]``
+(-0.41, -0.39, -0.37, -0.29 ns) and ``u_sched.take_line_q[3]`` (-0.20
+ns), the classes that r13 found at global route. The final report lists 4
+pins over the slew limit, none over capacitance or fanout, and check_antennas
+finds 142 nets (no antenna round ran). Its layout picture is
+``t28_psw_top_route.png``.
+
+.. figure:: t28_psw_top_route.png
+
+   T28 (T25's global route, 15 detailed-route iterations, final without the
+   ECO): the spine's logic in the middle 3 mm, over ``u_port1`` and
+   ``u_port2``.
+
+``make clock-tree-check`` and ``make flat-timing`` were run on T28's netlist
+with its scaled extraction and the partition's sign-off extraction of S14
+(``TOP_NETLIST``, ``*_SPEF_*`` and ``STA_DIR`` given on the command line).
+Both stopped at loading and failed, as their loader requires: reading the
+partition's parasitics under ``u_port0`` gave STA warning 1655,
+``bus_out_vc not connected to net u_port0/bus_out_vc``. The top leaves
+the partition's ``bus_out_vc`` output open (``rtl/psw_top.sv``). The same
+checks loaded T14 with P09's parasitics (S10 and S12); what changed between
+those views and P11's was not looked into. Skew and insertion on a routed
+top with the useful skew are therefore still unmeasured.
+
+No ``signoff`` run was made on T28: it has no ECO, no antenna round and one
+router short, and the session had to land.

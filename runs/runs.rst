@@ -58,6 +58,7 @@ P11   psw_port   64fd533     GDS       0.000      0.000       +0.150    0       
 T25   psw_top    64fd533     route     -0.535     -2.9        +0.051    0 / 68    1      --            clean ``make`` on P11, equals T24 to global route; detailed route kept one short from iteration 14, stopped in 53 (r14)
 T26   psw_top    64fd533     grt       --         --          --        --        --     --            T25's tree; global-route region adjustment over u_port1's pin band; stopped in the congestion rounds (r14)
 T27   psw_top    64fd533     grt       -1.070     -25.2       +0.051    none      --     --            filler band 100 um over each partition's pin window; placement -1.286, tree -1.463 ns; scratch (r14)
+T28   psw_top    a89b3d8     final     -0.408     -3.7        +0.051    --        1      --            T25's global route, 15 route iterations (as a89b3d8), final without ECO; flow extraction; scratch (r14)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
 P01 and P02 used the first partition constraints, which gave the scheduler

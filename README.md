@@ -34,7 +34,13 @@ its first route left no overflow, its repair's incremental route 68 edges
 of one track. Its detailed route fell to one violation in 14
 iterations but could not clear that last short above `u_port1`'s pins, where
 the placement packs spine logic into the band that the partition's pin nets
-cross, and was stopped after 3 hours 12 minutes (record r14).
+cross, and was stopped after 3 hours 12 minutes (record r14). The same
+global route, detail-routed with 15 iterations and taken to its final
+database without the ECO (scratch run T28), reads -0.408 ns (TNS -3.7) at
+slow on the flow's extraction, with that one short left, 4 slew pins and
+142 antenna nets; no `signoff` run was made on it, and the project's flat
+timing and clock-tree checks stopped at loading the partition's parasitics
+(STA warning 1655 on the open `bus_out_vc` output), so they failed.
 `make handoff` last wrote the views from T14 and P09.
 
 RTL freeze is declared at commit 60828ff (the RTL is that of 3df87ea). From
@@ -116,6 +122,9 @@ says otherwise.
   under the 5.1 ns insertion limit); no routed top has measured it.
 - Flat timing, the project's clock-tree, IR-sum and gate-level checks and
   `make handoff` were last run on T14 with P09; they wait for a routed top.
+  On T28 with P11's parasitics, `make flat-timing` and `make
+  clock-tree-check` fail at loading: STA warns (1655) that the partition's
+  `bus_out_vc`, which the top leaves open, is not connected (record r14).
 - Release 1.0 waits for one `make signoff` with both levels passing.
 
 ## Building and testing
