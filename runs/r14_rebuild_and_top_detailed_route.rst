@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 r14 Rebuild, and the top's detailed route above ``u_port1``
-==========================================================
+===========================================================
 
 Rebuild
 =======
