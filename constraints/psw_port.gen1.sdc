@@ -44,7 +44,24 @@ set port_clock [at_mean_arrival PCLK]
 set stream_inputs  [get_ports {rx_data[*] rx_valid rx_sop rx_eop tx_ready tx_fc_*}]
 set stream_outputs [get_ports {rx_ready rx_fc_* tx_data[*] tx_valid tx_sop tx_eop tx_abort}]
 set_input_delay  -max 6.400 {*}$port_clock $stream_inputs
-set_input_delay  -min 0.000 {*}$port_clock $stream_inputs
+
+# The earliest change of a transaction-layer input is the PCLK edge at the
+# partition's pin, the mean register arrival less the partition's PCLK
+# insertion. The top's sign-off reads the partition by its timing view, in
+# which no register of the partition is a sink of the top's tree, so the
+# top's PCLK budgets count from the clock at the port: there an input may
+# change at the edge, about 1.5 ns before this partition's registers clock.
+# The hold margin for that is made here, on the paths that need it, and not
+# by delay on the top's port nets, where it also lengthens the longest input
+# path (flat timing of run T28: p0_tx_ready to u_egress.tx_data[21] -1.06 ns
+# at slow behind 1.34 ns of the top's hold buffers). The insertion is that
+# of the latest corner loaded; before the tree it is 0.
+lassign [::clock_arrival::measure PCLK] pclk_name pclk_sinks pclk_means
+set pclk_insertion 0.0
+dict for {pclk_corner pclk_seconds} $pclk_means {
+  set pclk_insertion [expr {max($pclk_insertion, [sta::time_sta_ui $pclk_seconds])}]
+}
+set_input_delay  -min [format %.3f [expr {-$pclk_insertion}]] {*}$port_clock $stream_inputs
 set_output_delay -max 7.200 {*}$port_clock $stream_outputs
 set_output_delay -min 0.000 {*}$port_clock $stream_outputs
 

@@ -47,10 +47,34 @@ proc read_cleanly {args} {
   set failed [catch {uplevel 1 $args} message]
   set log [sta::redirect_string_end]
   puts -nonewline $log
-  set warnings [regexp -all -inline -line {^(?:\[(?:WARNING|ERROR) STA-\d+\]|Warning|Error).*$} $log]
+  set warnings {}
+  set expected 0
+  foreach warning [regexp -all -inline -line {^(?:\[(?:WARNING|ERROR) STA-\d+\]|Warning|Error).*$} $log] {
+    if {[regexp {^Warning 1655: .* line \d+, (\S+) not connected to net (u_port\d)/(\S+)\.$} $warning -> pin instance net]
+        && $pin eq $net && [dict exists $::open_pins $instance/$pin]} {
+      incr expected
+    } else {
+      lappend warnings $warning
+    }
+  }
+  if {$expected} {
+    puts "note: $args: $expected warnings on partition pins that the top leaves open ([join [dict keys $::open_pins] { }])"
+  }
   if {$failed || [llength $warnings]} {
     puts "load: $args not read cleanly: [join [lrange [concat $warnings [list $message]] 0 4] {; }]"
     exit 1
+  }
+}
+
+# The top leaves some partition outputs open (bus_out_vc, rtl/psw_top.sv).
+# Such a pin has no net at the top, so read_spef -path cannot join the
+# partition's port node to one and warns (1655, "not connected to net").
+# That warning, on exactly those pins, is expected and noted; any other
+# warning stops the session.
+set open_pins [dict create]
+foreach pin [get_pins u_port*/*] {
+  if {[$pin net] eq "NULL"} {
+    dict set open_pins [get_full_name $pin] 1
   }
 }
 
