@@ -54,12 +54,25 @@ set_input_delay  -max 6.400 {*}$port_clock $stream_inputs
 # The hold margin for that is made here, on the paths that need it, and not
 # by delay on the top's port nets, where it also lengthens the longest input
 # path (flat timing of run T28: p0_tx_ready to u_egress.tx_data[21] -1.06 ns
-# at slow behind 1.34 ns of the top's hold buffers). The insertion is that
-# of the latest corner loaded; before the tree it is 0.
+# at slow behind 1.34 ns of the top's hold buffers). Where several corners
+# are loaded, as in the flow, the insertion taken is the least of them, the
+# fast corner's, where hold binds; at slow the earliest change is then
+# counted later than the edge by the difference (0.62 ns in run P12), and
+# the top's hold check at slow, against the partition's slow view, covers
+# that. Sign-off loads one corner at a time and takes its own. Before the
+# tree the insertion is 0. (The latest corner's, in run P12, asked 0.84 ns
+# more of the fast corner than the edge does, and the delay cells that hold
+# repair then put on u_egress.tx_data[*] left setup at -0.608 ns.)
 lassign [::clock_arrival::measure PCLK] pclk_name pclk_sinks pclk_means
-set pclk_insertion 0.0
+set pclk_insertion ""
 dict for {pclk_corner pclk_seconds} $pclk_means {
-  set pclk_insertion [expr {max($pclk_insertion, [sta::time_sta_ui $pclk_seconds])}]
+  set pclk_corner_insertion [sta::time_sta_ui $pclk_seconds]
+  if {$pclk_insertion eq "" || $pclk_corner_insertion < $pclk_insertion} {
+    set pclk_insertion $pclk_corner_insertion
+  }
+}
+if {$pclk_insertion eq ""} {
+  set pclk_insertion 0.0
 }
 set_input_delay  -min [format %.3f [expr {-$pclk_insertion}]] {*}$port_clock $stream_inputs
 set_output_delay -max 7.200 {*}$port_clock $stream_outputs
