@@ -35,13 +35,14 @@ proc clear_congested_guides {} {
 # The first global route's layer adjustments
 source $::env(FLOW_DIR)/psw_top/groute_options.tcl
 
+# The router's iterations are capped at 20, as in psw_top/reroute.tcl
 set round 0
 while {[check_antennas] > 0 && $round < 3} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   puts "antennas: [clear_congested_guides] congested guides cleared"
   check_placement -verbose
   global_connect
-  detailed_route -droute_end_iter 64 -output_drc $out_dir/reports/5_3_antenna_drc.rpt -verbose 1
+  detailed_route -droute_end_iter 20 -output_drc $out_dir/reports/5_3_antenna_drc.rpt -verbose 1
   incr round
 }
 check_antennas -report_file $out_dir/reports/5_3_antennas.txt

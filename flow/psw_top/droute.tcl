@@ -5,7 +5,7 @@
 
 # This route serves only the extraction that the ECO stage times and
 # repairs on; psw_top/reroute.tcl routes the whole top again from scratch
-# after the ECO, with the router's full 64 iterations. In run T25 this
+# after the ECO. In run T25 this
 # route fell from 36,030 violations to 30 in 12 iterations (about an hour),
 # then kept one Metal5 short above u_port1's pins from iteration 14 and was
 # still on it in iteration 53, 3 hours 12 minutes in (record r14). It is

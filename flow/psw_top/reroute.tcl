@@ -24,7 +24,15 @@ source $::env(FLOW_DIR)/psw_top/groute_options.tcl
 global_route -congestion_iterations 10 -verbose -allow_congestion \
   -congestion_report_file $out_dir/reports/5_3_congestion.rpt
 
-detailed_route -droute_end_iter 64 -drc_report_iter_step 5 \
+# The router's iterations are capped at 20. In run T25 the top's route fell
+# to 30 violations in 12 iterations (about an hour) and to 1 in 14, a Metal5
+# short between two long-wire buffer nets in a full band of Metal5 tracks
+# 60 um above u_port1's pins, which the router then kept for 40 iterations
+# and two hours (record r14); ripping up the two nets, or the 212 nets whose
+# guides pass within 10 um of it, and routing them again did not clear it
+# either (scratch trials on T28). A violation left after 20 iterations stays
+# in the route's report and fails sign-off's layout checks.
+detailed_route -droute_end_iter 20 -drc_report_iter_step 5 \
   -output_drc $out_dir/reports/5_3_reroute_drc.rpt -verbose 1
 check_antennas -report_file $out_dir/reports/5_3_reroute_antennas.txt
 
