@@ -54,8 +54,9 @@ if {$level eq "psw_top"} {
 # With the first route free of overflow it took the repair's changes with
 # one edge left (-1.421 ns, run T19), where routing the whole top again
 # gave back the repair's gain (-2.264 ns against -1.457 before it, run
-# T18), so the top routes again from scratch only if the incremental route
-# stops.
+# T18), so a level routes again from scratch only if the incremental route
+# stops. The partition's stopped once (GRT-0116, run P13, after the repair
+# took out 198 buffers and put in 51); its whole route takes 9 seconds.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 # Buffers taken out inside an incremental route overran its edge counts
@@ -67,10 +68,7 @@ detailed_placement
 check_placement -verbose
 if {[catch {global_route -end_incremental {*}$route_options \
                -congestion_report_file $out_dir/reports/5_1_congestion_repair.rpt} message]} {
-  if {$level ne "psw_top"} {
-    error $message
-  }
-  puts "groute: incremental route stopped ($message), routing the top again"
+  puts "groute: incremental route stopped ($message), routing $level again"
   global_route -congestion_iterations $iterations -verbose {*}$route_options \
     -congestion_report_file $out_dir/reports/5_1_congestion_repair.rpt
 }
