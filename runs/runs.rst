@@ -59,6 +59,10 @@ T25   psw_top    64fd533     route     -0.535     -2.9        +0.051    0 / 68  
 T26   psw_top    64fd533     grt       --         --          --        --        --     --            T25's tree; global-route region adjustment over u_port1's pin band; stopped in the congestion rounds (r14)
 T27   psw_top    64fd533     grt       -1.070     -25.2       +0.051    none      --     --            filler band 100 um over each partition's pin window; placement -1.286, tree -1.463 ns; scratch (r14)
 T28   psw_top    a89b3d8     final     -0.408     -3.7        +0.051    --        1      --            T25's global route, 15 route iterations (as a89b3d8), final without ECO; flow extraction; scratch (r14)
+P12   psw_port   707ea1f     GDS       -0.608     -1.942      -0.493    0         0      --            PCLK inputs' earliest change at the latest corner's insertion (1.10 ns): hold cells on tx_data; rejected (r15)
+P13   psw_port   81fe076     GDS       0.000      0.000       +0.041    0         0      --            earliest change at the fast corner's insertion; GRT falls back to a whole route; S15 (r15)
+T29   psw_top    81fe076     grt       -0.355     -2.3        +0.052    0 / 24    --     --            P13's views; placement -0.272 (TNS -1.4), tree -1.235 (clock-gate enable); 5 threads (r15)
+T29x  psw_top    81fe076     place     -2.020     -156.7      --        --        --     --            T29 with placement density 0.40 in place of 0.50; stopped at the tree (r15)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
 P01 and P02 used the first partition constraints, which gave the scheduler
@@ -132,6 +136,11 @@ S14    psw_port   64fd533     SIGNOFF PASS, 29 passed on P11 (frozen, rebuilt, l
                               it was); as in S13: hold +0.032 ns (fast), shift setup +2.275
                               ns, DRC 0, LVS, IR 0.099%, power 71.5 mW, clock skew 0.459 ns, coverage
                               98.99% and 98.56%; about 25 minutes with 4 cores (record r14)
+S15    psw_port   81fe076     SIGNOFF PASS, 29 passed on P13 (frozen, rebuilt, levels, faults not
+                              applicable; ``--record`` wrote 18 figures): setup met in every mode and
+                              corner, hold +0.038 ns (fast), shift setup +2.255 ns, DRC 0, LVS, IR 0.102%
+                              (1.22 mV), power 71.5 mW, clock skew 0.446 ns, port skew 0.231 ns; about 26
+                              minutes with 4 cores (record r15)
 =====  =========  ==========  ==============================================================================
 
 S07 was a partial run (``--only``) of the top's routed database of T10,
