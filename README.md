@@ -12,12 +12,12 @@ port, and the glitch-free core clock mux. One layout is timed in three modes:
 
 ![Final top, run T14: four partitions along the south edge, the spine above them](runs/t14_psw_top_final.png)
 
-**The design is not signed off.** The partition was last rebuilt from a
-clean `build/` by `make` on a new machine (run P11, commit 64fd533), and its
-whole `signoff` run S14 ends SIGNOFF PASS with the same figures as S13 on P10
-(commit c2cba72): setup and hold pass in all three modes at every corner
-(hold +0.032 ns at fast), and DRC, LVS, antennas, IR drop, electrical
-limits, crossings, equivalence, gatesim, coverage and mutants pass.
+**The design is not signed off.** The partition's transaction-layer
+inputs now get their hold margin inside the partition (record r15), and its
+rebuild P13 (commit 81fe076) passes its whole `signoff` run S15: SIGNOFF
+PASS, setup and hold in all three modes at every corner (hold +0.038 ns at
+fast), and DRC, LVS, antennas, IR drop, electrical limits, crossings,
+equivalence, gatesim, coverage and mutants pass.
 
 The top's last whole sign-off is still S12 on run T14 (commit 708b668,
 before the broadcast fix of 65cd557): SIGNOFF OPEN with 28 checks passing,
@@ -56,14 +56,14 @@ says otherwise.
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Setup, partition, `gen2` and `gen1` | WNS >= 0 | no negative slack at any corner | S13, layout of P10 (c2cba72) | met |
-| Setup, partition, `shift` | WNS >= 0 | +2.275 ns | S13 | met |
-| Hold, partition, every mode at slow, typical and fast | slack >= 0 | +0.032 ns (fast) | S13 | met |
-| Slew, capacitance, fanout, partition | Liberty limits | no violation | S13 | met |
-| DRC, LVS, antennas, routing, partition | no violation | none (DRC in 3,789 s) | S13 | met |
-| Static IR drop, partition | 2% (share of 3%) | 0.099% (1.18 mV) | S13 | met |
-| Power, partition, sustained workload | (no limit) | 71.5 mW | S13 | recorded |
-| Die area, partition | <= 1,771,000 um2 | 1,770,200 um2 (1,865.76 by 948.78 um) | S13 | met |
+| Setup, partition, `gen2` and `gen1` | WNS >= 0 | no negative slack at any corner | S15, layout of P13 (81fe076) | met |
+| Setup, partition, `shift` | WNS >= 0 | +2.255 ns | S15 | met |
+| Hold, partition, every mode at slow, typical and fast | slack >= 0 | +0.038 ns (fast) | S15 | met |
+| Slew, capacitance, fanout, partition | Liberty limits | no violation | S15 | met |
+| DRC, LVS, antennas, routing, partition | no violation | none | S15 | met |
+| Static IR drop, partition | 2% (share of 3%) | 0.102% (1.22 mV) | S15 | met |
+| Power, partition, sustained workload | (no limit) | 71.5 mW | S15 | recorded |
+| Die area, partition | <= 1,771,000 um2 | 1,770,200 um2 (1,865.76 by 948.78 um) | S15 | met |
 | Die area, top | <= 10,780,000 um2 | 10,777,300 um2 (7,623.36 by 1,413.72 um) | S12 | met |
 | Top global routing | no overflow | none after the first route; 68 edges of one track after the bounded repair's incremental route, above `u_port1`'s pins, where detailed routing does not converge (one Metal5 short from iteration 14 to 53) | T25, 64fd533 (record r14) | open |
 | DRC, LVS, routing, antennas, top | no violation | DRC 0 (main deck, 1,946 s), LVS, `routing` and `antenna` pass (156 antenna nets repaired in two rounds) | S12, layout of T14 | met |
