@@ -196,9 +196,20 @@ $(BUILD_DIR)/psw_top/5_3_eco_routed.odb: $(BUILD_DIR)/psw_top/stamps/reroute
 $(BUILD_DIR)/psw_top/stamps/antenna: $(BUILD_DIR)/psw_top/5_3_eco_routed.odb FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/psw_top/5_3_eco_routed.odb flow/psw_top/antennas.tcl flow/psw_top/groute_options.tcl $(LAYOUT_SCRIPTS)
 
-$(BUILD_DIR)/psw_top/5_3_eco.odb: $(BUILD_DIR)/psw_top/stamps/antenna
+$(BUILD_DIR)/psw_top/5_3_antennas.odb: $(BUILD_DIR)/psw_top/stamps/antenna
 	$(call FLOW_ENV,psw_top) BLOCK_VIEWS=$(psw_top_VIEWS) \
 	  $(OPENROAD) -log $(BUILD_DIR)/psw_top/logs/5_3_antennas.log flow/psw_top/antennas.tcl
+
+# Sizing round on the final routes, on their own extraction
+$(BUILD_DIR)/psw_top/stamps/eco_size: $(BUILD_DIR)/psw_top/5_3_antennas.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/psw_top/5_3_antennas.odb flow/extract.tcl flow/psw_top/eco_size.tcl \
+	  flow/psw_top/groute_options.tcl $(LAYOUT_SCRIPTS) $(psw_top_SDC)
+
+$(BUILD_DIR)/psw_top/5_3_eco.odb: $(BUILD_DIR)/psw_top/stamps/eco_size
+	$(call FLOW_ENV,psw_top) STAGE=5_3_antennas BLOCK_VIEWS=$(psw_top_VIEWS) \
+	  $(OPENROAD) -log $(BUILD_DIR)/psw_top/logs/5_3_extract_antennas.log flow/extract.tcl
+	$(call FLOW_ENV,psw_top) SDC_FILE=$(psw_top_SDC) BLOCK_VIEWS=$(psw_top_VIEWS) \
+	  $(OPENROAD) -log $(BUILD_DIR)/psw_top/logs/5_3_eco_size.log flow/psw_top/eco_size.tcl
 
 # ----------------------------------------------------------------------------
 # Partition views for the top

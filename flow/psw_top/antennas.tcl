@@ -46,4 +46,4 @@ while {[check_antennas] > 0 && $round < 3} {
   incr round
 }
 check_antennas -report_file $out_dir/reports/5_3_antennas.txt
-write_db $out_dir/5_3_eco.odb
+write_db $out_dir/5_3_antennas.odb

@@ -1,0 +1,168 @@
+# ============================================================================
+# psw_top/eco_size.tcl
+# Sizing round on the top's final routes
+# ============================================================================
+
+# psw_top/eco.tcl repairs on the first route's extraction, and
+# psw_top/reroute.tcl then routes the whole top again, since an incremental
+# route of that ECO's 2,490 nets did not converge (run T12). The new routes
+# differ from those the ECO repaired on: in run T29 the ECO's sizing read
+# -0.143 ns on the first route and the final routes -0.744 ns, worst from
+# u_port0's head outputs through an a22oi_1 of 1.89 ns on a rerouted spine
+# wire. This round therefore times the routed, antenna-repaired top on its
+# own extraction and repairs setup by sizing and pin swaps alone; cells
+# that keep their master stay where they are, and only the nets of resized
+# and added cells are routed again, incrementally.
+
+set out_dir $::env(OUT_DIR)
+read_db $out_dir/5_3_antennas.odb
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/settings.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_parasitics $out_dir/5_3_antennas.spef
+
+set figures [open $out_dir/reports/5_3_eco_size.figures w]
+foreach corner {slow fast} {
+  set setup [sta::worst_slack -max -scene $corner]
+  set total [sta::total_negative_slack -max -scene $corner]
+  set hold  [sta::worst_slack -min -scene $corner]
+  puts $figures [format "routed %-6s wns %8.3f tns %10.3f hold %8.3f" $corner $setup $total $hold]
+}
+
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# The first global route's layer adjustments
+source $::env(FLOW_DIR)/psw_top/groute_options.tcl
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Sizing
+# ----------------------------------------------------------------------------
+
+# A driver of a pin over its slew limit takes the next drive strength of its
+# cell where the library has one
+proc stronger_master {name} {
+  # Registers, clock gates, latches and delay cells keep their masters
+  if {[regexp {dfrbp|sdfrbp|dllrq|lgcp|dlygate|buf_16} $name]
+      || ![regexp {^(.*_)(\d+)$} $name -> stem strength]} {
+    return ""
+  }
+  foreach next {2 4 8 16} {
+    if {$next > $strength} {
+      set master [[ord::get_db] findMaster $stem$next]
+      if {$master ne "NULL"} {
+        return $master
+      }
+    }
+  }
+  return ""
+}
+
+set slew_report $out_dir/reports/5_3_eco_size_slew.txt
+report_check_types -max_slew -violators > $slew_report
+set stream [open $slew_report]
+set sized 0
+foreach line [split [read $stream] "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$net getSigType] ne "SIGNAL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set master [stronger_master [[$inst getMaster] getName]]
+    if {$master ne ""} {
+      $inst swapMaster $master
+      incr sized
+    }
+  }
+}
+close $stream
+puts "eco_size: $sized drivers of pins over the slew limit sized up"
+
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -sequence "sizeup,swap"
+# Faster cells can take hold slack at fast; hold repair may add a few delay
+# buffers, which are placed and routed like the resized cells
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 1
+
+foreach corner {slow fast} {
+  set setup [sta::worst_slack -max -scene $corner]
+  set total [sta::total_negative_slack -max -scene $corner]
+  set hold  [sta::worst_slack -min -scene $corner]
+  puts $figures [format "sized  %-6s wns %8.3f tns %10.3f hold %8.3f" $corner $setup $total $hold]
+}
+
+# ----------------------------------------------------------------------------
+# Placement and routes of the resized cells
+# ----------------------------------------------------------------------------
+
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed_cells $inst
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+set touched [dict create]
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco_size: [llength $changed_cells] resized or added cells, [dict size $touched] nets to route again"
+puts $figures "resized or added cells [llength $changed_cells], nets routed again [dict size $touched]"
+global_route -end_incremental {*}$route_options
+
+# Capped at 20 iterations, as in psw_top/reroute.tcl
+set route_options [list -droute_end_iter 20 -output_drc $out_dir/reports/5_3_eco_size_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+
+# Rerouted nets can break the antenna rule again
+set round 0
+while {[check_antennas] > 0 && $round < 2} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  check_placement -verbose
+  global_connect
+  detailed_route {*}$route_options
+  incr round
+}
+check_antennas -report_file $out_dir/reports/5_3_eco_size_antennas.txt
+close $figures
+write_db $out_dir/5_3_eco.odb
