@@ -123,7 +123,11 @@ foreach inst [$block getInsts] {
     lappend changed_cells $inst
   }
 }
-set_placement_padding -global -left 1 -right 1
+# Without padding: the antenna rounds' diodes and the router's final
+# placement leave 156 cells closer than one site to a neighbour (run T30,
+# DPL-0011), and with their neighbours locked the resized cells could not
+# all keep a site's gap either
+set_placement_padding -global -left 0 -right 0
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
