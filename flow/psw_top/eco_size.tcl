@@ -112,32 +112,34 @@ foreach corner {slow fast} {
 # Placement and routes of the resized cells
 # ----------------------------------------------------------------------------
 
+# Legalized with every cell free to move: with the unchanged cells locked,
+# resized cells found no room near their place in the scheduler's dense
+# cluster and moved up to 145.6 um, and the final extraction read -1.353 ns
+# against -0.163 ns sized (run T30). Every cell that legalization moves has
+# its nets routed again.
 set changed_cells {}
+set locations [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
+  dict set locations $name [$inst getLocation]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     lappend changed_cells $inst
   }
 }
 # Without padding: the antenna rounds' diodes and the router's final
-# placement leave 156 cells closer than one site to a neighbour (run T30,
-# DPL-0011), and with their neighbours locked the resized cells could not
-# all keep a site's gap either
+# placement leave 156 cells closer than one site to a neighbour (DPL-0011)
 set_placement_padding -global -left 0 -right 0
 detailed_placement
+check_placement -verbose
+set moved_cells {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  if {[dict get $locations [$inst getName]] ne [$inst getLocation]} {
+    lappend moved_cells $inst
   }
 }
-check_placement -verbose
 
 set touched [dict create]
-foreach inst $changed_cells {
+foreach inst [concat $changed_cells $moved_cells] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -150,8 +152,8 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco_size: [llength $changed_cells] resized or added cells, [dict size $touched] nets to route again"
-puts $figures "resized or added cells [llength $changed_cells], nets routed again [dict size $touched]"
+puts "eco_size: [llength $changed_cells] resized or added cells, [llength $moved_cells] cells moved, [dict size $touched] nets to route again"
+puts $figures "resized or added cells [llength $changed_cells], moved [llength $moved_cells], nets routed again [dict size $touched]"
 global_route -end_incremental {*}$route_options
 
 # Capped at 20 iterations, as in psw_top/reroute.tcl
