@@ -160,10 +160,34 @@ global_route -end_incremental {*}$route_options
 set route_options [list -droute_end_iter 20 -output_drc $out_dir/reports/5_3_eco_size_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
-# Rerouted nets can break the antenna rule again
+# Rerouted nets can break the antenna rule again. The diodes' incremental
+# global route marks the guides that it could not fit as congested, and the
+# detailed router then refuses them all (DRT-0352, run T30), so the marks
+# are taken off, as in psw_top/antennas.tcl, whose procedure this repeats.
+proc clear_congested_guides {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} {
+        continue
+      }
+      set layer [$guide getLayer]
+      set via_layer [$guide getViaLayer]
+      set box [$guide getBox]
+      set on_term [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+      set copy [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $copy setIsConnectedToTerm $on_term
+      incr count
+    }
+  }
+  return $count
+}
+
 set round 0
 while {[check_antennas] > 0 && $round < 2} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  puts "eco_size: [clear_congested_guides] congested guides cleared"
   check_placement -verbose
   global_connect
   detailed_route {*}$route_options
