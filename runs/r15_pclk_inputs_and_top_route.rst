@@ -120,3 +120,67 @@ ended without overflow (Metal2 20.9%, Metal3 33.5%, Metal4 12.8%, Metal5
 ``5_1_congestion.rpt`` (T25: 68). Global route is 0.18 ns better than T25's,
 and its TNS 0.55 ns smaller, with the PCLK inputs no longer carrying the top's
 hold cells.
+
+T29 detailed route, ECO and reroute (``make gds-psw_top THREADS=13``,
+22:12 to 23:23, 71 minutes):
+
+================  ======  ======  ======  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ====  ====  ====
+Iteration         0       1       2       3      4    5    6    7    8    9    10   11   12   13    14    15
+================  ======  ======  ======  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ====  ====  ====
+First route       35,016  13,114  12,221  1,630  528  136  130  125  107  93   76   65   53   53    1     1
+Reroute           32,288  12,046  11,328  1,744  601  413  284  272  162  29   23   23   0    --    --    --
+================  ======  ======  ======  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ====  ====  ====
+
+The first route converged far faster than T25's (136 against 1,041
+violations after iteration 5) and left one Metal2 spacing violation to the
+VDD rail at x 2,567 um, y 1,088 um, which its cap of 15 iterations passed on
+to the reroute. The ECO (``flow/psw_top/eco.tcl``) read -0.469 ns (TNS -3.1)
+on the first route's extraction, 14 slew and 169 capacitance pins; its
+electrical repair put 203 repeaters and 2 fanout buffers on 167 nets, and
+its sizing reached -0.143 ns (TNS -0.4). The whole top then routed again
+from scratch to no violation in 13 iterations (25 minutes); the antenna
+round found one net and routed its diode clean. T29's final report, on the
+flow's extraction:
+
+- setup -0.744 ns (TNS -9.3) at slow, hold +0.185 ns (slow) and +0.037 ns
+  (fast); two pins over the slew limit (``_28283_/Y``, ``_28288_/A1``,
+  2.61 ns against 2.51, the reference clock's synchroniser);
+- worst from ``u_port0/head_lines[18]`` to
+  ``u_sched.source_lines_onehot_q[44]`` (-0.74 ns): 2.00 ns of the
+  partition's clock-to-output, three ``buf_16`` wire repeaters, then an
+  ``a22oi_1`` of 1.89 ns and a ``buf_2`` of 1.05 ns on the new routes.
+
+The reroute gave back 0.6 ns of the ECO's sizing, because the ECO sized on
+the first route's wires, which the reroute replaced.
+
+T30: sizing round on the final routes
+=====================================
+
+``flow/psw_top/eco_size.tcl`` (a make stage between the antenna rounds and
+``final.tcl``) extracts T29's antenna-repaired routes, sizes drivers of
+pins over the slew limit one step up, repairs setup by sizing and pin swaps
+alone (``repair_timing -sequence "sizeup,swap"``) and hold with at most 1%
+buffers, legalizes, and routes again only the nets of resized or moved
+cells, incrementally, with the antenna rounds after it. Four tries, each
+from the same ``5_3_antennas.odb``:
+
+1. ``check_placement`` failed on the one-site padding (DPL-0011, 156
+   cells), which the antenna diodes and the final placement do not keep.
+2. Without padding and with every unchanged cell locked: sized estimate
+   -0.163 ns (TNS -0.6, 52 cells resized, 51 pins swapped); 124 nets routed
+   again to no violation in 5 iterations; final -1.353 ns (TNS -18.9),
+   because resized cells found no room beside their neighbours in the
+   scheduler's cluster and moved up to 145.6 um.
+3. Every cell free: 34 cells moved (at most 9.5 um), 194 nets routed again
+   to no violation in 8 iterations; the antenna round then stopped on
+   DRT-0352 (the diodes' incremental route marks its guides congested).
+4. As 3, with the congestion marks cleared as in the antenna rounds: the
+   antenna round's two diodes routed clean in 6 iterations.
+
+T30's final report (the fourth try, 13 threads, about 16 minutes from the
+antenna rounds to GDS): setup -0.429 ns (TNS -4.4) at slow, hold +0.186 ns
+(slow) and +0.037 ns (fast), no pin over a slew, capacitance or fanout
+limit, no antenna net, router 0 violations. Its worst endpoints are
+``u_sched.cfg_vc[0..3]`` (-0.33 to -0.43 ns, from ``u_sched.busy_q[2]``)
+and the enable of the scheduler's clock gate ``_33927_`` (-0.39 ns, from
+``u_sched.room_at_least_q[26]``).
