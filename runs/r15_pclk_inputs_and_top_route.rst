@@ -184,3 +184,48 @@ limit, no antenna net, router 0 violations. Its worst endpoints are
 ``u_sched.cfg_vc[0..3]`` (-0.33 to -0.43 ns, from ``u_sched.busy_q[2]``)
 and the enable of the scheduler's clock gate ``_33927_`` (-0.39 ns, from
 ``u_sched.room_at_least_q[26]``).
+
+Sign-off of T30 (S16)
+=====================
+
+``signoff run signoff/psw_top.toml -j 8 --record`` on T30 and P13 (00:21
+to about 00:36): SIGNOFF FAIL psw_top, 28 checks passed; failed
+``electrical``; open ``slack``.
+
+- ``electrical``: 28 of 29 items passed. The one that failed is the pending
+  row ``psw_top:electrical`` (S12's slew, capacitance and fanout misses),
+  under which nothing fails any more; the row is removed from
+  ``signoff/pending``.
+- ``slack``: setup in ``gen2`` at slow -0.429 ns, 41 of 7,952 endpoints,
+  4.425 ns in all, worst ``u_sched.busy_q[2]`` to ``u_sched.cfg_vc[0]``
+  (7.16 ns from the launching clock pin to the input), then the enable of
+  the scheduler's clock gate ``_33927_`` (-0.387 ns; its clock arrives at
+  3.10 ns, the registers' mean at 3.72 ns). ``gen1`` +2.217 ns, ``shift``
+  +0.672 ns, hold +0.037 ns (fast); typical +1.949 ns.
+- DRC (742 s, partition as a black box passed in S15), LVS, antennas,
+  routing, IR 0.187% (2.24 mV), power 350.3 mW, clock slew 61.1 ps,
+  crossings, equivalence, gatesim, mutants (93.3% / 70%), coverage (99.10%
+  / 98.23%) pass. ``--record`` wrote its 20 figures to
+  ``runs/signoff.csv``.
+
+Project checks on T30 with S15's and S16's parasitics
+=====================================================
+
+- ``make clock-tree-check``: core clock insertion 4.283 ns (``gen2``) and
+  4.277 ns (``gen1``), skew 0.559 ns over 18,575 sinks in both, within 5.1
+  and 0.6 ns; PCLK0 to PCLK3 insertion 1.598 ns, skew 0.207 ns. PASS. The
+  flow's own extraction gave the same figures.
+- ``make flat-timing``: ``gen2`` slow -0.429 ns (TNS -4.552), the top's
+  own paths; ``gen1`` +0.863 ns, ``shift`` +0.385 ns; hold +0.186 ns
+  (slow) and +0.037 ns (fast) in every mode. The PCLK input class of T28
+  (-1.062 ns) is gone. The credit-gating path (R10) reads +0.051 ns at
+  ``u_sched.grant_dest[2]`` in ``gen2`` at slow. FAIL on ``gen2`` setup
+  alone.
+- ``make ir-sum``: 0.29% (partition 0.10%, top 0.19%), PASS.
+- ``make gate-checks`` on the final netlists of P13 and T30: scan flush of
+  the 2 partition chains (3,742 and 2,158 flops) and the 8 top chains
+  (4,601 or 4,602, and 2,158) and four-state reset (19 and 88 control
+  outputs known) pass.
+- ``make handoff`` wrote GDS, LEF, Liberty by corner, netlists, SPEF by
+  corner, standalone SDC by mode and pin order for both levels from T30
+  and P13; the pin orders equal the committed ones.

@@ -19,29 +19,24 @@ PASS, setup and hold in all three modes at every corner (hold +0.038 ns at
 fast), and DRC, LVS, antennas, IR drop, electrical limits, crossings,
 equivalence, gatesim, coverage and mutants pass.
 
-The top's last whole sign-off is still S12 on run T14 (commit 708b668,
-before the broadcast fix of 65cd557): SIGNOFF OPEN with 28 checks passing,
-setup in `gen2` at slow -1.631 ns and electrical limits open (record r11).
-Its flow has since been reworked from placement (records r12, r13): the
-wire estimates read within about 0.3 ns of the extraction on the same
-paths, placement is timing-driven, the clock balance works on the registers
-behind the clock root only (commit bb1bde7), the top has its own
-global-route layer figures (3aa5cba), and failing registers whose outputs
-have room capture later within the clock window (useful skew, b879bd5).
-Run T25 (commit 64fd533, `make` from a clean `build/`) reached global
-routing at -0.535 ns (TNS -2.9, hold +0.051 ns), the same figures as T24;
-its first route left no overflow, its repair's incremental route 68 edges
-of one track. Its detailed route fell to one violation in 14
-iterations but could not clear that last short above `u_port1`'s pins, where
-the placement packs spine logic into the band that the partition's pin nets
-cross, and was stopped after 3 hours 12 minutes (record r14). The same
-global route, detail-routed with 15 iterations and taken to its final
-database without the ECO (scratch run T28), reads -0.408 ns (TNS -3.7) at
-slow on the flow's extraction, with that one short left, 4 slew pins and
-142 antenna nets; no `signoff` run was made on it, and the project's flat
-timing and clock-tree checks stopped at loading the partition's parasitics
-(STA warning 1655 on the open `bus_out_vc` output), so they failed.
-`make handoff` last wrote the views from T14 and P09.
+The top is not closed, by 0.429 ns. Its whole `signoff` run S16 on run
+T30 (commit e7821d6, `make gds-psw_top` from T29's global route, record
+r15) ends SIGNOFF FAIL with 28 checks passing: setup in `gen2` at slow
+misses by 0.429 ns on 41 of 7,952 endpoints (4.425 ns in all), worst from
+`u_sched.busy_q[2]` to `u_sched.cfg_vc[0]` (open, listed in
+`signoff/pending`), and `electrical` failed only because its pending row
+was still listed although nothing failed under it; the row is removed
+since (and `signoff run --only electrical` on the same layout passes,
+record r15). `gen1` (+2.217 ns), `shift` (+0.672 ns) and hold in every mode
+(+0.037 ns at fast) pass, as do DRC, LVS, antennas, routing, IR drop,
+crossings, equivalence, gatesim, coverage and mutants. On the same layout
+the project's flat checks (record r15) pass the core clock skew (0.559 ns,
+insertion 4.283 ns in both modes), PCLK (1.598 ns, 0.207 ns) and the
+credit-gating path (+0.051 ns at slow); flat setup in `gen2` reads the
+same -0.429 ns, and `gen1`, `shift` and hold pass. The top's detailed
+route, which T25 could not finish, now converges in 15 and 13 iterations,
+since the partitions' PCLK inputs no longer carry the top's hold cells
+(record r15). `make handoff` wrote the views from T30 and P13.
 
 RTL freeze is declared at commit 60828ff (the RTL is that of 3df87ea). From
 then on CI also runs coverage, and an RTL change needs a reason from a report,
@@ -64,20 +59,20 @@ says otherwise.
 | Static IR drop, partition | 2% (share of 3%) | 0.102% (1.22 mV) | S15 | met |
 | Power, partition, sustained workload | (no limit) | 71.5 mW | S15 | recorded |
 | Die area, partition | <= 1,771,000 um2 | 1,770,200 um2 (1,865.76 by 948.78 um) | S15 | met |
-| Die area, top | <= 10,780,000 um2 | 10,777,300 um2 (7,623.36 by 1,413.72 um) | S12 | met |
-| Top global routing | no overflow | none after the first route; 68 edges of one track after the bounded repair's incremental route, above `u_port1`'s pins, where detailed routing does not converge (one Metal5 short from iteration 14 to 53) | T25, 64fd533 (record r14) | open |
-| DRC, LVS, routing, antennas, top | no violation | DRC 0 (main deck, 1,946 s), LVS, `routing` and `antenna` pass (156 antenna nets repaired in two rounds) | S12, layout of T14 | met |
-| Setup, top | WNS >= 0 | -1.631 ns `gen2` (821 of 7,909 endpoints, 259.6 ns in all), `gen1` +1.015 ns, `shift` +0.519 ns | S12, layout of T14 | open |
-| Hold, top, every mode at slow, typical and fast | slack >= 0 | +0.053 ns (fast) | S12 | met |
-| Slew, capacitance, fanout, top | Liberty limits | 17 pins over the slew limit (worst 3.526 ns at `wire1434/A`), 1 over capacitance (353 fF at `u_cfg.primary_q[11]_reg/Q`), 2 ECO buffers over the fanout limit (72 and 71 loads against 8) | S12 | open |
-| Flat timing, both levels in one session | WNS >= 0 | setup -1.815 ns `gen2`, +0.538 ns `gen1`, +0.300 ns `shift` at slow; hold +0.013 ns (fast) | `make flat-timing` on S10 and S12 | open |
-| Static IR drop, both levels added | <= 3% | 0.27% (partition 0.10%, top 0.17%) | `make ir-sum` on S10 and S12 | met |
-| Power, top with four partitions, sustained workload | (no limit) | 345.2 mW | S12 | recorded |
-| Clock slew, top | <= 150 ps at typical | `clocks` passes (clock slew figure 97.6 ps) | S12 | met |
-| Core clock insertion, block pin to every register, both modes | <= 5.1 ns | 4.776 ns `gen2`, 4.794 ns `gen1` (latest `u_cfg.inband_requester_q[12]`) | `make clock-tree-check` on S10 and S12 | met |
-| Core clock skew across top and partitions | <= 0.6 ns | 0.610 ns over 18,556 sinks in both modes (earliest `u_cfg.ur_count_q[32]`) | `make clock-tree-check` on S10 and S12 | open |
-| PCLK insertion and skew within a partition | <= 2.7 ns, <= 0.5 ns | 1.644 ns and 0.205 ns, from the top's PCLK ports | `make clock-tree-check` on S10 and S12 | met |
-| Credit gating, one core cycle (R10) | slack >= 0 | -0.734 ns flat at `u_sched.grant_dest[2]` in `gen2` at slow, +1.912 ns in `gen1` | `make flat-timing` on S10 and S12 | open |
+| Die area, top | <= 10,780,000 um2 | 10,777,300 um2 (7,623.36 by 1,413.72 um) | S16 | met |
+| Top global routing | no overflow | none after the first route; 24 edges of one track after the bounded repair's incremental route; detailed route to no violation in 15 iterations, and the reroute after the ECO in 13 | T29, 81fe076 (record r15) | met at the first route |
+| DRC, LVS, routing, antennas, top | no violation | DRC 0 (main deck, 742 s), LVS, `routing` and `antenna` pass | S16, layout of T30 (e7821d6) | met |
+| Setup, top | WNS >= 0 | -0.429 ns `gen2` (41 of 7,952 endpoints, 4.425 ns in all), `gen1` +2.217 ns, `shift` +0.672 ns | S16 | open |
+| Hold, top, every mode at slow, typical and fast | slack >= 0 | +0.037 ns (fast) | S16 | met |
+| Slew, capacitance, fanout, top | Liberty limits | no violation; S16 failed `electrical` only on its stale pending row, since removed | S16, and `--only electrical` on T30 (record r15) | met |
+| Flat timing, both levels in one session | WNS >= 0 | setup -0.429 ns `gen2`, +0.863 ns `gen1`, +0.385 ns `shift` at slow; hold +0.037 ns (fast) | `make flat-timing` on S15 and S16 parasitics (record r15) | open |
+| Static IR drop, both levels added | <= 3% | 0.29% (partition 0.10%, top 0.19%) | `make ir-sum` on S15 and S16 | met |
+| Power, top with four partitions, sustained workload | (no limit) | 350.3 mW | S16 | recorded |
+| Clock slew, top | <= 150 ps at typical | `clocks` passes (clock slew figure 61.1 ps) | S16 | met |
+| Core clock insertion, block pin to every register, both modes | <= 5.1 ns | 4.283 ns `gen2`, 4.277 ns `gen1` | `make clock-tree-check` on S15 and S16 parasitics | met |
+| Core clock skew across top and partitions | <= 0.6 ns | 0.559 ns over 18,575 sinks in both modes | `make clock-tree-check` on S15 and S16 parasitics | met |
+| PCLK insertion and skew within a partition | <= 2.7 ns, <= 0.5 ns | 1.598 ns and 0.207 ns, from the top's PCLK ports | `make clock-tree-check` on S15 and S16 parasitics | met |
+| Credit gating, one core cycle (R10) | slack >= 0 | +0.051 ns flat at `u_sched.grant_dest[2]` in `gen2` at slow | `make flat-timing` on S15 and S16 parasitics | met |
 | Sustained egress rate, least of four ports | >= 490 MB/s | 499.3 MB/s | S10 and F16 | met |
 | Gen1 and mixed peer-to-peer rates (no limit) | -- | 248 and 362.7 MB/s | F12, 4a35047 | recorded |
 | Grant to egress FIFO write | <= 9 core cycles | 7 cycles on each of 13,605 lines, all twelve bench runs | F16, RTL of 9fb35b1 (`make grant-latency`) | met |
@@ -85,47 +80,31 @@ says otherwise.
 | Channels between partitions | <= 40 um | 39.84 um each, partitions 18.90 um above the core edge over the port-buffer rows | placement of T12, which T14 keeps (`check-outline`, and its planted fault caught) | met |
 | Partition outline | about twice as wide as tall | 1,865.76 by 948.78 um die | P09, S10 | met |
 | Partition cells (estimate 17,000) | size check 1.5 x 34,000 | 27,611 logic cells in the netlist | S10 | within the size check |
-| Scan flush through every chain | every chain shifts | 2 partition chains (3,742 and 2,158 flops) and 8 top chains (4,597 and 2,158) pass | sign-off netlists of S10 and S12 | met |
+| Scan flush through every chain | every chain shifts | 2 partition chains (3,742 and 2,158 flops) and 8 top chains (4,601 or 4,602, and 2,158) pass | final netlists of P13 and T30 (`make gate-checks`) | met |
 | Four-state reset (Icarus) | no control output unknown | 19 partition and 88 top outputs known | same netlists | met |
 | Switch-over, netlist | no loss, no phase under 3.636 ns | testbench passes, shortest phase 3.636 ns | same netlists | met |
-| Mutants, partition (all / control) | 85% / 70% | 86.7% / 90% | S10 | met |
-| Mutants, top (all / control) | 85% / 70% | 93.3% / 70% | S12 | met |
-| Coverage, lines / branches | 90% / 90% | partition 98.99% / 98.56% (S10), top 99.05% / 98.09% (S12) | S10, S12 | met |
+| Mutants, partition (all / control) | 85% / 70% | 90% / 90% | S15 | met |
+| Mutants, top (all / control) | 85% / 70% | 93.3% / 70% | S16 | met |
+| Coverage, lines / branches | 90% / 90% | partition 98.99% / 98.56% (S15), top 99.10% / 98.23% (S16) | S15, S16 | met |
 | Murphi models | no error, under 5 min each | both pass (193 s and 97 s) | `make model` at 600aea0 | met |
 
 ## Open items
 
-- The top is not closed. Its last whole sign-off, S12 on T14, misses setup
-  in `gen2` at slow by 1.631 ns and has electrical misses (record r11). The
-  best top since, T24 (commit b879bd5) and again T25 from a clean `make`
-  (64fd533), reads -0.535 ns (TNS -2.9) at global routing, and has not
-  been routed through its ECO (record r14).
-- The top's detailed route does not converge above `u_port1`'s north pin
-  window: the timing-driven placement puts 834 spine cells in the band
-  x 2,400 to 3,000 um, y 979 to 1,100 um, which 511 of the partition's pin
-  nets cross, and the router kept one Metal5 short there from iteration 14
-  to 53 (T25). A global-route region adjustment there (T26) stalled the
-  global router; an empty 100 um band over each pin window (T27) routed
-  globally with no congestion but read -1.070 ns, 0.5 ns worse (record
-  r14). The top's first detailed route, which only feeds the ECO's
-  extraction, now stops after 15 iterations (a89b3d8); the reroute after
-  the ECO still needs the congestion fixed.
-- T24's worst endpoints are `u_sched.cfg_vc[0..3]`, a scheduler clock-gate
-  enable and `grant_dest[0]`, then the take registers, whose outputs reach
-  the take registers again, so that useful skew cannot serve them. The
-  constraints' 5% derates cost about 0.33 ns on paths between the clock
-  gates' tree and the register tree, which share only the path to the root
-  buffer (record r13).
-- The core clock skew across both levels was 0.610 ns against 0.6 ns on
-  S12 (`make clock-tree-check` on S10 and S12). T24's balance and useful
-  skew put the sinks within 0.40 ns at placement estimates (latest 4.5 ns,
-  under the 5.1 ns insertion limit); no routed top has measured it.
-- Flat timing, the project's clock-tree, IR-sum and gate-level checks and
-  `make handoff` were last run on T14 with P09; they wait for a routed top.
-  On T28 with P11's parasitics, `make flat-timing` and `make
-  clock-tree-check` fail at loading: STA warns (1655) that the partition's
-  `bus_out_vc`, which the top leaves open, is not connected (record r14).
+- The top is not closed: setup in `gen2` at slow misses by 0.429 ns on 41
+  endpoints (S16 on T30). The worst are `u_sched.cfg_vc[0..3]` from
+  `u_sched.busy_q[2]`, whose path from the launching clock pin to the
+  captured input takes 7.16 ns against a 7.272 ns period, and the enable of
+  the scheduler's clock gate `_33927_` (-0.387 ns), whose clock arrives at
+  3.10 ns against the registers' mean of 3.72 ns. Sizing on the final routes took T29 from -0.744 to -0.429 ns
+  (record r15); the rest needs the scheduler's pick made shorter or the
+  clock gate's enable given more of the cycle.
+- Flat timing fails in `gen2` at slow with the same paths (-0.429 ns);
+  `gen1`, `shift`, hold, the credit-gating path and both clocks' insertion
+  and skew pass on T30.
+- S16's only failed check, `electrical`, failed on its own pending row,
+  which listed misses that T30 no longer has; the row is removed.
 - Release 1.0 waits for one `make signoff` with both levels passing.
+  `make handoff` wrote the views from T30 and P13, which are not signed off.
 
 ## Building and testing
 
