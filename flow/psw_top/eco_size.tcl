@@ -14,17 +14,26 @@
 # that keep their master stay where they are, and only the nets of resized
 # and added cells are routed again, incrementally.
 
-set out_dir $::env(OUT_DIR)
-read_db $out_dir/5_3_antennas.odb
+# Each round is a stage of its own: SIZE_IN names the routed database that
+# it reads, with its extraction beside it, SIZE_OUT the one it writes, and
+# SIZE_LABEL its reports.
+# The first round reads the antenna rounds' 5_3_antennas; the second reads
+# the first's routes, since each round's incremental route changes the
+# wires that it sized on (run T30: -0.163 ns sized, -0.429 ns routed).
+set out_dir  $::env(OUT_DIR)
+set size_in  $::env(SIZE_IN)
+set size_out $::env(SIZE_OUT)
+set label    $::env(SIZE_LABEL)
+read_db $out_dir/$size_in.odb
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/settings.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_parasitics $out_dir/5_3_antennas.spef
+read_parasitics $out_dir/$size_in.spef
 
-set figures [open $out_dir/reports/5_3_eco_size.figures w]
+set figures [open $out_dir/reports/$label.figures w]
 foreach corner {slow fast} {
   set setup [sta::worst_slack -max -scene $corner]
   set total [sta::total_negative_slack -max -scene $corner]
@@ -65,7 +74,7 @@ proc stronger_master {name} {
   return ""
 }
 
-set slew_report $out_dir/reports/5_3_eco_size_slew.txt
+set slew_report $out_dir/reports/${label}_slew.txt
 report_check_types -max_slew -violators > $slew_report
 set stream [open $slew_report]
 set sized 0
@@ -157,7 +166,7 @@ puts $figures "resized or added cells [llength $changed_cells], moved [llength $
 global_route -end_incremental {*}$route_options
 
 # Capped at 20 iterations, as in psw_top/reroute.tcl
-set route_options [list -droute_end_iter 20 -output_drc $out_dir/reports/5_3_eco_size_drc.rpt -verbose 1]
+set route_options [list -droute_end_iter 20 -output_drc $out_dir/reports/${label}_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
 # Rerouted nets can break the antenna rule again. The diodes' incremental
@@ -193,6 +202,6 @@ while {[check_antennas] > 0 && $round < 2} {
   detailed_route {*}$route_options
   incr round
 }
-check_antennas -report_file $out_dir/reports/5_3_eco_size_antennas.txt
+check_antennas -report_file $out_dir/reports/${label}_antennas.txt
 close $figures
-write_db $out_dir/5_3_eco.odb
+write_db $out_dir/$size_out.odb
