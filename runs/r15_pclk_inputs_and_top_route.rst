@@ -225,7 +225,13 @@ Project checks on T30 with S15's and S16's parasitics
 - ``make gate-checks`` on the final netlists of P13 and T30: scan flush of
   the 2 partition chains (3,742 and 2,158 flops) and the 8 top chains
   (4,601 or 4,602, and 2,158) and four-state reset (19 and 88 control
-  outputs known) pass.
+  outputs known) and the clock switch-over testbench (shortest phase 3.636
+  ns) pass.
+- ``signoff run signoff/psw_top.toml --only electrical`` on T30, with the
+  stale row removed: PASS, 28 of 28 items.
+- ``make handoff-sdc-check``: each standalone SDC, read by plain sta with
+  the hand-off netlist and SPEF, gives setup and hold within 2% of the
+  mode's period of S15's and S16's (PASS).
 - ``make handoff`` wrote GDS, LEF, Liberty by corner, netlists, SPEF by
   corner, standalone SDC by mode and pin order for both levels from T30
   and P13; the pin orders equal the committed ones.
