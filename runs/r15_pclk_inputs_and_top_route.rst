@@ -235,3 +235,32 @@ Project checks on T30 with S15's and S16's parasitics
 - ``make handoff`` wrote GDS, LEF, Liberty by corner, netlists, SPEF by
   corner, standalone SDC by mode and pin order for both levels from T30
   and P13; the pin orders equal the committed ones.
+
+T31: a second sizing round
+==========================
+
+Each sizing round's incremental route changes the wires it sized on (T30:
+-0.163 ns sized, -0.429 ns routed), so the round became a make stage that
+runs twice, each on the previous round's routes and extraction
+(``5_3_antennas`` to ``5_3_sized`` to ``5_3_eco``; reports ``5_3_size1``
+and ``5_3_size2``). T31 is ``make gds-psw_top THREADS=13`` at commit
+e1e42ef from T29's antenna-repaired routes:
+
+=======  ====================  ====================  =====  =====  ======  ===========================
+Round    routed slow WNS/TNS   sized slow WNS/TNS    cells  moved  nets    route iterations
+=======  ====================  ====================  =====  =====  ======  ===========================
+1        -0.744 / -9.348       -0.163 / -0.625       52     34     194     2,109 ... 0 in 8, diodes 6
+2        -0.429 / -4.425       -0.068 / -0.161       20     18     94      1,329, 174, 103, 11, 0
+=======  ====================  ====================  =====  =====  ======  ===========================
+
+The first round repeated T30 exactly. T31's final report: setup -0.366 ns
+(TNS -2.833) at slow, hold +0.191 ns (slow) and +0.039 ns (fast), no slew,
+capacitance or fanout miss, no antenna net, router 0 violations. The worst
+endpoints are still ``u_sched.cfg_vc[0..3]`` (-0.27 to -0.37 ns, from
+``u_sched.up_q[3]``) and the scheduler clock gate's enable (-0.34 ns).
+Two rounds took 22 minutes with 13 threads.
+
+.. figure:: t31_psw_top_final.png
+
+   T31's final layout: four partitions along the south edge, the spine's
+   logic above ``u_port1`` and ``u_port2``.

@@ -63,6 +63,7 @@ P12   psw_port   707ea1f     GDS       -0.608     -1.942      -0.493    0       
 P13   psw_port   81fe076     GDS       0.000      0.000       +0.041    0         0      --            earliest change at the fast corner's insertion; GRT falls back to a whole route; S15 (r15)
 T29   psw_top    81fe076     final     -0.744     -9.3        +0.037    0 / 24    0      --            P13's views; global route -0.355 (TNS -2.3); ECO sized -0.143, reroute 0 in 13 iterations; 71 min route to GDS (r15)
 T30   psw_top    e7821d6     final     -0.429     -4.4        +0.037    --        0      --            T29 with a sizing round on its final routes (52 cells, 194 nets routed again); S16 (r15)
+T31   psw_top    e1e42ef     final     -0.366     -2.8        +0.039    --        0      --            T29 with two sizing rounds on its final routes (-0.068 sized in the second); S17 (r15)
 T29x  psw_top    81fe076     place     -2.020     -156.7      --        --        --     --            T29 with placement density 0.40 in place of 0.50; stopped at the tree (r15)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
