@@ -264,3 +264,32 @@ Two rounds took 22 minutes with 13 threads.
 
    T31's final layout: four partitions along the south edge, the spine's
    logic above ``u_port1`` and ``u_port2``.
+
+Sign-off of T31 (S17) and the project checks
+============================================
+
+``signoff run signoff/psw_top.toml -j 8 --record`` on T31 and P13 (01:05
+to about 01:20): SIGNOFF OPEN psw_top, 29 checks passed, open ``slack``
+alone: setup in ``gen2`` at slow -0.366 ns, 32 of 7,952 endpoints, 2.833 ns
+in all, worst ``u_sched.up_q[3]`` to ``u_sched.cfg_vc[0]``; ``gen1``
++2.280 ns, ``shift`` +0.672 ns, hold +0.039 ns (fast). Electrical, DRC (786
+s), LVS, antennas, routing, IR 0.187%, power 350.3 mW, clock slew 61.1 ps,
+mutants (93.3% / 75%) and coverage (99.10% / 98.23%) pass; ``--record``
+wrote its figures to ``runs/signoff.csv``.
+
+On T31 with S15's and S17's parasitics: ``make clock-tree-check`` passes
+(core insertion 4.286 ns in ``gen2`` and 4.280 ns in ``gen1``, skew 0.562
+ns; PCLK 1.598 ns and 0.207 ns); ``make flat-timing`` fails on ``gen2``
+setup alone (-0.366 ns, TNS -2.929; ``gen1`` +0.863 ns, ``shift`` +0.384
+ns, hold +0.039 ns at fast; credit gating +0.079 ns); ``make ir-sum`` 0.29%;
+``make gate-checks`` scan flush and four-state reset pass (the switch-over
+testbench was still building when these figures were written);
+``make handoff`` wrote the views from T31 and P13 with the committed pin
+orders, and ``make handoff-sdc-check`` passes.
+
+A ``make clock-tree-check`` on T31's flow extraction, started while ``make
+handoff`` was writing the top's views, failed at loading in ``gen2``: the
+view session rewrote ``6_final.slow.spef`` (``read_parasitics`` in
+``flow/kit.tcl`` writes each corner's scaled copy beside the nominal file)
+while the check read it. The checks above read sign-off's parasitics
+instead, which nothing rewrites.

@@ -10,7 +10,7 @@ port, and the glitch-free core clock mux. One layout is timed in three modes:
 `gen2` (CORE_PLL at 137.5 MHz), `gen1` (REFCLK at 100 MHz) and `shift`
 (SCAN_CLK at 25 MHz).
 
-![Final top, run T14: four partitions along the south edge, the spine above them](runs/t14_psw_top_final.png)
+![Final top, run T31: four partitions along the south edge, the spine above them](runs/t31_psw_top_final.png)
 
 **The design is not signed off.** The partition's transaction-layer
 inputs now get their hold margin inside the partition (record r15), and its
@@ -19,24 +19,22 @@ PASS, setup and hold in all three modes at every corner (hold +0.038 ns at
 fast), and DRC, LVS, antennas, IR drop, electrical limits, crossings,
 equivalence, gatesim, coverage and mutants pass.
 
-The top is not closed, by 0.429 ns. Its whole `signoff` run S16 on run
-T30 (commit e7821d6, `make gds-psw_top` from T29's global route, record
-r15) ends SIGNOFF FAIL with 28 checks passing: setup in `gen2` at slow
-misses by 0.429 ns on 41 of 7,952 endpoints (4.425 ns in all), worst from
-`u_sched.busy_q[2]` to `u_sched.cfg_vc[0]` (open, listed in
-`signoff/pending`), and `electrical` failed only because its pending row
-was still listed although nothing failed under it; the row is removed
-since (and `signoff run --only electrical` on the same layout passes,
-record r15). `gen1` (+2.217 ns), `shift` (+0.672 ns) and hold in every mode
-(+0.037 ns at fast) pass, as do DRC, LVS, antennas, routing, IR drop,
-crossings, equivalence, gatesim, coverage and mutants. On the same layout
-the project's flat checks (record r15) pass the core clock skew (0.559 ns,
-insertion 4.283 ns in both modes), PCLK (1.598 ns, 0.207 ns) and the
-credit-gating path (+0.051 ns at slow); flat setup in `gen2` reads the
-same -0.429 ns, and `gen1`, `shift` and hold pass. The top's detailed
-route, which T25 could not finish, now converges in 15 and 13 iterations,
-since the partitions' PCLK inputs no longer carry the top's hold cells
-(record r15). `make handoff` wrote the views from T30 and P13.
+The top is not closed, by 0.366 ns. Its whole `signoff` run S17 on run
+T31 (commit e1e42ef, `make gds-psw_top` from T29's antenna-repaired routes
+with two sizing rounds on the final routes, record r15) ends SIGNOFF OPEN
+with 29 checks passing and only `slack` open: setup in `gen2` at slow
+misses by 0.366 ns on 32 of 7,952 endpoints (2.833 ns in all), worst from
+`u_sched.up_q[3]` to `u_sched.cfg_vc[0]` (listed in `signoff/pending`).
+`gen1` (+2.280 ns), `shift` (+0.672 ns) and hold in every mode (+0.039 ns
+at fast) pass, as do electrical limits, DRC, LVS, antennas, routing, IR
+drop, crossings, equivalence, gatesim, coverage and mutants. On the same
+layout the project's flat checks (record r15) pass the core clock skew
+(0.562 ns, insertion 4.286 ns), PCLK (1.598 ns, 0.207 ns) and the
+credit-gating path (+0.079 ns at slow); flat setup in `gen2` reads -0.366
+ns, and `gen1`, `shift` and hold pass. The top's detailed route, which T25
+could not finish, now converges in 15 and 13 iterations, since the
+partitions' PCLK inputs no longer carry the top's hold cells (record r15).
+`make handoff` wrote the views from T31 and P13, which are not signed off.
 
 RTL freeze is declared at commit 60828ff (the RTL is that of 3df87ea). From
 then on CI also runs coverage, and an RTL change needs a reason from a report,
@@ -59,20 +57,20 @@ says otherwise.
 | Static IR drop, partition | 2% (share of 3%) | 0.102% (1.22 mV) | S15 | met |
 | Power, partition, sustained workload | (no limit) | 71.5 mW | S15 | recorded |
 | Die area, partition | <= 1,771,000 um2 | 1,770,200 um2 (1,865.76 by 948.78 um) | S15 | met |
-| Die area, top | <= 10,780,000 um2 | 10,777,300 um2 (7,623.36 by 1,413.72 um) | S16 | met |
+| Die area, top | <= 10,780,000 um2 | 10,777,300 um2 (7,623.36 by 1,413.72 um) | S17 | met |
 | Top global routing | no overflow | none after the first route; 24 edges of one track after the bounded repair's incremental route; detailed route to no violation in 15 iterations, and the reroute after the ECO in 13 | T29, 81fe076 (record r15) | met at the first route |
-| DRC, LVS, routing, antennas, top | no violation | DRC 0 (main deck, 742 s), LVS, `routing` and `antenna` pass | S16, layout of T30 (e7821d6) | met |
-| Setup, top | WNS >= 0 | -0.429 ns `gen2` (41 of 7,952 endpoints, 4.425 ns in all), `gen1` +2.217 ns, `shift` +0.672 ns | S16 | open |
-| Hold, top, every mode at slow, typical and fast | slack >= 0 | +0.037 ns (fast) | S16 | met |
-| Slew, capacitance, fanout, top | Liberty limits | no violation; S16 failed `electrical` only on its stale pending row, since removed | S16, and `--only electrical` on T30 (record r15) | met |
-| Flat timing, both levels in one session | WNS >= 0 | setup -0.429 ns `gen2`, +0.863 ns `gen1`, +0.385 ns `shift` at slow; hold +0.037 ns (fast) | `make flat-timing` on S15 and S16 parasitics (record r15) | open |
-| Static IR drop, both levels added | <= 3% | 0.29% (partition 0.10%, top 0.19%) | `make ir-sum` on S15 and S16 | met |
-| Power, top with four partitions, sustained workload | (no limit) | 350.3 mW | S16 | recorded |
-| Clock slew, top | <= 150 ps at typical | `clocks` passes (clock slew figure 61.1 ps) | S16 | met |
-| Core clock insertion, block pin to every register, both modes | <= 5.1 ns | 4.283 ns `gen2`, 4.277 ns `gen1` | `make clock-tree-check` on S15 and S16 parasitics | met |
-| Core clock skew across top and partitions | <= 0.6 ns | 0.559 ns over 18,575 sinks in both modes | `make clock-tree-check` on S15 and S16 parasitics | met |
-| PCLK insertion and skew within a partition | <= 2.7 ns, <= 0.5 ns | 1.598 ns and 0.207 ns, from the top's PCLK ports | `make clock-tree-check` on S15 and S16 parasitics | met |
-| Credit gating, one core cycle (R10) | slack >= 0 | +0.051 ns flat at `u_sched.grant_dest[2]` in `gen2` at slow | `make flat-timing` on S15 and S16 parasitics | met |
+| DRC, LVS, routing, antennas, top | no violation | DRC 0 (main deck, 786 s), LVS, `routing` and `antenna` pass | S17, layout of T31 (e1e42ef) | met |
+| Setup, top | WNS >= 0 | -0.366 ns `gen2` (32 of 7,952 endpoints, 2.833 ns in all), `gen1` +2.280 ns, `shift` +0.672 ns | S17 | open |
+| Hold, top, every mode at slow, typical and fast | slack >= 0 | +0.039 ns (fast) | S17 | met |
+| Slew, capacitance, fanout, top | Liberty limits | no violation | S17 | met |
+| Flat timing, both levels in one session | WNS >= 0 | setup -0.366 ns `gen2`, +0.863 ns `gen1`, +0.384 ns `shift` at slow; hold +0.039 ns (fast) | `make flat-timing` on S15 and S17 parasitics (record r15) | open |
+| Static IR drop, both levels added | <= 3% | 0.29% (partition 0.10%, top 0.19%) | `make ir-sum` on S15 and S17 | met |
+| Power, top with four partitions, sustained workload | (no limit) | 350.3 mW | S17 | recorded |
+| Clock slew, top | <= 150 ps at typical | `clocks` passes (clock slew figure 61.1 ps) | S17 | met |
+| Core clock insertion, block pin to every register, both modes | <= 5.1 ns | 4.286 ns `gen2`, 4.280 ns `gen1` | `make clock-tree-check` on S15 and S17 parasitics | met |
+| Core clock skew across top and partitions | <= 0.6 ns | 0.562 ns over 18,575 sinks in both modes | `make clock-tree-check` on S15 and S17 parasitics | met |
+| PCLK insertion and skew within a partition | <= 2.7 ns, <= 0.5 ns | 1.598 ns and 0.207 ns, from the top's PCLK ports | `make clock-tree-check` on S15 and S17 parasitics | met |
+| Credit gating, one core cycle (R10) | slack >= 0 | +0.079 ns flat at `u_sched.grant_dest[2]` in `gen2` at slow | `make flat-timing` on S15 and S17 parasitics | met |
 | Sustained egress rate, least of four ports | >= 490 MB/s | 499.3 MB/s | S10 and F16 | met |
 | Gen1 and mixed peer-to-peer rates (no limit) | -- | 248 and 362.7 MB/s | F12, 4a35047 | recorded |
 | Grant to egress FIFO write | <= 9 core cycles | 7 cycles on each of 13,605 lines, all twelve bench runs | F16, RTL of 9fb35b1 (`make grant-latency`) | met |
@@ -80,31 +78,30 @@ says otherwise.
 | Channels between partitions | <= 40 um | 39.84 um each, partitions 18.90 um above the core edge over the port-buffer rows | placement of T12, which T14 keeps (`check-outline`, and its planted fault caught) | met |
 | Partition outline | about twice as wide as tall | 1,865.76 by 948.78 um die | P09, S10 | met |
 | Partition cells (estimate 17,000) | size check 1.5 x 34,000 | 27,611 logic cells in the netlist | S10 | within the size check |
-| Scan flush through every chain | every chain shifts | 2 partition chains (3,742 and 2,158 flops) and 8 top chains (4,601 or 4,602, and 2,158) pass | final netlists of P13 and T30 (`make gate-checks`) | met |
+| Scan flush through every chain | every chain shifts | 2 partition chains (3,742 and 2,158 flops) and 8 top chains (4,601 or 4,602, and 2,158) pass | final netlists of P13 and T31 (`make gate-checks`) | met |
 | Four-state reset (Icarus) | no control output unknown | 19 partition and 88 top outputs known | same netlists | met |
-| Switch-over, netlist | no loss, no phase under 3.636 ns | testbench passes, shortest phase 3.636 ns | final netlists of P13 and T30 (`make gate-checks`) | met |
+| Switch-over, netlist | no loss, no phase under 3.636 ns | testbench passes, shortest phase 3.636 ns on T30's netlist; on T31's not yet run | final netlists of P13 and T30 (`make gate-checks`) | met |
 | Mutants, partition (all / control) | 85% / 70% | 90% / 90% | S15 | met |
-| Mutants, top (all / control) | 85% / 70% | 93.3% / 70% | S16 | met |
-| Coverage, lines / branches | 90% / 90% | partition 98.99% / 98.56% (S15), top 99.10% / 98.23% (S16) | S15, S16 | met |
+| Mutants, top (all / control) | 85% / 70% | 93.3% / 75% | S17 | met |
+| Coverage, lines / branches | 90% / 90% | partition 98.99% / 98.56% (S15), top 99.10% / 98.23% (S17) | S15, S17 | met |
 | Murphi models | no error, under 5 min each | both pass (193 s and 97 s) | `make model` at 600aea0 | met |
 
 ## Open items
 
-- The top is not closed: setup in `gen2` at slow misses by 0.429 ns on 41
-  endpoints (S16 on T30). The worst are `u_sched.cfg_vc[0..3]` from
-  `u_sched.busy_q[2]`, whose path from the launching clock pin to the
-  captured input takes 7.16 ns against a 7.272 ns period, and the enable of
-  the scheduler's clock gate `_33927_` (-0.387 ns), whose clock arrives at
-  3.10 ns against the registers' mean of 3.72 ns. Sizing on the final routes took T29 from -0.744 to -0.429 ns
-  (record r15); the rest needs the scheduler's pick made shorter or the
-  clock gate's enable given more of the cycle.
-- Flat timing fails in `gen2` at slow with the same paths (-0.429 ns);
+- The top is not closed: setup in `gen2` at slow misses by 0.366 ns on 32
+  endpoints (S17 on T31). The worst are `u_sched.cfg_vc[0..3]` from the
+  scheduler's pick (in S16 on T30 the path from `u_sched.busy_q[2]`'s
+  clock pin to `cfg_vc[0]`'s input took 7.16 ns against a 7.272 ns
+  period), and the enable of the scheduler's clock gate `_33927_`, whose
+  clock arrives 0.6 ns before the registers' mean (3.10 against 3.72 ns in
+  S16). Two sizing rounds on the final routes took T29 from -0.744 to
+  -0.366 ns (record r15); the rest needs the scheduler's pick made shorter
+  or the clock gate's enable given more of the cycle.
+- Flat timing fails in `gen2` at slow on the same paths (-0.366 ns);
   `gen1`, `shift`, hold, the credit-gating path and both clocks' insertion
-  and skew pass on T30.
-- S16's only failed check, `electrical`, failed on its own pending row,
-  which listed misses that T30 no longer has; the row is removed.
+  and skew pass on T31.
 - Release 1.0 waits for one `make signoff` with both levels passing.
-  `make handoff` wrote the views from T30 and P13, which are not signed off.
+  `make handoff` wrote the views from T31 and P13, which are not signed off.
 
 ## Building and testing
 
