@@ -143,6 +143,15 @@ S15    psw_port   81fe076     SIGNOFF PASS, 29 passed on P13 (frozen, rebuilt, l
                               corner, hold +0.038 ns (fast), shift setup +2.255 ns, DRC 0, LVS, IR 0.102%
                               (1.22 mV), power 71.5 mW, clock skew 0.446 ns, port skew 0.231 ns; about 26
                               minutes with 4 cores (record r15)
+S16    psw_top    e7821d6     SIGNOFF FAIL on T30 with P13, 28 passed: ``electrical`` failed only on its
+                              pending row, under which nothing failed (row removed; ``--only electrical``
+                              then passed); ``slack`` open, gen2 setup -0.429 ns (41 endpoints, 4.425 ns),
+                              gen1 +2.217 ns, shift +0.672 ns, hold +0.037 ns; DRC 0 (742 s), LVS, IR
+                              0.187%, power 350.3 mW; about 15 minutes with 8 cores (record r15)
+S17    psw_top    e1e42ef     SIGNOFF OPEN on T31 with P13, 29 passed, ``slack`` open alone: gen2 setup
+                              -0.366 ns (32 endpoints, 2.833 ns), gen1 +2.280 ns, shift +0.672 ns, hold
+                              +0.039 ns; electrical, DRC 0 (786 s), LVS, IR 0.187%, power 350.3 mW,
+                              mutants 93.3% / 75%, coverage 99.10% / 98.23% (record r15)
 =====  =========  ==========  ==============================================================================
 
 S07 was a partial run (``--only``) of the top's routed database of T10,
@@ -211,6 +220,9 @@ F22    b1915a8     CI (.ci/run on a clean clone)          the same twelve checks
 F23    1aa1a8f     CI (.ci/run on a clean clone)          the same twelve checks with the top's own first detailed route in
                                                           mk/flow.mk: 12 passed, about 14 minutes with 8 threads at low
                                                           priority beside a top route, HOME empty
+F24    100a98c     CI (.ci/run on a clean clone)          the same twelve checks with the partition's PCLK input budget and
+                                                          the flat loader's open-pin rule: 12 passed, nice 10 beside a top
+                                                          route, HOME empty
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and
