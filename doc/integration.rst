@@ -490,8 +490,17 @@ Mode       Clock        Input delay  Output delay  Inside, input  Inside, output
            40 ns
 =========  ===========  ===========  ============  =============  ==============
 
-In S12 the delays count from the PCLK edge at the ``pN_pclk`` pin, and all
-port paths met their budgets there. The least setup slack of a PCLK port
+At the top the delays count from the PCLK edge at the ``pN_pclk`` pin,
+since sign-off reads each partition by its timing view, whose registers are
+no sinks of the top's tree. Inside a partition the registers clock about
+1.4 to 1.6 ns after that pin at slow, so each partition's own constraints
+let a transaction-layer input change as early as the PCLK edge at its pin:
+the minimum input delay there is minus the partition's PCLK insertion (the
+fast corner's where the flow loads several corners). The hold margin for an
+input that changes at the edge is thus built inside the partition, on the
+paths that need it, and the top puts no delay cells on these nets (record
+r15 in ``runs/``). In S12 the delays count from the PCLK edge at the
+``pN_pclk`` pin, and all port paths met their budgets there. The least setup slack of a PCLK port
 path was +0.368 ns (``gen2``, slow, at ``scan_out[1]``) and the least hold
 slack +0.225 ns (fast, at ``p1_tx_ready``).
 
