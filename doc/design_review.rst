@@ -63,7 +63,7 @@ R9   A core reset alone cleared the credits          high      Limits and consum
      kept theirs. With 3 posted headers free at                loaded into the core when its reset ends.     link-partner model flagging any overflow
      port 1 the scheduler then saw 60, and the                 Ingress credits of discarded TLPs are
      fourth write overflowed the partner.                      released as usual.
-R10  The credit-gating path had 1.0 ns for           high      The fix under test takes the partitions and   Top placement at slow in ``gen2``         open
+R10  The credit-gating path had 1.0 ns for           high      The fix under test takes the partitions and   Top placement at slow in ``gen2``         closed
      overhead. Scan flop setup (0.34), uncertainty             the spine off the path. The credit counters   (``doc/spec.rst``, section 13.4). T02
      (0.22), skew (0.30), data derate (0.29) and               sit in ``top_sched`` (fdcfe79), and it        (f19c523): gating -5.23 ns. T05
      derate on 4 ns of unshared clock (0.40) add to            evaluates from the next source's heads        (3df87ea): gating +0.067 ns. Flat timing
@@ -72,7 +72,10 @@ R10  The credit-gating path had 1.0 ns for           high      The fix under tes
                                                                tree to the grant registers with 1.71 ns of   Flat timing of T14 with the balanced
                                                                margin, and the spine wires end at flops      core clock (S12): -0.734 ns at
                                                                (``doc/spec.rst``, section 13.4).             ``u_sched.grant_dest[2]`` in ``gen2``,
-                                                                                                             +1.912 ns in ``gen1``
+                                                                                                             +1.912 ns in ``gen1``. Flat timing of
+                                                                                                             T31 with the parasitics of S15 and S17:
+                                                                                                             +0.079 ns at ``u_sched.grant_dest[2]``
+                                                                                                             in ``gen2`` at slow (record r15)
 R11  At 1,680 by 780 um the partition reads 59%      medium    Utilization counts cells after scan           P05 (d0e7afb) placed the partition at     closed
      after scan replacement, which adds about 12%              replacement and the SRAMs. The core is sized  55.9% in 1,774.08 by 888.30 um. The
      of cell area after the core was sized.                    at 56% and an aspect ratio of 2               floorplan check (``make
