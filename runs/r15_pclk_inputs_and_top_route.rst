@@ -282,8 +282,8 @@ On T31 with S15's and S17's parasitics: ``make clock-tree-check`` passes
 ns; PCLK 1.598 ns and 0.207 ns); ``make flat-timing`` fails on ``gen2``
 setup alone (-0.366 ns, TNS -2.929; ``gen1`` +0.863 ns, ``shift`` +0.384
 ns, hold +0.039 ns at fast; credit gating +0.079 ns); ``make ir-sum`` 0.29%;
-``make gate-checks`` scan flush and four-state reset pass (the switch-over
-testbench was still building when these figures were written);
+``make gate-checks`` passes (scan flush of all ten chains, four-state reset,
+and the switch-over testbench with a shortest phase of 3.636 ns);
 ``make handoff`` wrote the views from T31 and P13 with the committed pin
 orders, and ``make handoff-sdc-check`` passes.
 

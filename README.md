@@ -80,7 +80,7 @@ says otherwise.
 | Partition cells (estimate 17,000) | size check 1.5 x 34,000 | 27,611 logic cells in the netlist | S10 | within the size check |
 | Scan flush through every chain | every chain shifts | 2 partition chains (3,742 and 2,158 flops) and 8 top chains (4,601 or 4,602, and 2,158) pass | final netlists of P13 and T31 (`make gate-checks`) | met |
 | Four-state reset (Icarus) | no control output unknown | 19 partition and 88 top outputs known | same netlists | met |
-| Switch-over, netlist | no loss, no phase under 3.636 ns | testbench passes, shortest phase 3.636 ns on T30's netlist; on T31's not yet run | final netlists of P13 and T30 (`make gate-checks`) | met |
+| Switch-over, netlist | no loss, no phase under 3.636 ns | testbench passes, shortest phase 3.636 ns | final netlists of P13 and T31 (`make gate-checks`) | met |
 | Mutants, partition (all / control) | 85% / 70% | 90% / 90% | S15 | met |
 | Mutants, top (all / control) | 85% / 70% | 93.3% / 75% | S17 | met |
 | Coverage, lines / branches | 90% / 90% | partition 98.99% / 98.56% (S15), top 99.10% / 98.23% (S17) | S15, S17 | met |
