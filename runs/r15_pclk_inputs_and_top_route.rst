@@ -285,7 +285,9 @@ ns, hold +0.039 ns at fast; credit gating +0.079 ns); ``make ir-sum`` 0.29%;
 ``make gate-checks`` passes (scan flush of all ten chains, four-state reset,
 and the switch-over testbench with a shortest phase of 3.636 ns);
 ``make handoff`` wrote the views from T31 and P13 with the committed pin
-orders, and ``make handoff-sdc-check`` passes.
+orders, ``make handoff-sdc-check`` passes, and ``make check-outline`` on
+T31's placement passes (channels 39.84 um, partitions 18.90 um above the
+core edge, partition utilization 55.8%).
 
 A ``make clock-tree-check`` on T31's flow extraction, started while ``make
 handoff`` was writing the top's views, failed at loading in ``gen2``: the

@@ -74,8 +74,8 @@ says otherwise.
 | Sustained egress rate, least of four ports | >= 490 MB/s | 499.3 MB/s | S10 and F16 | met |
 | Gen1 and mixed peer-to-peer rates (no limit) | -- | 248 and 362.7 MB/s | F12, 4a35047 | recorded |
 | Grant to egress FIFO write | <= 9 core cycles | 7 cycles on each of 13,605 lines, all twelve bench runs | F16, RTL of 9fb35b1 (`make grant-latency`) | met |
-| Starting utilization, partition | 56% | 55.8% | `check-floorplan` in CI (F17), `check-outline` on T12 | met |
-| Channels between partitions | <= 40 um | 39.84 um each, partitions 18.90 um above the core edge over the port-buffer rows | placement of T12, which T14 keeps (`check-outline`, and its planted fault caught) | met |
+| Starting utilization, partition | 56% | 55.8% | `check-floorplan` in CI (F24), `check-outline` on T31 | met |
+| Channels between partitions | <= 40 um | 39.84 um each, partitions 18.90 um above the core edge over the port-buffer rows | placement of T31 (`check-outline`; its planted fault caught in earlier runs) | met |
 | Partition outline | about twice as wide as tall | 1,865.76 by 948.78 um die | P09, S10 | met |
 | Partition cells (estimate 17,000) | size check 1.5 x 34,000 | 27,611 logic cells in the netlist | S10 | within the size check |
 | Scan flush through every chain | every chain shifts | 2 partition chains (3,742 and 2,158 flops) and 8 top chains (4,601 or 4,602, and 2,158) pass | final netlists of P13 and T31 (`make gate-checks`) | met |
