@@ -223,6 +223,9 @@ F23    1aa1a8f     CI (.ci/run on a clean clone)          the same twelve checks
 F24    100a98c     CI (.ci/run on a clean clone)          the same twelve checks with the partition's PCLK input budget and
                                                           the flat loader's open-pin rule: 12 passed, nice 10 beside a top
                                                           route, HOME empty
+F25    60273ba     CI (.ci/run on a clean clone)          the same twelve checks with the sizing rounds' make stages: 12
+                                                          passed in about 19 minutes, nice 5 beside the project checks on
+                                                          T31, HOME empty
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and

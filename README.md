@@ -122,8 +122,8 @@ RTL (`grant-latency`), takes the partition through placement, holds the
 placed partition to the placement gate (`check-place-psw_port`) and to the
 floorplan, scan and pin order targets (`check-floorplan`), checks that the
 latency check and both gates fail on a planted fault, and runs `signoff run
---early` on both levels. It passed on a clean clone of 1aa1a8f in about 14
-minutes with 8 threads and an empty HOME (run F23 on 1aa1a8f).
+--early` on both levels. It passed on a clean clone of 60273ba in about 19
+minutes with 8 threads at low priority and an empty HOME (run F25).
 
 `make signoff` rebuilds both levels from RTL to GDS, writes the hand-off
 views, runs `signoff` on each level and then the project's own checks. It
