@@ -613,7 +613,6 @@ module top_sched
   logic [3:0]      picked_dest;
   logic [3:0]      picked_lines;
   logic [3:0]      picked_data;
-  logic            picked_vc;
 
   always_comb begin
     for (int q = 0; q < 6; q++) begin
@@ -638,8 +637,6 @@ module top_sched
     end
   end
 
-  // A configuration request is answered on the VC of its queue
-  assign picked_vc = |picked[5:3];
 
   // --------------------------------------------------------------------------
   // Grant and take registers
@@ -771,6 +768,33 @@ module top_sched
   // lines_q starts at the TLP's lines and drops by one per continuation, so
   // the continuation that finds 2 is the last. The pointer is one-hot on
   // the queue after the picked one.
+  // The source's busy and hold bits are written in every one of its slots,
+  // so that each flop's enable is its slot select alone. Written only on a
+  // change, the four busy flops shared one enable from the pick, and
+  // synthesis gave them a clock gate whose clock arrives ahead of theirs,
+  // which the enable missed by 0.34 ns (and the hold flops' by 0.17 ns) in
+  // run T31.
+  logic busy_next;
+  logic hold_next;
+
+  always_comb begin
+    busy_next = busy_q[source];
+    hold_next = hold_q[source];
+    if (busy_q[source]) begin
+      if (hold_q[source] || last_line) begin
+        busy_next = 1'b0;
+        hold_next = 1'b0;
+      end
+    end else if (start) begin
+      if (picked_cfg) begin
+        busy_next = 1'b1;
+        hold_next = 1'b1;
+      end else if ((picked_kind == KIND_FWD) && (picked_lines[3:1] != 3'd0)) begin
+        busy_next = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_q       <= 4'b0000;
@@ -778,25 +802,15 @@ module top_sched
       lines_q      <= '0;
       owned_mask_q <= '0;
       pointer_q    <= {4{6'b000001}};
-      cfg_vc       <= 4'b0000;
     end else begin
+      busy_q[source] <= busy_next;
+      hold_q[source] <= hold_next;
       if (busy_q[source]) begin
         lines_q[source] <= lines_q[source] - 4'd1;
-        if (hold_q[source] || last_line) begin
-          busy_q[source] <= 1'b0;
-          hold_q[source] <= 1'b0;
-        end
       end else if (start) begin
         pointer_q[source]    <= {picked[4:0], picked[5]};
         owned_mask_q[source] <= picked_dest;
         lines_q[source]      <= picked_lines;
-        if (picked_cfg) begin
-          busy_q[source] <= 1'b1;
-          hold_q[source] <= 1'b1;
-          cfg_vc[source] <= picked_vc;
-        end else if ((picked_kind == KIND_FWD) && (picked_lines[3:1] != 3'd0)) begin
-          busy_q[source] <= 1'b1;
-        end
       end
     end
   end
@@ -930,6 +944,22 @@ module top_sched
           line_vc[granted_source][d] <= |take_hit_q[d][5:3];
         end
       end
+    end
+  end
+
+  // A configuration request is answered on the VC of its queue, queues 3 to
+  // 5 being VC1. cfg_vc is loaded a cycle after the CFG grant, from the
+  // grant registers, as line_vc is from the take registers: loaded with the
+  // grant, its enable came at the end of the pick and missed the period by
+  // 0.37 ns (run T31). top_cfg registers it with the request line at cycle 5
+  // after the grant; the source's next evaluation (t + 4) is its held slot
+  // and grants nothing, so the next CFG grant of that source loads it at
+  // t + 9 at the earliest.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_vc <= 4'b0000;
+    end else if (head_granted && (grant_kind == KIND_CFG)) begin
+      cfg_vc[granted_source] <= (grant_queue >= 3'd3);
     end
   end
 
