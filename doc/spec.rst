@@ -313,7 +313,7 @@ Cycle  Where          Action
 0      ``top_sched``  source s evaluated from its head registers and the threshold registers,
                       ``grant_`` and the take registers loaded
 1      partition      grant registered at the north edge. ``top_sched`` takes the
-                      credits and room from its counters
+                      credits and room from its counters, and loads ``cfg_vc`` for a CFG grant
 2      partition      line address registered into SRAM port B, or UR line built, and
                       ``head_`` registered without the granted head
 3      partition      SRAM read, data registered at the SRAM pins into the ``bus_out_`` registers,
@@ -846,13 +846,14 @@ by ``top_cfg`` at the L2 output (cycle 5). The scheduler grants nothing to the
 source in its next evaluation (t + 4) and holds that slot for the answer.
 ``top_cfg`` puts its one-line completion onto L2 in the cycle in which the
 held slot's line would occupy L2 (cycle t + 9), with the source's port as
-destination. Its egress VC is the VC of the request's queue. ``top_sched``
-records it per source at the CFG grant (``cfg_vc``), and ``top_cfg``
-registers it with the other fields of the request line. It must not be read
-later, because the source's next evaluation (t + 8) can grant another
-configuration request and load ``cfg_vc`` again before the completion
-reaches L2 in cycle t + 9. Only port 0 sends requests to the bridges
-(section 7.3), so one register serves. The completion is a Cpl (CfgWr) or a
+destination. Its egress VC is the VC of the request's queue (VC1 for queues
+3 to 5). ``top_sched`` records it per source in the cycle after the CFG
+grant, from the grant registers (``cfg_vc``), as it loads ``line_vc`` from
+the take registers, and ``top_cfg`` registers it with the other fields of
+the request line in cycle 5. It must not be read later, because the
+source's next evaluation (t + 8) can grant another configuration request,
+which loads ``cfg_vc`` again in cycle t + 9. Only port 0 sends requests to
+the bridges (section 7.3), so one register serves. The completion is a Cpl (CfgWr) or a
 CplD with 1 DW (CfgRd), with status SC, Byte Count 4, Lower Address 0 and
 the completer ID of the addressed bridge.
 

@@ -637,7 +637,6 @@ module top_sched
     end
   end
 
-
   // --------------------------------------------------------------------------
   // Grant and take registers
   // --------------------------------------------------------------------------
@@ -648,8 +647,10 @@ module top_sched
   logic [5:0]      candidate_with_data;
   logic [5:0]      candidate_one_line;
   logic [5:0]      candidate_cfg;
+  logic [5:0]      candidate_busy;
   logic            picked_one_line;
   logic            picked_cfg;
+  logic            picked_busy;
   logic [3:0]      picked_with_data;
   logic [3:0]      header_start;
   logic [3:0]      data_start;
@@ -674,6 +675,8 @@ module top_sched
       candidate_with_data[q] = (candidate_data[q] != 4'd0);
       candidate_one_line[q]  = (candidate_lines[q] == 4'd1);
       candidate_cfg[q]       = (candidate_kind[q] == KIND_CFG);
+      candidate_busy[q]      = candidate_cfg[q]
+                               || ((candidate_kind[q] == KIND_FWD) && (candidate_lines[q][3:1] != 3'd0));
     end
   end
 
@@ -687,6 +690,7 @@ module top_sched
   always_comb begin
     picked_one_line = |(picked & candidate_one_line);
     picked_cfg      = |(picked & candidate_cfg);
+    picked_busy     = |(picked & candidate_busy);
     take_valid_next = picked_dest & {4{start}};
     take_line_next  = picked_dest & {4{start && picked_one_line}};
     for (int d = 0; d < 4; d++) begin
@@ -763,38 +767,30 @@ module top_sched
   // TLPs in progress and ownership
   // --------------------------------------------------------------------------
 
+  // The busy and hold bits are written in every slot of their source, so
+  // that each flop's enable is its slot select. Written only on a change,
+  // the four busy flops shared one enable from the pick and took a clock
+  // gate whose clock comes ahead of theirs, and that enable missed setup by
+  // 0.34 ns in run T31. The pick's busy flag is built per candidate, beside
+  // the other candidate flags.
+  logic busy_next;
+  logic hold_next;
+
+  always_comb begin
+    if (busy_q[source]) begin
+      busy_next = !(hold_q[source] || last_line);
+      hold_next = 1'b0;
+    end else begin
+      busy_next = start && picked_busy;
+      hold_next = hold_q[source] || (start && picked_cfg);
+    end
+  end
+
   // A TLP of several lines, and a configuration request until its held
   // slot, owns its destinations; a one-line TLP owns nothing after its slot.
   // lines_q starts at the TLP's lines and drops by one per continuation, so
   // the continuation that finds 2 is the last. The pointer is one-hot on
   // the queue after the picked one.
-  // The source's busy and hold bits are written in every one of its slots,
-  // so that each flop's enable is its slot select alone. Written only on a
-  // change, the four busy flops shared one enable from the pick, and
-  // synthesis gave them a clock gate whose clock arrives ahead of theirs,
-  // which the enable missed by 0.34 ns (and the hold flops' by 0.17 ns) in
-  // run T31.
-  logic busy_next;
-  logic hold_next;
-
-  always_comb begin
-    busy_next = busy_q[source];
-    hold_next = hold_q[source];
-    if (busy_q[source]) begin
-      if (hold_q[source] || last_line) begin
-        busy_next = 1'b0;
-        hold_next = 1'b0;
-      end
-    end else if (start) begin
-      if (picked_cfg) begin
-        busy_next = 1'b1;
-        hold_next = 1'b1;
-      end else if ((picked_kind == KIND_FWD) && (picked_lines[3:1] != 3'd0)) begin
-        busy_next = 1'b1;
-      end
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_q       <= 4'b0000;
