@@ -237,6 +237,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $count nets over their slew, capacitance or fanout limit repaired, with $tree_count fanout buffers and $repeaters repeaters"
 
+source $::env(FLOW_DIR)/psw_top/weak_drivers.tcl
+puts "eco: [buffer_weak_drivers 0.1 0.45 weak_buffer] slow single-strength gates buffered"
+
 # Setup by sizing and pin swaps; rebuffering inside the incremental session
 # stopped on nets whose routes it no longer held (RSZ-0074)
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10 -sequence "sizeup,swap"
