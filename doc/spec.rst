@@ -1351,15 +1351,20 @@ machine.
 ========================  =================  =============  =======  ================
 Model                     States             Rules fired    Time     Result
 ========================  =================  =============  =======  ================
-``psw_protocol``          2,300,137          10,136,304     193 s    No error found
-``psw_sched_pipeline``    818,206            4,551,038      117 s    No error found
+``psw_protocol``          2,300,137          10,136,304     121 s    No error found
+``psw_sched_pipeline``    1,432,814          7,733,636      121 s    No error found
 ========================  =================  =============  =======  ================
 
-The pipeline model was last run with the line VC check of F2 (section 7.4).
-It checks only how long ``line_vc`` lives, at one destination with one
-counter class, by requiring every line to reach the first merge with its
-take's VC. Each TLP's VC there follows from its data credit, so the check
-adds no states. The decode of a broadcast's destination field and the class
+The pipeline model was last run with the line VC check of F2 (section 7.4)
+and the configuration VC check of section 9. It checks only how long
+``line_vc`` lives, at one destination with one counter class, by requiring
+every line to reach the first merge with its take's VC. Each TLP's VC there
+follows from its data credit, so the check adds no states. Source 0 also
+sends configuration requests to the bridges, a CfgWr on VC0 or a CfgRd on
+VC1. Each takes its credits and room at port 0, holds the source's next slot
+and loads ``cfg_vc`` a cycle after its grant, and ``top_cfg`` must register
+the VC of the request's queue when it captures the request line. Its
+completion enters L2 in the held slot at t + 9. The decode of a broadcast's destination field and the class
 select per destination are not modelled and rest on the bench (the broadcast
 sequence of run ``routing``, section 15.2).
 
@@ -1374,13 +1379,15 @@ Model                     Left out
                           One TLP per queue and at most two queued in the switch. Takes act at
                           the grant, without the pipeline delay. The link partner returns all
                           credits of a class at once.
-``psw_sched_pipeline``    UR, CFG, broadcast, the counters of VC1, more than one class (so the
-                          initial load is one increment), round robin over queues, resets of
-                          the sources and arrivals in other cycles than the one before the
-                          source's evaluation. Four sources and port 0 as the only
+``psw_sched_pipeline``    UR, CFG from sources 1 to 3, the bridges' registers and the register
+                          port, broadcast, the counters of VC1, more than one class (so the
+                          initial load is one increment), round robin over queues, resets of the
+                          sources (a request of source 0 waits while port 0 is down), arrivals
+                          in other cycles than the one before the source's evaluation, and
+                          sources 0 and 3 busy at once. Four sources and port 0 as the only
                           destination, one TLP of one or two lines per source, a 3-line egress
-                          FIFO and limits of 2 header and 1 data credit. Port 0 goes down and
-                          up once in a run. The link partner counts a TLP when its first line
+                          FIFO and limits of 2 header and 1 data credit. Port 0 goes down and up
+                          once in a run. The link partner counts a TLP when its first line
                           enters the egress FIFO. A TLP's VC at port 0 is VC1 where it carries
                           data, and only the VC of its lines at the first merge is checked.
 ========================  ======================================================================
@@ -1430,7 +1437,11 @@ counters in place of their next values (55,313 states). Each ends in an
 overflow at the link partner. The third set the rule that the threshold bits
 are loaded from the counters' next values. A fourth planted fault, which
 reads the line's VC in the ``bus_in_`` stage in place of the first merge,
-ends in a line on another VC than its credits (26,574 states).
+ends in a line on another VC than its credits (26,574 states). A fifth,
+which reads ``cfg_vc`` as the completion leaves L2 in place of with the
+request line, ends in a register of the other VC after the source's next
+CfgRd (304,143 states). With four threads the number of states at which a
+planted fault is found varies from run to run.
 
 15.2 Bench
 ==========

@@ -18,10 +18,19 @@
 -- top_sched keeps the VC of each source's take from the cycle after the
 -- grant, and the first merge labels every line with it, which must be the
 -- VC that the credits were taken on.
--- Left out: UR, CFG, broadcast, the counters of the second VC, more than
--- one class (so the initial load is one increment), round-robin over
--- queues, resets of the sources, and arrivals in other cycles than the one
--- before the source's evaluation.
+-- Source 0 sends one-line configuration requests to the bridges, a CfgWr
+-- from a VC0 queue and a CfgRd from a VC1 queue, and their completions go
+-- to port 0, its own egress.  A CFG grant takes the completion's credits
+-- and room and owns port 0 up to the source's held slot, which grants
+-- nothing.  top_sched loads cfg_vc a cycle after the grant, top_cfg
+-- registers it with the request at the L2 output, where it must be the VC
+-- of the request's queue, and the completion enters L2 in the held slot.
+-- Left out: UR, CFG from sources 1 to 3, the bridges' registers and the
+-- register port, broadcast, the counters of the second VC, more than one
+-- class (so the initial load is one increment), round-robin over queues,
+-- resets of the sources (a request of source 0 waits while port 0 is
+-- down), arrivals in other cycles than the one before the source's
+-- evaluation, and sources 0 and 3 busy at once.
 
 -- -----------------------------------------------------------------------------
 -- Sizes
@@ -39,7 +48,8 @@ const
   -- Planted fault, for showing that the checks fail: 0 none, 1 data
   -- credits taken one cycle after the grant, 2 every credit return added
   -- twice, 3 threshold bits registered from the registered counters, 4 the
-  -- line's VC read in the bus_in_ stage rather than at the first merge.
+  -- line's VC read in the bus_in_ stage rather than at the first merge, 5
+  -- cfg_vc read as the completion leaves L2 rather than with the request.
   FAULT      : 0;
 
 type
@@ -53,7 +63,7 @@ type
   credit_t : -DATA_LIMIT..4*DATA_LIMIT;
   count_t  : -ROOM..2*ROOM;
   room_t   : 0..ROOM;
-  offer_t  : 0..3;
+  offer_t  : 0..5;
   phase_t  : enum { RUNNING, CLEARING, ACKED };
 
   head_t : record
@@ -61,23 +71,35 @@ type
     lines : lines_t;
     data  : data_t;
     vc    : boolean;
+    cfg   : boolean;
     taken : boolean;
   end;
 
   -- grant_ register and every line register after it
   line_t : record
-    valid : boolean;
-    first : boolean;
-    last  : boolean;
-    drop  : boolean;
-    data  : data_t;
-    vc    : boolean;
+    valid      : boolean;
+    first      : boolean;
+    last       : boolean;
+    drop       : boolean;
+    data       : data_t;
+    vc         : boolean;
+    cfg        : boolean;
+    completion : boolean;
   end;
 
   progress_t : record
     active : boolean;
+    hold   : boolean;
     left   : 0..MAX_LINES-1;
     vc     : boolean;
+  end;
+
+  -- top_cfg from the request to the completion
+  answer_t : record
+    valid : boolean;
+    wait  : 0..2;
+    data  : data_t;
+    vc    : boolean;
   end;
 
   reservation_t : record
@@ -115,6 +137,10 @@ var
   room_ok       : array [lines_t] of boolean;
   late_data     : data_t;
   line_vc       : array [port_t] of boolean;
+  cfg_vc        : array [port_t] of boolean;
+
+  -- top_cfg
+  answer        : answer_t;
 
   -- line path: grant_, north edge, SRAM address, bus_out_, L1, L2, bus_in_
   pipe          : array [stage_t] of line_t;
@@ -144,6 +170,7 @@ begin
   undefine h.lines;
   undefine h.data;
   undefine h.vc;
+  undefine h.cfg;
   undefine h.taken;
 end;
 
@@ -155,6 +182,32 @@ begin
   undefine l.drop;
   undefine l.data;
   undefine l.vc;
+  undefine l.cfg;
+  undefine l.completion;
+end;
+
+procedure clear_progress(var p: progress_t);
+begin
+  p.active := false;
+  undefine p.hold;
+  undefine p.left;
+  undefine p.vc;
+end;
+
+procedure clear_answer(var a: answer_t);
+begin
+  a.valid := false;
+  undefine a.wait;
+  undefine a.data;
+  undefine a.vc;
+end;
+
+-- top_cfg's read leaves cfg_vc unused until the source's next CFG grant.
+procedure read_cfg_vc(s: port_t; vc: boolean);
+begin
+  if isundefined(cfg_vc[s]) then error "top_cfg finds no cfg_vc for a request"; end;
+  if cfg_vc[s] != vc then error "top_cfg registers another VC than the request's queue"; end;
+  undefine cfg_vc[s];
 end;
 
 procedure clear_reservation(var r: reservation_t);
@@ -206,7 +259,7 @@ end;
 -- Nothing to or from port 0 in the scheduler or on the bus.
 function grant_idle(): boolean;
 begin
-  if up | owner.valid then return false; end;
+  if up | owner.valid | answer.valid then return false; end;
   for k: stage_t do
     if pipe[k].valid then
       if !pipe[k].drop then return false; end;
@@ -224,16 +277,23 @@ begin
   clear_head(take);
 
   if progress[s].active then
+    -- held slot
+    if progress[s].hold then
+      clear_reservation(owner);
+      clear_progress(progress[s]);
+      return;
+    end;
+
     grant.valid := true;
     grant.first := false;
     grant.drop  := false;
     grant.last  := progress[s].left = 1;
     grant.vc    := progress[s].vc;
+    grant.cfg   := false;
+    grant.completion := false;
     if progress[s].left = 1 then
       clear_reservation(owner);
-      progress[s].active := false;
-      undefine progress[s].left;
-      undefine progress[s].vc;
+      clear_progress(progress[s]);
     else
       progress[s].left := progress[s].left - 1;
     end;
@@ -243,13 +303,17 @@ begin
   if !head_reg[s].valid then return; end;
   if head_reg[s].taken then error "a head was granted twice"; end;
 
-  -- A posted TLP to a port that is not up is dropped in one slot.
+  -- A posted TLP to a port that is not up is dropped in one slot.  A
+  -- configuration request waits, its source port being the one not up.
   if !up then
+    if head_reg[s].cfg then return; end;
     queue[s].taken := true;
     grant.valid := true;
     grant.first := true;
     grant.last  := true;
     grant.drop  := true;
+    grant.cfg   := false;
+    grant.completion := false;
     end_reservations_of(s);
     return;
   end;
@@ -264,15 +328,23 @@ begin
     grant.drop  := false;
     grant.data  := head_reg[s].data;
     grant.vc    := head_reg[s].vc;
+    grant.cfg   := head_reg[s].cfg;
+    grant.completion := false;
     take.valid  := true;
     take.lines  := head_reg[s].lines;
     take.data   := head_reg[s].data;
 
     end_reservations_of(s);
-    if head_reg[s].lines > 1 then
+    if head_reg[s].cfg then
       owner.valid := true;
       owner.src   := s;
       progress[s].active := true;
+      progress[s].hold   := true;
+    elsif head_reg[s].lines > 1 then
+      owner.valid := true;
+      owner.src   := s;
+      progress[s].active := true;
+      progress[s].hold   := false;
       progress[s].left   := head_reg[s].lines - 1;
       progress[s].vc     := head_reg[s].vc;
     end;
@@ -309,11 +381,11 @@ begin
   for s: port_t do
     clear_head(queue[s]);
     clear_head(head_reg[s]);
-    progress[s].active := false;
-    undefine progress[s].left;
-    undefine progress[s].vc;
+    clear_progress(progress[s]);
     undefine line_vc[s];
+    undefine cfg_vc[s];
   end;
+  clear_answer(answer);
   clear_reservation(owner);
   clear_reservation(room_res);
   clear_reservation(cred_res);
@@ -350,15 +422,17 @@ end;
 -- Arrivals and partition events
 -- -----------------------------------------------------------------------------
 -- Offer k: 0 nothing, 1 one line without data, 2 one line with one data
--- credit (3 DW header and 1 DW), 3 two lines with one data credit.
+-- credit (3 DW header and 1 DW), 3 two lines with one data credit, 4 CfgWr
+-- (Cpl), 5 CfgRd (CplD with one data credit).
 procedure offer(s: port_t; k: offer_t);
 begin
   if k = 0 then return; end;
   queue[s].valid := true;
   queue[s].lines := 1;
   queue[s].data  := 1;
+  queue[s].cfg   := k >= 4;
   queue[s].taken := false;
-  if k = 1 then queue[s].data := 0; end;
+  if k = 1 | k = 4 then queue[s].data := 0; end;
   if k = 3 then queue[s].lines := 2; end;
   queue[s].vc := queue[s].data = 1;
 end;
@@ -411,10 +485,15 @@ end;
 -- -----------------------------------------------------------------------------
 -- A TLP that enters a queue in the cycle before the source's evaluation
 -- is seen as early as one that enters right after the pop, so arrivals
--- come only in that cycle.
+-- come only in that cycle.  Source 0 sends configuration requests only.
+-- It and source 3 take turns, neither getting a TLP while the other has
+-- one queued or in progress, which keeps the run within five minutes.
 ruleset o: offer_t; drain: boolean; notify: boolean; free: boolean; snapshot: boolean do
 rule "clock"
-  (o = 0 | (slot != PORTS - 1 & !queue[(slot + 1) % PORTS].valid))
+  (o = 0 | (o < 4 & slot != PORTS - 1 & !queue[(slot + 1) % PORTS].valid
+                 & (slot != PORTS - 2 | (!queue[0].valid & !progress[0].active)))
+         | (o >= 4 & slot = PORTS - 1 & phase = RUNNING & !queue[0].valid
+                  & !queue[PORTS - 1].valid & !progress[PORTS - 1].active))
   & (!drain | (phase = RUNNING & fifo_lines > 0))
   & (!notify | (phase = RUNNING & drained > 0))
   & (!free | (phase = RUNNING & (partner_hdr > 0 | partner_data > 0)))
@@ -422,6 +501,7 @@ rule "clock"
 ==>
 var grant: line_t; take: head_t; line: line_t; src: port_t; vc_stage: stage_t;
     next_hdr: hdr_t; next_data: credit_t; next_room: count_t; sub_data: data_t;
+    held_line: line_t;
 begin
   offer((slot + 1) % PORTS, o);
   partition_events(drain, notify, free, snapshot);
@@ -525,22 +605,63 @@ begin
     end;
   end;
 
+  -- cycles 7 to 9: the completion waits for the held slot at L2
+  clear_line(held_line);
+  if answer.valid then
+    if answer.wait = 0 then
+      held_line.valid := true;
+      held_line.first := true;
+      held_line.last  := true;
+      held_line.drop  := false;
+      held_line.data  := answer.data;
+      held_line.vc    := answer.vc;
+      held_line.cfg   := false;
+      held_line.completion := true;
+      clear_answer(answer);
+    else
+      answer.wait := answer.wait - 1;
+    end;
+  end;
+
+  -- cycle 6: top_cfg registers the request at the L2 output with cfg_vc
+  if pipe[6].valid then
+    src := stage_src(6);
+    if pipe[6].cfg then
+      if answer.valid then error "two configuration requests in top_cfg"; end;
+      answer.valid := true;
+      answer.wait  := 2;
+      answer.data  := pipe[6].data;
+      answer.vc    := pipe[6].vc;
+      if FAULT != 5 then read_cfg_vc(src, pipe[6].vc); end;
+    elsif pipe[6].completion then
+      if FAULT = 5 then read_cfg_vc(src, pipe[6].vc); end;
+      undefine pipe[6].vc;
+    end;
+  end;
+
   -- cycle 4: the first merge labels the line with its source's take VC,
   -- which the source's last line leaves unused until the next take
   vc_stage := 4;
   if FAULT = 4 then vc_stage := 6; end;
-  if pipe[vc_stage].valid then
-    src := stage_src(vc_stage);
-    if isundefined(line_vc[src]) then error "a line reaches the bus with no take VC"; end;
-    if line_vc[src] != pipe[vc_stage].vc then error "a line goes on another VC than its credits"; end;
-    if pipe[vc_stage].last then undefine line_vc[src]; end;
-    undefine pipe[vc_stage].vc;
+  line := pipe[vc_stage];
+  if line.valid then
+    if !line.completion then
+      src := stage_src(vc_stage);
+      if isundefined(line_vc[src]) then error "a line reaches the bus with no take VC"; end;
+      if line_vc[src] != line.vc then error "a line goes on another VC than its credits"; end;
+      if line.last then undefine line_vc[src]; end;
+      -- a request keeps its VC for top_cfg's check
+      if !line.cfg then undefine pipe[vc_stage].vc; end;
+    end;
   end;
 
-  -- cycle 1: top_sched keeps the VC of the take
+  -- cycle 1: top_sched keeps the VC of the take, and of a CFG grant's queue
   if pipe[1].valid then
     if pipe[1].first & !pipe[1].drop then
       line_vc[stage_src(1)] := pipe[1].vc;
+    end;
+    if pipe[1].cfg then
+      cfg_vc[stage_src(1)] := pipe[1].vc;
     end;
   end;
 
@@ -557,6 +678,7 @@ begin
   end;
 
   -- cycles 1 to 6: line registers move on, a drop leaves after the pop
+  -- and a configuration request at the centre
   for k: stage_t do
     if k > 1 then
       pipe[LINE_STAGES + 2 - k] := pipe[LINE_STAGES + 1 - k];
@@ -564,6 +686,15 @@ begin
   end;
   if pipe[3].valid then
     if pipe[3].drop then clear_line(pipe[3]); end;
+  end;
+  if pipe[7].valid then
+    if pipe[7].cfg then clear_line(pipe[7]); end;
+  end;
+
+  -- cycle 9: the completion takes the held slot's place at L2
+  if held_line.valid then
+    if pipe[6].valid then error "a completion meets a line at the centre"; end;
+    pipe[6] := held_line;
   end;
   pipe[1] := grant;
 
