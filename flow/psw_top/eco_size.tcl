@@ -169,6 +169,81 @@ global_route -end_incremental {*}$route_options
 set route_options [list -droute_end_iter 20 -output_drc $out_dir/reports/${label}_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
+# ----------------------------------------------------------------------------
+# Detours
+# ----------------------------------------------------------------------------
+
+# The incremental global route can send a net a long way round congested
+# edges: in run T32 the second round gave _08823_ (o21ai_1, 85 um across its
+# pins) guides 994 um across and 1,933 um of wire, and the top read -3.97
+# ns. A net routed again here whose guides span over 200 um and over three
+# times its pins' span plus 100 um is routed once more by the detailed
+# router alone, inside one guide over its pins and 15 um around them on
+# Metal1 to Metal5. On that net the router found a route with no violation
+# in 4 iterations (scratch, T32). The wire's own length and box are not
+# readable from Tcl, so the guides stand for them.
+set margin [ord::microns_to_dbu 15]
+set tech [[ord::get_db] getTech]
+set detours 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  set guides [$net getGuides]
+  if {$wire eq "NULL" || [llength $guides] == 0} {
+    continue
+  }
+  set guide_xs {}
+  set guide_ys {}
+  foreach guide $guides {
+    set box [$guide getBox]
+    lappend guide_xs [$box xMin] [$box xMax]
+    lappend guide_ys [$box yMin] [$box yMax]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set span [ord::dbu_to_microns [expr {$x1 - $x0 + $y1 - $y0}]]
+  set guide_span [ord::dbu_to_microns [expr {
+    [tcl::mathfunc::max {*}$guide_xs] - [tcl::mathfunc::min {*}$guide_xs]
+    + [tcl::mathfunc::max {*}$guide_ys] - [tcl::mathfunc::min {*}$guide_ys]}]]
+  if {$guide_span <= 200 || $guide_span <= 3 * $span + 100} {
+    continue
+  }
+  puts [format "eco_size: %s guides span %.1f um over pins %.1f um apart, routed again in its own box" \
+    $name $guide_span $span]
+  foreach guide $guides {
+    odb::dbGuide_destroy $guide
+  }
+  odb::dbWire_destroy $wire
+  set box [odb::new_Rect [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set layer [$tech findLayer $layer_name]
+    odb::dbGuide_create $net $layer $layer $box 0
+  }
+  incr detours
+}
+puts $figures "nets routed again in their own box $detours"
+if {$detours > 0} {
+  detailed_route {*}$route_options
+}
+
 # Rerouted nets can break the antenna rule again. The diodes' incremental
 # global route marks the guides that it could not fit as congested, and the
 # detailed router then refuses them all (DRT-0352, run T30), so the marks
