@@ -200,22 +200,24 @@ $(BUILD_DIR)/psw_top/5_3_antennas.odb: $(BUILD_DIR)/psw_top/stamps/antenna
 	$(call FLOW_ENV,psw_top) BLOCK_VIEWS=$(psw_top_VIEWS) \
 	  $(OPENROAD) -log $(BUILD_DIR)/psw_top/logs/5_3_antennas.log flow/psw_top/antennas.tcl
 
-# Two sizing rounds on the final routes, each on its own extraction:
-# 5_3_antennas -> 5_3_sized -> 5_3_eco, logs and reports 5_3_size1 and 5_3_size2
+# Three sizing rounds on the final routes, each on its own extraction:
+# 5_3_antennas -> 5_3_sized -> 5_3_sized2 -> 5_3_eco, logs and reports
+# 5_3_size1 to 5_3_size3; the last also buffers slow single-strength gates
 define size_round
 $(BUILD_DIR)/psw_top/stamps/$(3): $(BUILD_DIR)/psw_top/$(1).odb FORCE
 	@$$(STAMP) $$@ $(BUILD_DIR)/psw_top/$(1).odb flow/extract.tcl flow/psw_top/eco_size.tcl \
-	  flow/psw_top/groute_options.tcl $$(LAYOUT_SCRIPTS) $$(psw_top_SDC)
+	  flow/psw_top/weak_drivers.tcl flow/psw_top/groute_options.tcl $$(LAYOUT_SCRIPTS) $$(psw_top_SDC)
 
 $(BUILD_DIR)/psw_top/$(2).odb: $(BUILD_DIR)/psw_top/stamps/$(3)
 	$$(call FLOW_ENV,psw_top) STAGE=$(1) BLOCK_VIEWS=$$(psw_top_VIEWS) \
 	  $$(OPENROAD) -log $(BUILD_DIR)/psw_top/logs/$(3)_extract.log flow/extract.tcl
 	$$(call FLOW_ENV,psw_top) SDC_FILE=$$(psw_top_SDC) SIZE_IN=$(1) SIZE_OUT=$(2) SIZE_LABEL=$(3) \
-	  BLOCK_VIEWS=$$(psw_top_VIEWS) \
+	  SIZE_WEAK=$(4) BLOCK_VIEWS=$$(psw_top_VIEWS) \
 	  $$(OPENROAD) -log $(BUILD_DIR)/psw_top/logs/$(3).log flow/psw_top/eco_size.tcl
 endef
-$(eval $(call size_round,5_3_antennas,5_3_sized,5_3_size1))
-$(eval $(call size_round,5_3_sized,5_3_eco,5_3_size2))
+$(eval $(call size_round,5_3_antennas,5_3_sized,5_3_size1,0))
+$(eval $(call size_round,5_3_sized,5_3_sized2,5_3_size2,0))
+$(eval $(call size_round,5_3_sized2,5_3_eco,5_3_size3,1))
 
 # ----------------------------------------------------------------------------
 # Partition views for the top

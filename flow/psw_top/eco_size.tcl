@@ -17,9 +17,10 @@
 # Each round is a stage of its own: SIZE_IN names the routed database that
 # it reads, with its extraction beside it, SIZE_OUT the one it writes, and
 # SIZE_LABEL its reports.
-# The first round reads the antenna rounds' 5_3_antennas; the second reads
-# the first's routes, since each round's incremental route changes the
-# wires that it sized on (run T30: -0.163 ns sized, -0.429 ns routed).
+# The first round reads the antenna rounds' 5_3_antennas, and each later
+# round the routes of the one before, since each round's incremental route
+# changes the wires that it sized on (run T30: -0.163 ns sized, -0.429 ns
+# routed). SIZE_WEAK set to 1 marks the last round.
 set out_dir  $::env(OUT_DIR)
 set size_in  $::env(SIZE_IN)
 set size_out $::env(SIZE_OUT)
@@ -104,6 +105,15 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 puts "eco_size: $sized drivers of pins over the slew limit sized up"
+
+# The last round also gives the slow single-strength gates left on failing
+# paths a buffer beside them, since sizing cannot help them: after two
+# rounds T32 missed by 0.097 ns behind a nand3_1 of 0.86 ns. Its nets are
+# routed like those of resized cells, and any detour is taken out below.
+if {[info exists ::env(SIZE_WEAK)] && $::env(SIZE_WEAK)} {
+  source $::env(FLOW_DIR)/psw_top/weak_drivers.tcl
+  puts "eco_size: [buffer_weak_drivers 0.05 0.45 ${label}_weak] slow single-strength gates buffered"
+}
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -sequence "sizeup,swap"
 # Faster cells can take hold slack at fast; hold repair may add a few delay
