@@ -8,8 +8,9 @@ against the floorplan, timing budgets across boundaries and corners, clock
 and power plans, and the design's own hazards. Eleven findings (R1 to R11)
 came from the first review. The changed plan was reviewed again and six more
 cases (C1 to C6) were found. One risk was noted without a finding (P1).
-Later work added the four counterexamples of the Murphi models (M1 to M4)
-and the faults found in the RTL, its bench and its interface (F1 to F5).
+Later work added the four counterexamples of the Murphi models (M1 to M4),
+the faults found in the RTL, its bench and its interface (F1 to F5), and a
+timing finding of the routed top that changed the RTL (T1).
 
 Every finding is listed below with its failing case, its severity, the fix now
 in ``doc/spec.rst``, and the run that shows the fix. A row is closed only
@@ -182,6 +183,15 @@ F5   The scheduler reads limit minus consumed        medium    Settled in the sp
      exactly 2048, and the design does not. At                 counters are not widened.                     at 65cd557
      c7b8eb4 a mutant survived because the bench
      never reaches 2048.
+T1   At T31 the top missed setup by 0.366 ns in      high      ``cfg_vc`` loads a cycle after the CFG grant  bench passed at d4b49a8 (21 items); an    open
+     ``gen2`` at slow. ``cfg_vc`` took its enable              from the grant registers, as ``line_vc``      sby k-induction of the busy and hold
+     from the end of the pick (-0.366 ns), and the             does from the take registers (42c0a3b). The   change against the previous RTL passed
+     four busy flops shared one enable from the                busy and hold bits are written in every slot  and a planted fault failed; the pipeline
+     pick, so synthesis gave them a clock gate                 of their source, with the pick's busy flag    model checks the ``cfg_vc`` load and
+     whose clock comes 0.77 ns ahead of theirs                 built per candidate, so no gate forms         fails on a late read (414442a); a reader
+     (-0.344 ns at its enable).                                (d4b49a8). ``doc/spec.rst``, sections 5.2     given the specification and the change
+                                                               and 9.                                        found no fault (record r16). Routed
+                                                                                                             result: T32
 ===  ==============================================  ========  ============================================  ========================================  ======
 
 The bench runs named above are those of ``doc/spec.rst``, section 15.2, and

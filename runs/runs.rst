@@ -65,6 +65,9 @@ T29   psw_top    81fe076     final     -0.744     -9.3        +0.037    0 / 24  
 T30   psw_top    e7821d6     final     -0.429     -4.4        +0.037    --        0      --            T29 with a sizing round on its final routes (52 cells, 194 nets routed again); S16 (r15)
 T31   psw_top    e1e42ef     final     -0.366     -2.8        +0.039    --        0      --            T29 with two sizing rounds on its final routes (-0.068 sized in the second); S17 (r15)
 T29x  psw_top    81fe076     place     -2.020     -156.7      --        --        --     --            T29 with placement density 0.40 in place of 0.50; stopped at the tree (r15)
+T32a  psw_top    42c0a3b     place     -0.899     -70.0       --        --        --     --            cfg_vc from the grant registers, busy bits every slot; busy_q next state 7.61 ns; stopped at the tree (r16)
+T32   psw_top    89cab5e     final     -0.097     -0.4        +0.033    0         0      --            busy flag per candidate (d4b49a8); ECO buffers slow single-strength gates; two sizing rounds with detour reroute (r16)
+P14   psw_port   b865931     GDS       0.000      0.000       +0.039    0         0      --            clean clone, ``make signoff-psw_port`` 8 threads; same netlist as P13, placement differs; whole sign-off passed (r16)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
 P01 and P02 used the first partition constraints, which gave the scheduler
@@ -152,6 +155,11 @@ S17    psw_top    e1e42ef     SIGNOFF OPEN on T31 with P13, 29 passed, ``slack``
                               -0.366 ns (32 endpoints, 2.833 ns), gen1 +2.280 ns, shift +0.672 ns, hold
                               +0.039 ns; electrical, DRC 0 (786 s), LVS, IR 0.187%, power 350.3 mW,
                               mutants 93.3% / 75%, coverage 99.10% / 98.23% (record r15)
+S18    psw_port   b865931     SIGNOFF PASS, 28 passed on P14, run by ``make signoff-psw_port`` in a clean
+                              clone (lock not applicable there, as the clone sits outside the project's
+                              folder; frozen, rebuilt, levels, faults and record not applicable): hold
+                              +0.036 ns (fast), shift setup +2.267 ns, DRC 0, LVS, IR 0.102%, power
+                              71.5 mW, clock skew 0.444 ns, port skew 0.230 ns (record r16)
 =====  =========  ==========  ==============================================================================
 
 S07 was a partial run (``--only``) of the top's routed database of T10,
