@@ -200,9 +200,10 @@ $(BUILD_DIR)/psw_top/5_3_antennas.odb: $(BUILD_DIR)/psw_top/stamps/antenna
 	$(call FLOW_ENV,psw_top) BLOCK_VIEWS=$(psw_top_VIEWS) \
 	  $(OPENROAD) -log $(BUILD_DIR)/psw_top/logs/5_3_antennas.log flow/psw_top/antennas.tcl
 
-# Three sizing rounds on the final routes, each on its own extraction:
-# 5_3_antennas -> 5_3_sized -> 5_3_sized2 -> 5_3_eco, logs and reports
-# 5_3_size1 to 5_3_size3; the last also buffers slow single-strength gates
+# Four sizing rounds on the final routes, each on its own extraction:
+# 5_3_antennas -> 5_3_sized -> 5_3_sized2 -> 5_3_sized3 -> 5_3_eco, logs and
+# reports 5_3_size1 to 5_3_size4; the last two also buffer slow
+# single-strength gates
 define size_round
 $(BUILD_DIR)/psw_top/stamps/$(3): $(BUILD_DIR)/psw_top/$(1).odb FORCE
 	@$$(STAMP) $$@ $(BUILD_DIR)/psw_top/$(1).odb flow/extract.tcl flow/psw_top/eco_size.tcl \
@@ -217,7 +218,8 @@ $(BUILD_DIR)/psw_top/$(2).odb: $(BUILD_DIR)/psw_top/stamps/$(3)
 endef
 $(eval $(call size_round,5_3_antennas,5_3_sized,5_3_size1,0))
 $(eval $(call size_round,5_3_sized,5_3_sized2,5_3_size2,0))
-$(eval $(call size_round,5_3_sized2,5_3_eco,5_3_size3,1))
+$(eval $(call size_round,5_3_sized2,5_3_sized3,5_3_size3,1))
+$(eval $(call size_round,5_3_sized3,5_3_eco,5_3_size4,1))
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
