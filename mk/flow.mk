@@ -202,8 +202,10 @@ $(BUILD_DIR)/psw_top/5_3_antennas.odb: $(BUILD_DIR)/psw_top/stamps/antenna
 
 # Four sizing rounds on the final routes, each on its own extraction:
 # 5_3_antennas -> 5_3_sized -> 5_3_sized2 -> 5_3_sized3 -> 5_3_eco, logs and
-# reports 5_3_size1 to 5_3_size4; the last two also buffer slow
-# single-strength gates
+# reports 5_3_size1, 5_3_size2, weak_size3 and weak_size4. The last two also
+# buffer slow single-strength gates, and their labels prefix the new cells'
+# and nets' names, so they begin with a letter: a name such as
+# 5_3_size3_weak_0 is no Verilog identifier (run T34's netlist)
 define size_round
 $(BUILD_DIR)/psw_top/stamps/$(3): $(BUILD_DIR)/psw_top/$(1).odb FORCE
 	@$$(STAMP) $$@ $(BUILD_DIR)/psw_top/$(1).odb flow/extract.tcl flow/psw_top/eco_size.tcl \
@@ -218,8 +220,8 @@ $(BUILD_DIR)/psw_top/$(2).odb: $(BUILD_DIR)/psw_top/stamps/$(3)
 endef
 $(eval $(call size_round,5_3_antennas,5_3_sized,5_3_size1,0))
 $(eval $(call size_round,5_3_sized,5_3_sized2,5_3_size2,0))
-$(eval $(call size_round,5_3_sized2,5_3_sized3,5_3_size3,1))
-$(eval $(call size_round,5_3_sized3,5_3_eco,5_3_size4,1))
+$(eval $(call size_round,5_3_sized2,5_3_sized3,weak_size3,1))
+$(eval $(call size_round,5_3_sized3,5_3_eco,weak_size4,1))
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
