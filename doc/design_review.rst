@@ -190,8 +190,11 @@ T1   At T31 the top missed setup by 0.366 ns in      high      ``cfg_vc`` loads 
      pick, so synthesis gave them a clock gate                 of their source, with the pick's busy flag    model checks the ``cfg_vc`` load and
      whose clock comes 0.77 ns ahead of theirs                 built per candidate, so no gate forms         fails on a late read (414442a); a reader
      (-0.344 ns at its enable).                                (d4b49a8). ``doc/spec.rst``, sections 5.2     given the specification and the change
-                                                               and 9.                                        found no fault (record r16). Routed
-                                                                                                             result: T32
+                                                               and 9.                                        found no fault (record r16). Neither
+                                                                                                             class is among the top's misses since:
+                                                                                                             T35 misses by 0.027 ns at ``busy_q[0]``
+                                                                                                             D (S21), a path through the pick that
+                                                                                                             sizing could not close
 ===  ==============================================  ========  ============================================  ========================================  ======
 
 The bench runs named above are those of ``doc/spec.rst``, section 15.2, and

@@ -168,3 +168,77 @@ routed with no violation in 4 iterations and no other net of the top was
 found so. With it (89cab5e) the round gave -0.097 ns (TNS -0.369) on 6
 endpoints, the worst ``u_sched.owned_mask_q[4]`` to ``u_sched.busy_q[2]``
 behind a nand3_1 (``_16431_``) of 0.858 ns.
+
+Third and fourth sizing rounds (T33, T34)
+=========================================
+
+The two rounds of 89cab5e left T32 at -0.097 ns, so a third round that
+first buffers the single-strength gates on paths below 0.05 ns (arc over
+0.45 ns) was added (d0ccea4), then a fourth (59c760e). Rounds 1 and 2 were
+run again by make for the new stamps and gave the same figures as before.
+For the fourth round, round 3's database was renamed to its new stage name
+(``5_3_sized3``) rather than built again.
+
+======================  ==========================  ===================  =============================================
+Round                   routed before (ns)          sized (estimate)     changes
+======================  ==========================  ===================  =============================================
+3 (T33, d0ccea4)        -0.097 / TNS -0.369         -0.066               2 gates buffered, 13 resized, 14 pin swaps;
+                                                                         92 nets routed again, no detour
+4 (T34, 59c760e)        -0.040 / TNS -0.078         +0.006               2 pin swaps, no resized or added cell
+======================  ==========================  ===================  =============================================
+
+T34's final extraction reads -0.027 ns (TNS -0.044) at slow, hold +0.182 ns
+(slow) and +0.032 ns (fast), on two endpoints, ``u_sched.busy_q[0]`` and
+``busy_q[2]``, from ``u_sched.room_at_least_q[0]`` through the pick. Its
+slowest arcs are a nand2_2 of 0.476 ns (already the strongest nand2) and a
+nand3_1 of 0.427 ns, below the 0.45 ns buffering limit. The fourth round's
+own timer read +0.006 ns after its pin swaps and found nothing more to
+size, because the rounds time their changes on global-route estimates
+while their starting figure comes from the extraction; the two differed by
+0.033 ns here. Sizing has reached its end on these paths.
+
+Netlist names (T35)
+===================
+
+T34's netlist could not be read: the third round named its buffers and
+nets after the round's label (``5_3_size3_weak_net_1``), which is no Verilog
+identifier, and Verilator stopped on it in ``make gate-checks``. The two
+weak-gate rounds are now labelled ``weak_size3`` and ``weak_size4``
+(09816e1), and make ran both again on round 2's database. T35 gave the same
+figures as T34: -0.027 ns (TNS -0.044) at slow, hold +0.182 ns (slow) and
++0.032 ns (fast).
+
+Sign-off and checks on T35
+==========================
+
+S19 (``signoff run signoff/psw_top.toml -j 10 --record``) ended SIGNOFF FAIL,
+27 passed, with ``slack`` open and two failures:
+
+- ``electrical``: ``place18354/A`` 2.608 ns and ``_32365_/Y`` 2.606 ns of
+  slew against 2.507 ns at slow, in every mode. ``_32365_`` is an o21ai_1
+  driving a long wire to the buffer ``place18354``. The sizing rounds read
+  slew misses on their global-route estimates and answer them by sizing
+  alone, and neither sees this one. It is listed in ``signoff/pending``.
+- ``levels``: the partition's report (S15) was older than the change to
+  ``rtl/top/top_sched.sv``. S20 ran the partition's sign-off again on P13.
+
+The project's checks on T35, with S15's partition parasitics and S19's top
+parasitics:
+
+=============================  ===============================================================
+Check                          Result
+=============================  ===============================================================
+``make flat-timing``           gen2 slow -0.027 ns (fails), gen2 fast +2.667 ns, gen1 slow
+                               +0.863 ns, gen1 fast +2.712 ns, shift +0.249 / +1.636 ns; hold
+                               +0.182 ns (slow) and +0.032 ns (fast); credit gating +0.185 ns
+                               at ``u_sched.grant_dest[3]``
+``make clock-tree-check``      core insertion 4.414 ns (gen2) and 4.324 ns (gen1), skew 0.497
+                               ns in both, 18,575 sinks; PCLK insertion 1.598 ns, skew 0.207 ns
+``make gate-checks``           scan flush of 2 partition and 8 top chains, four-state reset (19
+                               and 88 outputs known), switch-over (shortest phase 3.636 ns) pass
+``make check-outline``         passes (channels 39.84 um, utilization 55.8%)
+``make handoff``               views written from T35 and P13
+=============================  ===============================================================
+
+The core clock skew read 0.562 ns on T31 with the same check; the cause of
+the difference was not looked into.

@@ -67,6 +67,9 @@ T31   psw_top    e1e42ef     final     -0.366     -2.8        +0.039    --      
 T29x  psw_top    81fe076     place     -2.020     -156.7      --        --        --     --            T29 with placement density 0.40 in place of 0.50; stopped at the tree (r15)
 T32a  psw_top    42c0a3b     place     -0.899     -70.0       --        --        --     --            cfg_vc from the grant registers, busy bits every slot; busy_q next state 7.61 ns; stopped at the tree (r16)
 T32   psw_top    89cab5e     final     -0.097     -0.4        +0.033    0         0      --            busy flag per candidate (d4b49a8); ECO buffers slow single-strength gates; two sizing rounds with detour reroute (r16)
+T33   psw_top    d0ccea4     final     -0.040     -0.1        +0.032    0         0      --            T32 with a third sizing round that buffers slow single-strength gates (r16)
+T34   psw_top    59c760e     final     -0.027     -0.04       +0.032    0         0      --            T33 with a fourth round (two pin swaps); its netlist held names that Verilog refuses (r16)
+T35   psw_top    09816e1     final     -0.027     -0.04       +0.032    0         0      --            T34 with the weak-gate rounds labelled weak_size3, weak_size4; same figures; S19, S21 (r16)
 P14   psw_port   b865931     GDS       0.000      0.000       +0.039    0         0      --            clean clone, ``make signoff-psw_port`` 8 threads; same netlist as P13, placement differs; whole sign-off passed (r16)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
@@ -160,6 +163,16 @@ S18    psw_port   b865931     SIGNOFF PASS, 28 passed on P14, run by ``make sign
                               folder; frozen, rebuilt, levels, faults and record not applicable): hold
                               +0.036 ns (fast), shift setup +2.267 ns, DRC 0, LVS, IR 0.102%, power
                               71.5 mW, clock skew 0.444 ns, port skew 0.230 ns (record r16)
+S19    psw_top    09816e1     SIGNOFF FAIL on T35 with P13, 27 passed: ``electrical`` failed on two slew
+                              pins (2.608 ns against 2.507 ns, an o21ai_1 on a long wire), ``levels`` on
+                              the partition's report older than ``top_sched.sv``; ``slack`` open, gen2
+                              setup -0.027 ns (2 of 7,961 endpoints), gen1 +2.266 ns, shift +0.510 ns,
+                              hold +0.032 ns; DRC 0 (880 s), LVS, IR 0.190%, power 350.8 mW, mutants
+                              93.3% / 70% (record r16)
+S20    psw_port   09816e1     SIGNOFF PASS, 29 passed on P13 with the current RTL: hold +0.038 ns (fast),
+                              shift setup +2.255 ns, DRC 0 (1,452 s), LVS, IR 0.102%, power 71.5 mW, clock
+                              skew 0.446 ns, port skew 0.231 ns, mutants 90% / 90%; about 27 minutes with
+                              11 cores (record r16)
 =====  =========  ==========  ==============================================================================
 
 S07 was a partial run (``--only``) of the top's routed database of T10,
@@ -234,6 +247,11 @@ F24    100a98c     CI (.ci/run on a clean clone)          the same twelve checks
 F25    60273ba     CI (.ci/run on a clean clone)          the same twelve checks with the sizing rounds' make stages: 12
                                                           passed in about 19 minutes, nice 5 beside the project checks on
                                                           T31, HOME empty
+F26    d0ccea4     CI (.ci/run on a clean clone)          the same twelve checks on the scheduler change (42c0a3b,
+                                                          d4b49a8) and the top's weak-gate buffers: 12 passed, about 27
+                                                          minutes with 8 threads at nice 15 beside a top route, HOME empty;
+                                                          top mutants 93.3% / 70% (survivors 27, 29, 92, 102, 104, 107,
+                                                          109, 110)
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and
