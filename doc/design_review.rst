@@ -193,7 +193,7 @@ T1   At T31 the top missed setup by 0.366 ns in      high      ``cfg_vc`` loads 
                                                                and 9.                                        found no fault (record r16). Neither
                                                                                                              class is among the top's misses since:
                                                                                                              T35 misses by 0.027 ns at ``busy_q[0]``
-                                                                                                             D (S21), a path through the pick that
+                                                                                                             D (S19), a path through the pick that
                                                                                                              sizing could not close
 ===  ==============================================  ========  ============================================  ========================================  ======
 

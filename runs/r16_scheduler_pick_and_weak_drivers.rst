@@ -242,3 +242,12 @@ Check                          Result
 
 The core clock skew read 0.562 ns on T31 with the same check; the cause of
 the difference was not looked into.
+
+S20 ran the partition's sign-off again on P13 with the current RTL: SIGNOFF
+PASS, 29 passed. S21 repeated the top's run with the pending rows for slack
+and electrical, but it was started while S20 was still checking DRC, so it
+read the partition's report folder while S20 rewrote it. Its ``lvs`` (no
+clean view of ``psw_port``), ``levels`` and power figure (64.8 mW) are not
+valid, and it is not counted; its record in ``runs/signoff.csv`` was
+reverted to S19's and S20's. ``make ir-sum`` and ``make handoff-sdc-check``
+were not run on T35.

@@ -69,7 +69,7 @@ T32a  psw_top    42c0a3b     place     -0.899     -70.0       --        --      
 T32   psw_top    89cab5e     final     -0.097     -0.4        +0.033    0         0      --            busy flag per candidate (d4b49a8); ECO buffers slow single-strength gates; two sizing rounds with detour reroute (r16)
 T33   psw_top    d0ccea4     final     -0.040     -0.1        +0.032    0         0      --            T32 with a third sizing round that buffers slow single-strength gates (r16)
 T34   psw_top    59c760e     final     -0.027     -0.04       +0.032    0         0      --            T33 with a fourth round (two pin swaps); its netlist held names that Verilog refuses (r16)
-T35   psw_top    09816e1     final     -0.027     -0.04       +0.032    0         0      --            T34 with the weak-gate rounds labelled weak_size3, weak_size4; same figures; S19, S21 (r16)
+T35   psw_top    09816e1     final     -0.027     -0.04       +0.032    0         0      --            T34 with the weak-gate rounds labelled weak_size3, weak_size4; same figures; S19 (r16)
 P14   psw_port   b865931     GDS       0.000      0.000       +0.039    0         0      --            clean clone, ``make signoff-psw_port`` 8 threads; same netlist as P13, placement differs; whole sign-off passed (r16)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
@@ -173,6 +173,10 @@ S20    psw_port   09816e1     SIGNOFF PASS, 29 passed on P13 with the current RT
                               shift setup +2.255 ns, DRC 0 (1,452 s), LVS, IR 0.102%, power 71.5 mW, clock
                               skew 0.446 ns, port skew 0.231 ns, mutants 90% / 90%; about 27 minutes with
                               11 cores (record r16)
+S21    psw_top    0549b4a     not counted: run on T35 with the pending rows while S20 was still running,
+                              so it read the partition's report folder while S20 rewrote it; ``lvs``
+                              (no clean view of ``psw_port``), ``levels`` and power (64.8 mW) are not
+                              valid; slack and electrical open as in S19. Its ``--record`` was reverted
 =====  =========  ==========  ==============================================================================
 
 S07 was a partial run (``--only``) of the top's routed database of T10,

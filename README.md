@@ -22,12 +22,15 @@ The top misses setup by 0.027 ns and two pins' slew limit. Its layout T35
 (commit 09816e1, `make gds-psw_top` on P13's views, record r16) comes from
 a change to the scheduler's pick at the cause of the worst paths (design
 review T1), buffers beside slow single-strength gates in the ECO and four
-sizing rounds on the final routes. Its whole `signoff` run S21 ends
-SIGNOFF OPEN with `slack` and `electrical` open (listed in
-`signoff/pending`): setup in `gen2` at slow misses by 0.027 ns on 2 of
-7,961 endpoints (`u_sched.room_at_least_q[0]` to `u_sched.busy_q[0]` and
-`busy_q[2]`), and two pins on the wire of one o21ai_1 read 2.608 ns of slew
-against 2.507 ns. `gen1` (+2.266 ns), `shift` (+0.510 ns) and hold in
+sizing rounds on the final routes. Its whole `signoff` run S19 ends
+SIGNOFF FAIL with 27 checks passing: setup in `gen2` at slow misses by
+0.027 ns on 2 of 7,961 endpoints (`u_sched.room_at_least_q[0]` to
+`u_sched.busy_q[0]` and `busy_q[2]`), two pins on the wire of one o21ai_1
+read 2.608 ns of slew against 2.507 ns (both now listed in
+`signoff/pending`), and `levels` found the partition's report older than
+the scheduler change, which S20 then renewed. The rerun S21 ran beside S20
+and read the partition's report while S20 was rewriting it, so its `lvs`,
+`levels` and power are not valid; it is not counted. `gen1` (+2.266 ns), `shift` (+0.510 ns) and hold in
 every mode (+0.032 ns at fast) pass, as do DRC, LVS, antennas, routing, IR
 drop, crossings, equivalence, gatesim, coverage and mutants. On the same
 layout the project's flat checks pass the core clock skew (0.497 ns,
@@ -57,16 +60,16 @@ says otherwise.
 | Static IR drop, partition | 2% (share of 3%) | 0.102% (1.22 mV) | S15 | met |
 | Power, partition, sustained workload | (no limit) | 71.5 mW | S15 | recorded |
 | Die area, partition | <= 1,771,000 um2 | 1,770,200 um2 (1,865.76 by 948.78 um) | S15 | met |
-| Die area, top | <= 10,780,000 um2 | 10,777,300 um2 (7,623.36 by 1,413.72 um) | S21 | met |
+| Die area, top | <= 10,780,000 um2 | 10,777,300 um2 (7,623.36 by 1,413.72 um) | S19 | met |
 | Top global routing | no overflow | none (GRT-0096 0 / 0 / 0); the reroute after the ECO reached no violation in 13 iterations | T32, d4b49a8 (record r16) | met |
-| DRC, LVS, routing, antennas, top | no violation | DRC 0 (main deck), LVS, `routing` and `antenna` pass | S19 and S21, layout of T35 (09816e1) | met |
-| Setup, top | WNS >= 0 | -0.027 ns `gen2` (2 of 7,961 endpoints, 0.044 ns in all), `gen1` +2.266 ns, `shift` +0.510 ns | S21 | open |
-| Hold, top, every mode at slow, typical and fast | slack >= 0 | +0.032 ns (fast) | S21 | met |
-| Slew, capacitance, fanout, top | Liberty limits | slew 2.608 ns against 2.507 ns on two pins of one net (an o21ai_1 on a long wire); capacitance and fanout met | S21 | open |
+| DRC, LVS, routing, antennas, top | no violation | DRC 0 (main deck), LVS, `routing` and `antenna` pass | S19, layout of T35 (09816e1) | met |
+| Setup, top | WNS >= 0 | -0.027 ns `gen2` (2 of 7,961 endpoints, 0.044 ns in all), `gen1` +2.266 ns, `shift` +0.510 ns | S19 | open |
+| Hold, top, every mode at slow, typical and fast | slack >= 0 | +0.032 ns (fast) | S19 | met |
+| Slew, capacitance, fanout, top | Liberty limits | slew 2.608 ns against 2.507 ns on two pins of one net (an o21ai_1 on a long wire); capacitance and fanout met | S19 | open |
 | Flat timing, both levels in one session | WNS >= 0 | setup -0.027 ns `gen2`, +0.863 ns `gen1`, +0.249 ns `shift` at slow; hold +0.032 ns (fast) | `make flat-timing` on S15 and S19 parasitics (record r16) | open |
-| Static IR drop, both levels added | <= 3% | IRSUM | `make ir-sum` on S20 and S21 | met |
-| Power, top with four partitions, sustained workload | (no limit) | 350.8 mW | S21 | recorded |
-| Clock slew, top | <= 150 ps at typical | `clocks` passes (clock slew figure 64.7 ps) | S21 | met |
+| Static IR drop, both levels added | <= 3% | 0.29% on T31 (partition 0.10%, top 0.19%); T35's top IR drop 0.190% (S19) | `make ir-sum`, not run on T35 | met |
+| Power, top with four partitions, sustained workload | (no limit) | 350.8 mW | S19 | recorded |
+| Clock slew, top | <= 150 ps at typical | `clocks` passes (clock slew figure 64.7 ps) | S19 | met |
 | Core clock insertion, block pin to every register, both modes | <= 5.1 ns | 4.414 ns `gen2`, 4.324 ns `gen1` | `make clock-tree-check` on S15 and S19 parasitics | met |
 | Core clock skew across top and partitions | <= 0.6 ns | 0.497 ns over 18,575 sinks in `gen2`, 0.497 ns in `gen1` | `make clock-tree-check` on S15 and S19 parasitics | met |
 | PCLK insertion and skew within a partition | <= 2.7 ns, <= 0.5 ns | 1.598 ns and 0.207 ns, from the top's PCLK ports | `make clock-tree-check` on S15 and S19 parasitics | met |
@@ -82,14 +85,14 @@ says otherwise.
 | Four-state reset (Icarus) | no control output unknown | 19 partition and 88 top outputs known | same netlists | met |
 | Switch-over, netlist | no loss, no phase under 3.636 ns | testbench passes, shortest phase 3.636 ns | final netlists of P13 and T35 (`make gate-checks`) | met |
 | Mutants, partition (all / control) | 85% / 70% | 90% / 90% | S15 | met |
-| Mutants, top (all / control) | 85% / 70% | 93.3% / 70% | S21 | met, control at the limit |
-| Coverage, lines / branches | 90% / 90% | partition 98.99% / 98.56% (S15), top 99.11% / 98.23% (S21) | S15, S21 | met |
+| Mutants, top (all / control) | 85% / 70% | 93.3% / 70% | S19 | met, control at the limit |
+| Coverage, lines / branches | 90% / 90% | partition 98.99% / 98.56% (S15), top 99.11% / 98.23% (S19) | S15, S19 | met |
 | Murphi models | no error, under 5 min each | both pass (121 s each; the pipeline model with the `cfg_vc` check, 1,432,814 states) | `make model` at 414442a | met |
 
 ## Open items
 
 - The top is not closed. Setup in `gen2` at slow misses by 0.027 ns on
-  `u_sched.busy_q[0]` and `busy_q[2]` (S21 on T35), behind a nand2_2 of
+  `u_sched.busy_q[0]` and `busy_q[2]` (S19 on T35), behind a nand2_2 of
   0.476 ns, the strongest nand2, on the path from `room_at_least_q[0]`
   through the pick. Three different attempts took the top from -0.744 ns:
   sizing rounds on the final routes (T30, T31: -0.366 ns), the RTL change at
