@@ -256,6 +256,9 @@ F26    d0ccea4     CI (.ci/run on a clean clone)          the same twelve checks
                                                           minutes with 8 threads at nice 15 beside a top route, HOME empty;
                                                           top mutants 93.3% / 70% (survivors 27, 29, 92, 102, 104, 107,
                                                           109, 110)
+F27    0549b4a     CI (.ci/run on a clean clone)          the same twelve checks with the four sizing rounds in
+                                                          mk/flow.mk: 12 passed, nice 5 beside two sign-off runs, HOME
+                                                          empty
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and

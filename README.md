@@ -135,8 +135,8 @@ RTL (`grant-latency`), takes the partition through placement, holds the
 placed partition to the placement gate (`check-place-psw_port`) and to the
 floorplan, scan and pin order targets (`check-floorplan`), checks that the
 latency check and both gates fail on a planted fault, and runs `signoff run
---early` on both levels. It passed on a clean clone of d0ccea4 with 8
-threads at low priority beside a top route and an empty HOME (run F26).
+--early` on both levels. It passed on clean clones of d0ccea4 and 0549b4a with 8
+threads at low priority and an empty HOME (runs F26 and F27).
 
 `make signoff` rebuilds both levels from RTL to GDS, writes the hand-off
 views, runs `signoff` on each level and then the project's own checks. It
