@@ -201,7 +201,7 @@ $(BUILD_DIR)/psw_top/5_3_antennas.odb: $(BUILD_DIR)/psw_top/stamps/antenna
 	  $(OPENROAD) -log $(BUILD_DIR)/psw_top/logs/5_3_antennas.log flow/psw_top/antennas.tcl
 
 # Four sizing rounds on the final routes, each on its own extraction:
-# 5_3_antennas -> 5_3_sized -> 5_3_sized2 -> 5_3_sized3 -> 5_3_eco, logs and
+# 5_3_antennas -> 5_3_sized -> 5_3_sized2 -> 5_3_sized3 -> 5_3_sized4, logs and
 # reports 5_3_size1, 5_3_size2, weak_size3 and weak_size4. The last two also
 # buffer slow single-strength gates, and their labels prefix the new cells'
 # and nets' names, so they begin with a letter: a name such as
@@ -221,7 +221,22 @@ endef
 $(eval $(call size_round,5_3_antennas,5_3_sized,5_3_size1,0))
 $(eval $(call size_round,5_3_sized,5_3_sized2,5_3_size2,0))
 $(eval $(call size_round,5_3_sized2,5_3_sized3,weak_size3,1))
-$(eval $(call size_round,5_3_sized3,5_3_eco,weak_size4,1))
+$(eval $(call size_round,5_3_sized3,5_3_sized4,weak_size4,1))
+
+# The last ECO (psw_top/eco_fix.tcl) decides on the fourth round's
+# extraction: one buf_4 before the clock pin of a top register whose input
+# misses setup, and a stronger driver or a buffer beside it on a net over the
+# slew or capacitance limit. Only those cells move and are routed again.
+$(BUILD_DIR)/psw_top/stamps/fix5: $(BUILD_DIR)/psw_top/5_3_sized4.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/psw_top/5_3_sized4.odb flow/extract.tcl flow/psw_top/eco_fix.tcl \
+	  flow/psw_top/groute_options.tcl $(LAYOUT_SCRIPTS) $(psw_top_SDC)
+
+$(BUILD_DIR)/psw_top/5_3_eco.odb: $(BUILD_DIR)/psw_top/stamps/fix5
+	$(call FLOW_ENV,psw_top) STAGE=5_3_sized4 BLOCK_VIEWS=$(psw_top_VIEWS) \
+	  $(OPENROAD) -log $(BUILD_DIR)/psw_top/logs/fix5_extract.log flow/extract.tcl
+	$(call FLOW_ENV,psw_top) SDC_FILE=$(psw_top_SDC) SIZE_IN=5_3_sized4 SIZE_OUT=5_3_eco SIZE_LABEL=fix5 \
+	  BLOCK_VIEWS=$(psw_top_VIEWS) \
+	  $(OPENROAD) -log $(BUILD_DIR)/psw_top/logs/fix5.log flow/psw_top/eco_fix.tcl
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
