@@ -71,6 +71,7 @@ T33   psw_top    d0ccea4     final     -0.040     -0.1        +0.032    0       
 T34   psw_top    59c760e     final     -0.027     -0.04       +0.032    0         0      --            T33 with a fourth round (two pin swaps); its netlist held names that Verilog refuses (r16)
 T35   psw_top    09816e1     final     -0.027     -0.04       +0.032    0         0      --            T34 with the weak-gate rounds labelled weak_size3, weak_size4; same figures; S19 (r16)
 P14   psw_port   b865931     GDS       0.000      0.000       +0.039    0         0      --            clean clone, ``make signoff-psw_port`` 8 threads; same netlist as P13, placement differs; whole sign-off passed (r16)
+T36   psw_top    a9db571     final     +0.006     0.000       +0.032    0         0      --            T35 with the last ECO (eco_fix.tcl): buf_2 before busy_q[0] and busy_q[2] clock pins, buf_4 beside _32365_; S23 (r17)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
 P01 and P02 used the first partition constraints, which gave the scheduler
@@ -177,6 +178,14 @@ S21    psw_top    0549b4a     not counted: run on T35 with the pending rows whil
                               so it read the partition's report folder while S20 rewrote it; ``lvs``
                               (no clean view of ``psw_port``), ``levels`` and power (64.8 mW) are not
                               valid; slack and electrical open as in S19. Its ``--record`` was reverted
+S22    psw_top    09816e1     SIGNOFF OPEN on T35 with P13, alone, 28 passed: ``slack`` (gen2 setup -0.027
+                              ns, 2 endpoints) and ``electrical`` (2 slew pins) open as listed in
+                              ``signoff/pending``; ``levels`` passes on S20's report; figures equal to
+                              S19's (record r17)
+S23    psw_top    a9db571     SIGNOFF PASS on T36 with P13, 30 passed: gen2 setup +0.006 ns, gen1 +2.266
+                              ns, shift +0.510 ns, hold +0.032 ns (fast), electrical 28 of 28, DRC 0 (738
+                              s), LVS, IR 0.190%, power 350.8 mW, mutants 93.3% / 70%; ``signoff/pending``
+                              without the slack and electrical rows (record r17)
 =====  =========  ==========  ==============================================================================
 
 S07 was a partial run (``--only``) of the top's routed database of T10,

@@ -23,17 +23,17 @@ psw_top,bench_mixed_mbps,362.7
 psw_top,bench_sustained_mbps,499.3
 psw_top,bench_window_end_ns,10061
 psw_top,bench_window_start_ns,4061
-psw_top,cell_area_um2,789863
+psw_top,cell_area_um2,789895
 psw_top,core_area_um2,1.05483e+07
 psw_top,die_area_um2,1.07773e+07
 psw_top,excepted_endpoints,747
 psw_top,exceptions,54
-psw_top,hold_slack_ns,0.031766
+psw_top,hold_slack_ns,0.031662
 psw_top,max_delays_ns,10.272
 psw_top,multicycles,3
 psw_top,period_ns,7.272
-psw_top,power_mw,350.808
-psw_top,setup_slack_ns,-0.027017
+psw_top,power_mw,350.818
+psw_top,setup_slack_ns,0.005906
 psw_top,synth_cells,21224
 psw_top,timed_endpoints,31146
-psw_top,wire_length_um,6.4232e+06
+psw_top,wire_length_um,6.42342e+06
