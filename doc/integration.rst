@@ -9,17 +9,20 @@ along its south edge, and the spine logic above them. The four port
 controllers connect on the south edge. The chip PLL, the PCIe reference
 clock, the management controller and the scan controller connect on the
 north edge at the centre. The ports and registers are specified in
-*Kinross-PSW ports and registers* (``doc/interface.rst``, called the port
-description below) and the behaviour in *Kinross-PSW switching core
-specification* (``doc/spec.rst``, called the specification).
+*Kinross-PSW ports and registers* (called the port description below) and
+the behaviour in *Kinross-PSW switching core specification* (called the
+specification).
 
-The design is not signed off. The partition's sign-off run S10, on layout
-P09, ends SIGNOFF PASS. The top's sign-off run S12, on layout T14, ends
-SIGNOFF OPEN with setup in ``gen2`` and the electrical limits missed
-(section 12). The hand-off views are those of P09 and T14. The runs are
-listed in ``runs/runs.rst``. Each figure below names the run, or the make
-target and the runs it read. Timing figures are at the slow corner (1.08 V,
-125 C) unless stated.
+Both levels pass their whole sign-off runs. The partition's layout P13
+(commit 81fe076) ends SIGNOFF PASS in S20, which ran on the current RTL
+(commit 09816e1). The top's layout T36 (commit a9db571) is T35 with a last
+ECO stage (``flow/psw_top/eco_fix.tcl``) and ends SIGNOFF PASS in S23. The
+project's own checks pass on the same two layouts (section 12). The
+hand-off views in the build were written from T35 and P13, because ``make
+handoff`` has not been run on T36 (section 11). The runs are listed in
+*Kinross-PSW runs*. Each figure below names the run, or the make target and
+the runs it read. Timing figures are at the slow corner (1.08 V, 125 C)
+unless stated.
 
 ------------------------------
 1 Outline and supply
@@ -34,12 +37,12 @@ The outlines of both levels are listed below.
 Level         Outline (um)           Core (um)              Margin     Margin     Run
                                                             E, W (um)  N, S (um)
 ============  =====================  =====================  =========  =========  ======
-``psw_top``   7,623.36 x 1,413.72    7,583.04 x 1,391.04    20.16      11.34      T14
-``psw_port``  1,865.76 x 948.78      1,845.60 x 926.10      10.08      11.34      P09
+``psw_top``   7,623.36 x 1,413.72    7,583.04 x 1,391.04    20.16      11.34      T36
+``psw_port``  1,865.76 x 948.78      1,845.60 x 926.10      10.08      11.34      P13
 ============  =====================  =====================  =========  =========  ======
 
 The partitions stand in R0 with their lower left corners at y = 30.24 um and
-at x = 20.16, 1,925.76, 3,831.36 and 5,736.96 um (T14). The channels between
+at x = 20.16, 1,925.76, 3,831.36 and 5,736.96 um (T36). The channels between
 them are 39.84 um wide and hold only fixed filler cells. The 18.90 um of rows
 under the partitions hold the buffers, diodes and delay cells of the
 transaction-layer ports. The spine runs from the partitions' north edges at
@@ -78,8 +81,9 @@ same, because the partition's abstract leaves TopMetal2 free.
 1.3 Supply pins and where the straps land
 =========================================
 
-The top's supply pins are its TopMetal2 straps, listed below from the LEF of
-T14. Each runs the full width of the die and ends in a 2 um pin shape at the
+The top's supply pins are its TopMetal2 straps, listed below from the final
+layout of T36. The LEF of T35 in the hand-off views has the same pins. Each
+runs the full width of the die and ends in a 2 um pin shape at the
 west edge (x = 0) and at the east edge (x = 7,623.36 um).
 
 =======  ======  ====================================  ======  =====================
@@ -103,7 +107,7 @@ points inward is not part of the block's figures (section 2).
 
 At the top, the ``pN_`` pins of port N lie on the south edge directly below
 the matching south pins of ``u_portN``, on the same layer and in the same
-order. Their x ranges are listed below (T14).
+order. Their x ranges are listed below (T36).
 
 ======  ======================  =====
 Port    x (um)                  Pins
@@ -150,22 +154,22 @@ section 13.8). The measured drops are listed below.
 =================  =================  =================  ==========  ======  ===============================
 Level              ``VDD``            ``VSS``            Worse rail  Limit   Run
 =================  =================  =================  ==========  ======  ===============================
-``psw_port``       0.098% (1.18 mV)   0.098% (1.17 mV)   0.098%      2%      S10
-``psw_top``        0.159% (1.91 mV)   0.169% (2.02 mV)   0.169%      1%      S12
-Both levels added  --                 --                 0.27%       3%      ``make ir-sum`` on S10 and S12
+``psw_port``       0.096% (1.15 mV)   0.102% (1.22 mV)   0.102%      2%      S20
+``psw_top``        0.190% (2.28 mV)   0.164% (1.97 mV)   0.190%      1%      S23
+Both levels added  --                 --                 0.29%       3%      ``make ir-sum`` on S20 and S23
 =================  =================  =================  ==========  ======  ===============================
 
-The chip's share is therefore 3% - 0.27% = 2.73% of the supply on each
-rail, about 32.8 mV at the 1.20 V of the typical corner, at which sign-off
+The chip's share is therefore 3% - 0.29% = 2.71% of the supply on each
+rail, about 32.5 mV at the 1.20 V of the typical corner, at which sign-off
 computes the drop. The share covers the chip's grid and the TopMetal2 straps
 from the chip's feed points inward, because sign-off fed each level with ideal
 supplies over all of its pin shapes. The partition was fed over its TopMetal1
-pins and the top over its TopMetal2 straps along their whole length (70 pin
-shapes per net in S12).
+pins (72 shapes of ``VDD`` and 75 of ``VSS`` in S20) and the top over its
+TopMetal2 straps along their whole length (70 pin shapes per net in S23).
 
 These drops are estimates. They are static, at the typical corner, with the
-power of the sustained workload (71.5 mW per partition in S10, 345.2 mW for
-the block in S12), and they rest on the SRAMs' typical power model and, at
+power of the sustained workload (71.5 mW per partition in S20, 350.8 mW for
+the block in S23), and they rest on the SRAMs' typical power model and, at
 the top, on each partition's power from its own run (section 10).
 
 ------------------------------
@@ -216,33 +220,35 @@ The clocks must meet the rules below.
 
 The clock insertion from each top pin to the registers and SRAM clocks behind
 it, measured flat through both levels, is listed below (``make
-clock-tree-check`` on S10 and S12).
+clock-tree-check`` on S20 and S23).
 
 ==================  ==============  ===========  ===========  ===========  ===========  =====================
 Clock and mode      Pin             Sinks        Earliest     Latest       Skew         Limit
 ==================  ==============  ===========  ===========  ===========  ===========  =====================
-CORE_PLL, ``gen2``  core_pll_clk    18,556       4.166 ns     4.776 ns     0.610 ns     5.1 ns, skew 0.6 ns
-REFCLK, ``gen1``    refclk          18,556       4.184 ns     4.794 ns     0.610 ns     5.1 ns, skew 0.6 ns
-PCLK0-3             pN_pclk         2,196 each   1.438 ns     1.644 ns     0.205 ns     2.7 ns, skew 0.5 ns
+CORE_PLL, ``gen2``  core_pll_clk    18,575       3.917 ns     4.414 ns     0.497 ns     5.1 ns, skew 0.6 ns
+REFCLK, ``gen1``    refclk          18,575       3.827 ns     4.324 ns     0.497 ns     5.1 ns, skew 0.6 ns
+PCLK0-3             pN_pclk         2,196 each   1.386 ns     1.598 ns     0.207 ns     2.7 ns, skew 0.5 ns
 SCAN_CLK            scan_clk        --           --           --           --           --
 ==================  ==============  ===========  ===========  ===========  ===========  =====================
 
-The latest core sink is ``u_cfg.inband_requester_q[12]`` and the earliest
-``u_cfg.ur_count_q[32]``. The core clock meets its insertion limit and misses
-its skew limit by 10 ps (section 12). SCAN_CLK was not measured by the check.
-Sign-off's mean arrival figure for it is 3.60 ns (S12).
+The latest core sink is ``u_sched.take_header_hit_q[0]`` and the earliest
+``u_route.lookup_addr_q[25]``. The PCLK row gives the earliest and latest
+sink of the four port clocks, each of which has a skew of 0.207 ns. Every
+clock meets its insertion and skew limits in both functional modes. SCAN_CLK
+was not measured by the check. Sign-off's mean arrival figure for it is
+3.39 ns (S23).
 
-The Liberty views carry clock tree path arcs, listed below for the rising edge
-at the slow corner.
+The Liberty views in the build carry clock tree path arcs, listed below for
+the rising edge at the slow corner. They were written from T35 and P13.
 
 ============  ================  ==========  ==========  ======
 View          Pin               Min         Max         Run
 ============  ================  ==========  ==========  ======
-``psw_top``   ``core_pll_clk``  3.708 ns    4.362 ns    T14
-``psw_top``   ``refclk``        0.279 ns    0.284 ns    T14
-``psw_top``   ``pN_pclk``       0.001 ns    0.001 ns    T14
-``psw_port``  ``core_clk``      1.124 ns    1.339 ns    P09
-``psw_port``  ``pclk``          1.139 ns    1.369 ns    P09
+``psw_top``   ``core_pll_clk``  3.621 ns    4.096 ns    T35
+``psw_top``   ``refclk``        0.280 ns    0.281 ns    T35
+``psw_top``   ``pN_pclk``       0.001 ns    0.001 ns    T35
+``psw_port``  ``core_clk``      1.159 ns    1.363 ns    P13
+``psw_port``  ``pclk``          1.175 ns    1.373 ns    P13
 ============  ================  ==========  ==========  ======
 
 The top's arcs do not describe the whole tree. The views were written in
@@ -289,10 +295,10 @@ stopped clock. A PLL that stops its output on loss of lock must therefore be
 kept running until ``clk_sel_ref`` has been raised and ``clk_ref_active`` is
 high. This requirement rests on the chip (design review, row P1).
 
-The netlist simulation (``make switch-over`` on the netlists of S10 and S12)
-switched the core clock both ways three times with TLPs in flight. No TLP was
-lost or duplicated, and the shortest phase at the clock root and at the four
-partition pins was 3.636 ns, half a CORE_PLL period.
+The netlist simulation (``make gate-checks`` on the final netlists of P13
+and T36) switched the core clock both ways four times with TLPs in flight.
+No TLP was lost or duplicated, and the shortest phase at the clock root and
+at the four partition pins was 3.636 ns, half a CORE_PLL period.
 
 The register port and the ports see the following during and after a switch:
 
@@ -305,7 +311,7 @@ The register port and the ports see the following during and after a switch:
   follows the new period. The input bound of 7.272 ns holds on both clocks.
 - The bench's ``switchover`` run reads ``SW_STATUS`` as soon as
   ``clk_ref_active`` has followed each change of ``clk_sel_ref``. It passed
-  on the RTL and on the netlists in S12.
+  on the RTL and on the netlists in S23.
 - While the core runs on REFCLK the slot rate is 400 MB/s against the
   500 MB/s line, so ``tx_valid`` may fall inside a TLP.
 
@@ -325,17 +331,16 @@ The figures of this part are listed below.
 ===============================  =========================  ======================================
 Figure                           Value                      Run
 ===============================  =========================  ======================================
-Setup, slow                      +1.015 ns                  S12
-Setup, flat through both levels  +0.538 ns                  ``make flat-timing`` on S10 and S12
-Hold, all modes, fast            +0.053 ns                  S12
-Credit gating, flat              +1.912 ns                  ``make flat-timing`` on S10 and S12
-Core insertion, skew             4.794 ns, 0.610 ns         ``make clock-tree-check`` on S10, S12
-Egress rate per port             248 MB/s (line 250 MB/s)   bench ``gen1`` run in S12
+Setup, slow                      +2.266 ns                  S23
+Setup, flat through both levels  +0.863 ns                  ``make flat-timing`` on S20 and S23
+Hold, all modes, fast            +0.032 ns                  S23
+Credit gating, flat              +2.832 ns                  ``make flat-timing`` on S20 and S23
+Core insertion, skew             4.324 ns, 0.497 ns         ``make clock-tree-check`` on S20, S23
+Egress rate per port             248 MB/s (line 250 MB/s)   bench ``gen1`` run in S23
 ===============================  =========================  ======================================
 
-The switch-over is not used on this part. The core clock skew and the
-electrical misses of section 12 apply to it as well, since they belong to the
-one layout.
+The switch-over is not used on this part. Both parts share one layout, so
+the other figures of these notes apply to this part as well.
 
 ------------------------------
 6 Resets
@@ -417,7 +422,7 @@ Handshake complete             ``rx_ready`` may rise, and the port is up. A port
 A core reset also stops the register port (section 7). Each reset was tested
 alone in mid-traffic, with an access in the first cycle after it ends, in the
 bench's ``port_reset`` and ``core_reset`` runs. Both passed on the RTL and on
-the synthesised and final netlists of both levels in S10 and S12.
+the synthesised and final netlists of both levels in S20 and S23.
 
 ------------------------------
 7 Register port
@@ -462,8 +467,8 @@ core clock.
 Counted from this sequence, ``reg_ack`` rises 5 to 7 core periods after
 ``reg_req``, plus up to 7.272 ns to the pin. That is 36.4 to 50.9 ns in
 ``gen2`` and 50 to 70 ns on REFCLK, one period more when an in-band access
-collides. In S12 the input paths meet their 3.0 ns bound with at least
-2.358 ns to spare in all three modes.
+collides. In S23 the input paths meet their 3.0 ns bound with at least
+2.266 ns to spare in all three modes.
 
 ``reg_ack`` falls with ``core_rst_n``. An access whose access cycle had passed
 was performed, and any other is lost. If ``reg_req`` is still 1 when the
@@ -499,10 +504,10 @@ the minimum input delay there is minus the partition's PCLK insertion (the
 fast corner's where the flow loads several corners). The hold margin for an
 input that changes at the edge is thus built inside the partition, on the
 paths that need it, and the top puts no delay cells on these nets (record
-r15 in ``runs/``). In S12 the delays count from the PCLK edge at the
-``pN_pclk`` pin, and all port paths met their budgets there. The least setup slack of a PCLK port
-path was +0.368 ns (``gen2``, slow, at ``scan_out[1]``) and the least hold
-slack +0.225 ns (fast, at ``p1_tx_ready``).
+r15 in ``runs/``). In S23 all port paths met their budgets, counted from
+the PCLK edge at the ``pN_pclk`` pin. The least setup slack of a PCLK port
+path was +0.006 ns (``gen2``, slow, at ``scan_out[7]``) and the least hold
+slack +0.233 ns (fast, at ``p3_tx_ready``).
 
 8.2 Rules for the port controllers
 ==================================
@@ -567,15 +572,16 @@ Pins                            ``gen2`` and ``gen1``                           
 
 The scan controller drives SCAN_CLK, ``scan_mode``, ``scan_en`` and eight
 chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are
-listed below, from the chain files of P09 and T14. Lockup latches
+listed below, from the chain files of P13 and T36. Lockup latches
 (``sg13g2_dllrq_1``) are open while their clock is low and add no shift
 cycle.
 
 =========  =========================================================================  ======
 Chain      Order from ``scan_in``                                                     Flops
 =========  =========================================================================  ======
-2N         core segment of ``u_portN`` (3,742 flops), a lockup latch in the top on    4,597
-           the top's core tree, then 855 of the top's flops
+2N         core segment of ``u_portN`` (3,742 flops), a lockup latch in the top on    4,601 or
+           the top's core tree, then 859 of the top's flops in chain 0 and 860 in     4,602
+           chains 2, 4 and 6
 2N + 1     a lockup latch inside ``u_portN``, then its PCLK segment                   2,158
 =========  =========================================================================  ======
 
@@ -603,11 +609,11 @@ The figures of ``shift`` are listed below.
 =================================  ======================================  ======================================
 Check                              Result                                  Run
 =================================  ======================================  ======================================
-Setup, slow                        +0.519 ns at ``scan_in[7]``             S12
-Setup, flat through both levels    +0.300 ns slow, +1.790 ns fast          ``make flat-timing`` on S10 and S12
-Hold, flat, fast                   +0.013 ns                               ``make flat-timing`` on S10 and S12
-Shift through every chain          2 partition and 8 top chains pass       ``make scan-flush`` on the netlists
-                                                                           of S10 and S12
+Setup, slow                        +0.510 ns at ``scan_in[7]``             S23
+Setup, flat through both levels    +0.249 ns slow, +1.636 ns fast          ``make flat-timing`` on S20 and S23
+Hold, flat, fast                   +0.032 ns                               ``make flat-timing`` on S20 and S23
+Shift through every chain          2 partition and 8 top chains pass       ``make gate-checks`` on the final
+                                                                           netlists of P13 and T36
 =================================  ======================================  ======================================
 
 The chain order is written by the flow to ``build/psw_port/scan_chains.txt``
@@ -627,33 +633,34 @@ abstract at the top, are listed below with their standing.
 ==========================  ==================================================  ========================
 Figure                      Rests on                                            Standing
 ==========================  ==================================================  ========================
-Setup, hold, slow and typ   the kit's SRAM views at those corners (S10, S12,    as characterised by the
+Setup, hold, slow and typ   the kit's SRAM views at those corners (S20, S23,    as characterised by the
                             ``make flat-timing``)                               kit
 Hold at fast                the SRAM's -55 C view, which stands in for the      estimate at the SRAM
-                            -40 C corner that the kit does not give (S10, S12,  pins
+                            -40 C corner that the kit does not give (S20, S23,  pins
                             ``make flat-timing``, fast Liberty of the
                             partition)
 Partition power             71.5 mW at the typical corner only, with the        estimate
                             SRAM's typical power model and activity from a run
-                            without cell delays, so no glitch power (S10)
-Block power                 345.2 mW, as above, with each partition counted at  estimate
-                            the 71.48 mW of its own run (S12)
+                            without cell delays, so no glitch power (S20)
+Block power                 350.8 mW, as above, with each partition counted at  estimate
+                            the 71.5 mW of its own run (S23)
 IR drop                     the power above, with each SRAM's current at its    estimate
                             abstract's supply pins and each partition's at its
-                            TopMetal1 pins (S10, S12, section 2)
-Top setup and hold          the partition's Liberty view (S12)                  cross-checked flat by
+                            TopMetal1 pins (S20, S23, section 2)
+Top setup and hold          the partition's Liberty view of P13 (S23)           cross-checked flat by
                                                                                 ``make flat-timing``
-Top antennas                the partition's abstract, which has no gate areas   partition inputs not
-                            (S12)                                               checked
+Top antennas                the gate and diffusion areas that the partition's   partition pins checked
+                            abstract gives its pins (S23)                       by those areas
 DRC and LVS                 the SRAM and, at the top, the partition as black    density not checked at
-                            boxes. The partition passed DRC and LVS in S10.     either level
+                            boxes. The partition passed DRC and LVS in S20.     either level
 Crossings                   crossings inside the SRAM, and inside the           not seen by the check
-                            partition at the top (S10, S12)
-Netlist simulations         the kit's SRAM Verilog model (``make scan-flush``,  function only
-                            ``four-state``, ``switch-over``)
+                            partition at the top (S20, S23)
+Netlist simulations         the kit's SRAM Verilog model (``make gate-checks``  function only
+                            with its scan flush, four-state reset and
+                            switch-over)
 ==========================  ==================================================  ========================
 
-The kit's extra DRC rules were not run on the top (S12). Density and the
+The kit's extra DRC rules were not run on the top (S23). Density and the
 merged chip layout are left to the chip's checks.
 
 ------------------------------
@@ -664,8 +671,11 @@ merged chip layout are left to the chip's checks.
 and copies them to ``build/handoff/psw_port/`` and ``build/handoff/psw_top/``
 with the names below. Its prerequisites rebuild each stage whose inputs have
 changed, so from a clean checkout it runs the whole flow of both levels,
-which takes hours. The current views were written after T14 from the layouts
-of P09 and T14 (record r11).
+which takes hours. The views now in the build were written from T35 and P13
+(record r16). ``make handoff`` has not been run on T36, so the top's views
+predate its last ECO stage, although its pins and supply straps are
+unchanged (section 1). The views of both levels will be written again from
+the release build.
 
 =============  ================================  ================================  ==================================
 View           ``psw_port``                      ``psw_top``                       Made by
@@ -701,20 +711,21 @@ Note the following about these views:
   the slow corner with its capacitance at 1.12 times nominal and the fast
   corner at 0.88, so the hand-off also carries ``LEVEL_slow.spef`` and
   ``LEVEL_fast.spef``, and since commit 5bc9212 the flow and the Liberty
-  views read the same scaled parasitics. The views in ``build/handoff/`` from
-  T14 predate that and read the top 0.345 ns better than sign-off.
-- At the typical and fast corners some maximum clock tree path arcs of
-  ``core_pll_clk`` in the top's views read below the minimum ones (fast,
-  rising edge: 1.323 ns against 1.660 ns). Those arcs must not be used to
-  balance a clock (section 3.2).
+  views read the same scaled parasitics.
+- At the typical and fast corners, and for the falling edge at slow, some
+  maximum clock tree path arcs of ``core_pll_clk`` in the top's views read
+  below the minimum ones (fast, rising edge: 1.161 ns against 1.555 ns in
+  the views of T35). Those arcs must not be used to balance a clock
+  (section 3.2).
 - ``LEVEL.MODE.sdc`` stands alone: it sources nothing and holds no path.
   Each port budget that the project's constraints count from the mean clock
   arrival is written against the register clock pin nearest that mean at
   both corners (``-reference_pin``), with that pin's arrivals in a comment.
   ``make handoff-sdc-check`` reads each file into a plain ``sta`` session
   with the hand-off netlist, that corner's parasitics and the Liberty that
-  sign-off reads. On the layouts of S10 and S12 it reproduced sign-off's
-  worst setup and hold slack of every mode within 0.021% of the period.
+  sign-off reads. It last passed on the views of T31 and P13 (record r15).
+  It has not been run on the views of T35 and P13 now in the build, nor on
+  T36.
 - ``constraints/LEVEL.pins`` lists every signal pin with its interface, edge,
   layer, order along the edge and centre. ``scripts/pin_order.py`` writes it
   from the final database (``make pin-order``), ``make handoff`` fails if the
@@ -727,37 +738,42 @@ Note the following about these views:
   P10 on), so the chip's tools repair and check the partitions' pins.
 
 ------------------------------
-12 Open items
+12 Sign-off status
 ------------------------------
 
-The top is not signed off. S12 passed 28 checks and left ``slack`` and
-``electrical`` open. The open items are listed below. Their rows stand in
-``signoff/pending`` and in the design review (``doc/design_review.rst``).
+Both levels pass their whole sign-off runs, and the project's own checks pass
+on the same layouts. No check of either kind failed. The results are listed
+below.
 
-=====================  ==============================================================  ================================
-Item                   Figure                                                          Run
-=====================  ==============================================================  ================================
-Setup ``gen2``         -1.631 ns on 821 of 7,909 endpoints (259.6 ns in all), worst    S12
-                       ``u_route.lookup_id_q[14]`` to ``u_route.route_rsp_vc_reg``
-Setup ``gen2``, flat   -1.815 ns                                                       ``make flat-timing`` on S10 and
-                                                                                       S12
-Electrical             17 pins over the slew limit (worst ``wire1434/A``, 3.526 ns     S12
-                       against 2.507 ns), ``u_cfg.primary_q[11]_reg/Q`` at 353 fF
-                       against 300 fF, and two ECO buffers after ``bus_out_valid`` of
-                       ``u_port0`` and ``u_port2`` driving 72 and 71 loads against a
-                       fanout limit of 8
-Core clock skew        0.610 ns against 0.6 ns over 18,556 sinks in both modes         ``make clock-tree-check`` on S10
-                                                                                       and S12
-Credit gating (R10)    -0.734 ns at ``u_sched.grant_dest[2]`` in ``gen2``, +1.912 ns   ``make flat-timing`` on S10 and
-                       in ``gen1``                                                     S12
-Broadcast VC (F2)      fixed in the RTL at 65cd557: each destination gets a broadcast   design review
-                       on its own map's VC. The layouts of T14 and S12 predate it
-=====================  ==============================================================  ================================
+========================  ==============================================================  ====================================
+Check                     Result                                                          Run
+========================  ==============================================================  ====================================
+Sign-off, ``psw_port``    SIGNOFF PASS, 29 checks passed on P13. Setup met in every mode  S20
+                          and corner, hold +0.038 ns (fast), ``shift`` setup +2.255 ns,
+                          DRC 0, LVS, clock skew 0.446 ns, port skew 0.231 ns
+Sign-off, ``psw_top``     SIGNOFF PASS, 30 checks passed on T36 with P13. Setup           S23
+                          +0.006 ns in ``gen2``, +2.266 ns in ``gen1`` and +0.510 ns in
+                          ``shift``, hold +0.032 ns (fast), no pin over an electrical
+                          limit, DRC 0, LVS, mutants 93.3% of all and 70% of control
+Flat timing               setup +0.006 ns in ``gen2``, +0.863 ns in ``gen1`` and          ``make flat-timing`` on S20 and S23
+                          +0.249 ns in ``shift``, hold +0.032 ns (fast). The
+                          credit-gating path reads +0.186 ns at
+                          ``u_sched.grant_dest[3]`` in ``gen2``
+Clock insertion and skew  every limit met (section 3.2)                                   ``make clock-tree-check`` on S20 and
+                                                                                          S23
+Netlist simulations       scan flush of 2 partition and 8 top chains, four-state reset    ``make gate-checks`` on the final
+                          (19 and 88 control outputs known), switch-over (shortest phase  netlists of P13 and T36
+                          3.636 ns)
+Grant latency             7 core cycles on each of 14,137 lines in 12 bench runs,         ``make grant-latency`` on the RTL
+                          against the specification's 9
+IR drop, both levels      0.29% (section 2)                                               ``make ir-sum`` on S20 and S23
+Outline                   channels 39.84 um, partitions 18.90 um above the core edge,     ``make check-outline`` on the
+                          partition utilization 55.8%                                     placement of T36
+Floorplan and scan        9 of 9 items, among them utilization, keep-outs, pin sides and  ``make check-floorplan`` on the
+                          order, routing layers and scan chains                           placement of P13
+========================  ==============================================================  ====================================
 
-The ``gen2`` setup miss means that a Gen2 part is not yet timed at 137.5 MHz
-at the slow corner. ``gen1``, ``shift`` and hold in all modes pass on the
-same layout. The top's flow has since been reworked (record r12), and its
-placed and globally routed runs now fail chiefly in the scheduler's take
-registers. The credit bound of design review F5 is a rule on the link
-partner (``doc/interface.rst``, section 3.2): it never advertises more than
-127 unused header or 2047 unused data credits of a class.
+Both layouts contain the broadcast VC change of design review F2 (commit
+65cd557). The credit bound of design review F5 is a rule on the link partner
+(port description, section 3.2). It never advertises more than 127 unused
+header or 2047 unused data credits of a class.
