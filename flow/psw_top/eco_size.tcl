@@ -20,7 +20,7 @@
 # The first round reads the antenna rounds' 5_3_antennas, and each later
 # round the routes of the one before, since each round's incremental route
 # changes the wires that it sized on (run T30: -0.163 ns sized, -0.429 ns
-# routed). SIZE_WEAK set to 1 marks the last round.
+# routed). SIZE_WEAK set to 1 marks the third and fourth rounds.
 set out_dir  $::env(OUT_DIR)
 set size_in  $::env(SIZE_IN)
 set size_out $::env(SIZE_OUT)
@@ -106,9 +106,9 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 puts "eco_size: $sized drivers of pins over the slew limit sized up"
 
-# The last round also gives the slow single-strength gates left on failing
-# paths a buffer beside them, since sizing cannot help them: after two
-# rounds T32 missed by 0.097 ns behind a nand3_1 of 0.86 ns. Its nets are
+# The third and fourth rounds also give the slow single-strength gates left
+# on failing paths a buffer beside them, since sizing cannot help them: after
+# two rounds T32 missed by 0.097 ns behind a nand3_1 of 0.86 ns. Their nets are
 # routed like those of resized cells, and any detour is taken out below.
 if {[info exists ::env(SIZE_WEAK)] && $::env(SIZE_WEAK)} {
   source $::env(FLOW_DIR)/psw_top/weak_drivers.tcl
