@@ -32,17 +32,16 @@ proc clear_congested_guides {} {
   return $count
 }
 
-# The first global route's layer adjustments. The diodes' incremental route
-# must leave its overflow to the detailed router too: in the clean rebuild
-# at 308af10 it stopped on GRT-0232 after 224 diodes and a legalization of
-# every cell, where T35's 196 diodes had routed.
+# The first global route's layer adjustments
 source $::env(FLOW_DIR)/psw_top/groute_options.tcl
-grt::set_allow_congestion 1
 
 # The router's iterations are capped at 20, as in psw_top/reroute.tcl
 set round 0
 while {[check_antennas] > 0 && $round < 3} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  # The diodes' incremental route leaves its overflow to the detailed
+  # router: in the clean rebuild at 308af10 it stopped on GRT-0232 after 224
+  # diodes, where T35's 196 had routed
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion
   puts "antennas: [clear_congested_guides] congested guides cleared"
   check_placement -verbose
   global_connect

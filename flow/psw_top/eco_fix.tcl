@@ -368,7 +368,7 @@ dict for {name net} $touched {
 set violations [check_antennas -report_file $out_dir/reports/${label}_antennas.txt]
 puts $figures "antenna violations $violations"
 if {$violations > 0} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion
   check_placement -verbose
   global_connect
   detailed_route {*}$route_options

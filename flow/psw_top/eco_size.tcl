@@ -280,7 +280,7 @@ proc clear_congested_guides {} {
 
 set round 0
 while {[check_antennas] > 0 && $round < 2} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion
   puts "eco_size: [clear_congested_guides] congested guides cleared"
   check_placement -verbose
   global_connect
