@@ -141,6 +141,32 @@ window. ``make handoff`` and ``make handoff-sdc-check`` were not run on T36.
 The flat-timing row of ``signoff/pending`` was removed with these results,
 which leaves the file empty.
 
-A clean clone at a9db571 has rebuilt the partition (P15, 6 threads) and
-passed its whole sign-off; the rest of its ``make signoff`` was still running
-when this record was written.
+Clean rebuild
+=============
+
+A clean clone beside the project (build folder empty) ran ``make
+signoff-psw_port THREADS=6`` at 7c36396. It rebuilt the partition as P15
+(same synthesis as P13, placement differs: hold +0.036 ns against +0.038 ns,
+cell area 735,950 against 736,035 um2) and its sign-off run S24 ended
+SIGNOFF PASS psw_port, 29 passed. The clone then took each later commit and
+ran ``make signoff``, which keeps P15, since the partition's inputs did not
+change.
+
+The top followed the earlier clean run on P14 exactly up to the reroute
+(placement -0.089 ns, tree -0.251 ns, global route -0.149 ns with TNS
+-0.873 ns, the ECO's first route -0.555 ns and sized -0.021 ns). Its
+antenna stage then stopped twice:
+
+.. code-block:: text
+
+   [INFO GRT-0015] Inserted 224 diodes.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+T35's antenna stage had placed 196 diodes and routed them. The diodes'
+incremental global route checks overflow on its own, and setting the global
+router's flag (``grt::set_allow_congestion``, d966b17) did not reach it.
+``repair_antennas -allow_congestion`` (751814e) leaves the overflow to the
+detailed router, as the first route, the reroute and the sizing rounds do.
+With it the stage routed on. The run was restarted with 13 threads from the
+antenna stage on, once the machine was free (``make signoff THREADS=13``);
+every stage before it ran with 6.

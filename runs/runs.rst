@@ -72,6 +72,7 @@ T34   psw_top    59c760e     final     -0.027     -0.04       +0.032    0       
 T35   psw_top    09816e1     final     -0.027     -0.04       +0.032    0         0      --            T34 with the weak-gate rounds labelled weak_size3, weak_size4; same figures; S19 (r16)
 P14   psw_port   b865931     GDS       0.000      0.000       +0.039    0         0      --            clean clone, ``make signoff-psw_port`` 8 threads; same netlist as P13, placement differs; whole sign-off passed (r16)
 T36   psw_top    a9db571     final     +0.006     0.000       +0.032    0         0      --            T35 with the last ECO (eco_fix.tcl): buf_2 before busy_q[0] and busy_q[2] clock pins, buf_4 beside _32365_; S23 (r17)
+P15   psw_port   7c36396     GDS       0.000      0.000       +0.036    0         0      --            clean clone, ``make signoff-psw_port`` 6 threads; same netlist as P13, placement differs; S24 (r17)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
 P01 and P02 used the first partition constraints, which gave the scheduler
@@ -186,6 +187,8 @@ S23    psw_top    a9db571     SIGNOFF PASS on T36 with P13, 30 passed: gen2 setu
                               ns, shift +0.510 ns, hold +0.032 ns (fast), electrical 28 of 28, DRC 0 (738
                               s), LVS, IR 0.190%, power 350.8 mW, mutants 93.3% / 70%; ``signoff/pending``
                               without the slack and electrical rows (record r17)
+S24    psw_port   7c36396     SIGNOFF PASS, 29 passed on P15, run by ``make signoff-psw_port`` in a clean
+                              clone beside the project: hold +0.036 ns (fast), power 71.5 mW (record r17)
 =====  =========  ==========  ==============================================================================
 
 S07 was a partial run (``--only``) of the top's routed database of T10,
