@@ -170,3 +170,35 @@ detailed router, as the first route, the reroute and the sizing rounds do.
 With it the stage routed on. The run was restarted with 13 threads from the
 antenna stage on, once the machine was free (``make signoff THREADS=13``);
 every stage before it ran with 6.
+
+The clean rebuild's top T37 and its sign-off
+============================================
+
+With the antenna fix, the clone's ``make signoff THREADS=13`` at 751814e ran
+the sizing rounds, the last ECO, the hand-off views and both sign-off runs:
+
+======  =======================================================================
+Stage   T37
+======  =======================================================================
+size1   routed -0.267 ns, sized +0.008 ns (12 cells)
+size2   routed -0.127 ns, sized +0.006 ns (5 cells)
+weak 3  routed -0.040 ns, no change
+weak 4  routed -0.047 ns, no change
+fix5    routed -0.082 ns; a buf_2 before the clocks of ``hold_q[1]``, ``hold_q[3]``,
+        ``take_header_hit_q[2]``, ``busy_q[2]`` and ``busy_q[3]``; ``busy_q[0]``
+        (-0.033 ns, its paths +0.134 ns) and ``busy_q[1]`` (-0.019 ns, +0.073 ns)
+        left, as 0.12 ns would leave them under 0.02 ns
+======  =======================================================================
+
+S25 (partition, P15) ended SIGNOFF PASS psw_port, 29 passed. S26 (top, T37)
+ended SIGNOFF FAIL psw_top, 29 passed, failed ``slack``: gen2 setup -0.028 ns
+at slow from ``u_sched.room_at_least_q[4]`` to ``u_sched.busy_q[0]``, 2 of
+7,961 endpoints, 0.041 ns in all; hold +0.061 ns, power 350.0 mW, DRC 0 and
+LVS pass. ``make signoff`` stopped there, so the project's own checks did not
+run on T37 and the views it wrote are not signed off.
+
+So the committed flow closes the top on the main build (T36, S23) but not
+from a clean checkout: the clean top lands on the same class of paths, with
+less room on the paths that the busy registers start. The miss is listed in
+``signoff/pending``. A smaller later clock (one buf_1, or a buffer chosen by
+the window of each register) was not tried.

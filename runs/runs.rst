@@ -73,6 +73,7 @@ T35   psw_top    09816e1     final     -0.027     -0.04       +0.032    0       
 P14   psw_port   b865931     GDS       0.000      0.000       +0.039    0         0      --            clean clone, ``make signoff-psw_port`` 8 threads; same netlist as P13, placement differs; whole sign-off passed (r16)
 T36   psw_top    a9db571     final     +0.006     0.000       +0.032    0         0      --            T35 with the last ECO (eco_fix.tcl): buf_2 before busy_q[0] and busy_q[2] clock pins, buf_4 beside _32365_; S23 (r17)
 P15   psw_port   7c36396     GDS       0.000      0.000       +0.036    0         0      --            clean clone, ``make signoff-psw_port`` 6 threads; same netlist as P13, placement differs; S24 (r17)
+T37   psw_top    751814e     final     -0.028     -0.041      +0.061    --        0      --            clean rebuild on P15, ``make signoff`` (6 threads to the reroute, 13 after); last ECO left busy_q[0], busy_q[1]; S26 (r17)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
 P01 and P02 used the first partition constraints, which gave the scheduler
@@ -189,6 +190,11 @@ S23    psw_top    a9db571     SIGNOFF PASS on T36 with P13, 30 passed: gen2 setu
                               without the slack and electrical rows (record r17)
 S24    psw_port   7c36396     SIGNOFF PASS, 29 passed on P15, run by ``make signoff-psw_port`` in a clean
                               clone beside the project: hold +0.036 ns (fast), power 71.5 mW (record r17)
+S25    psw_port   751814e     SIGNOFF PASS, 29 passed on P15, run by ``make signoff`` in the clean clone
+                              (record r17)
+S26    psw_top    751814e     SIGNOFF FAIL on T37 with P15, 29 passed, by ``make signoff`` in the clean
+                              clone: gen2 setup -0.028 ns (2 endpoints, 0.041 ns in all), hold +0.061 ns,
+                              DRC 0, LVS, power 350.0 mW (record r17)
 =====  =========  ==========  ==============================================================================
 
 S07 was a partial run (``--only``) of the top's routed database of T10,
@@ -271,6 +277,8 @@ F26    d0ccea4     CI (.ci/run on a clean clone)          the same twelve checks
 F27    0549b4a     CI (.ci/run on a clean clone)          the same twelve checks with the four sizing rounds in
                                                           mk/flow.mk: 12 passed, nice 5 beside two sign-off runs, HOME
                                                           empty
+F28    fd21ab8     CI (.ci/run on a clean clone)          the same twelve checks with the last ECO stage in mk/flow.mk: 12
+                                                          passed, nice 10 beside a top route, HOME empty
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and

@@ -30,10 +30,13 @@ the core clock (insertion 4.414 ns, skew 0.497 ns), PCLK (1.598 ns, 0.207
 ns), the credit-gating path (+0.186 ns), scan flush, four-state reset and
 switch-over.
 
-The design is signed off only once one `make signoff` from a clean
-checkout passes both levels and every project check. That run has not
-finished yet; until then the hand-off views in the build (`make handoff`,
-written from T35 and P13) are not those of a signed-off layout.
+**The design is not signed off from a clean checkout.** One `make signoff`
+in a clean clone at 751814e rebuilt both levels: the partition P15 passes
+(S25), but the top T37 misses setup in `gen2` at slow by 0.028 ns on 2 of
+7,961 endpoints (S26, SIGNOFF FAIL with 29 checks passing, record r17), on
+the same scheduler paths that T36's last ECO closed. The miss is listed in
+`signoff/pending`. The hand-off views in the main build come from T35 and
+P13, and no release has been made.
 
 RTL freeze is declared at commit 60828ff (the RTL is that of 3df87ea). From
 then on CI also runs coverage, and an RTL change needs a reason from a report,
@@ -59,7 +62,7 @@ says otherwise.
 | Die area, top | <= 10,780,000 um2 | 10,777,300 um2 (7,623.36 by 1,413.72 um) | S23 | met |
 | Top global routing | no overflow | none (GRT-0096 0 / 0 / 0); the reroute after the ECO reached no violation in 13 iterations | T32, d4b49a8 (record r16) | met |
 | DRC, LVS, routing, antennas, top | no violation | DRC 0 (main deck, 590 rules), LVS, `routing` and `antenna` pass | S23, layout of T36 (a9db571) | met |
-| Setup, top | WNS >= 0 | +0.006 ns `gen2` (`u_sched.busy_q[2]` to `take_hit_q[16]`), `gen1` +2.266 ns, `shift` +0.510 ns | S23 | met |
+| Setup, top | WNS >= 0 | +0.006 ns `gen2` (`u_sched.busy_q[2]` to `take_hit_q[16]`), `gen1` +2.266 ns, `shift` +0.510 ns on T36; -0.028 ns `gen2` on the clean rebuild T37 (S26, 751814e) | S23, S26 | met on the main build, open from a clean checkout |
 | Hold, top, every mode at slow, typical and fast | slack >= 0 | +0.032 ns (fast) | S23 | met |
 | Slew, capacitance, fanout, top | Liberty limits | no pin over (worst slew 2.496 ns against 2.507 ns, capacitance 231.9 fF against 300 fF, fanout 8 of 8) | S23 | met |
 | Flat timing, both levels in one session | WNS >= 0 | setup +0.006 ns `gen2`, +0.863 ns `gen1`, +0.249 ns `shift` at slow; hold +0.032 ns (fast) | `make flat-timing` on S20 and S23 parasitics (record r17) | met |
@@ -87,14 +90,16 @@ says otherwise.
 
 ## Open items
 
-- `make signoff` has not yet been run whole from a clean checkout on the
-  final scripts. Such a run is under way; the partition it rebuilt passed
-  its whole sign-off. Until it ends, both levels pass their sign-off only on
-  the main build (S20, S23), and the design is not yet released.
-- The top's setup margin in `gen2` at slow is 6 ps (S23), on the path that
-  the last ECO's later clock of `u_sched.busy_q[2]` moved onto.
-- Release 1.0 waits for that run. `make handoff` wrote the views from T35
-  and P13; they are to be written again from the released layouts.
+- From a clean checkout the top misses `gen2` setup at slow by 0.028 ns
+  (S26 on T37, `u_sched.room_at_least_q[4]` to `u_sched.busy_q[0]`). The
+  last ECO left `busy_q[0]` and `busy_q[1]` because the paths they start had
+  only 0.134 and 0.073 ns, under its 0.12 ns estimate of one buf_2 plus
+  margin. The main build's T36 passes (S23, +0.006 ns). A later clock sized
+  to each register's window is the next step. The project's own checks did
+  not run on T37, because `make signoff` stops at the failing sign-off.
+- Partition and top rebuilds do not repeat exactly at different thread
+  counts (P13, P14 and P15 share one netlist and differ in placement).
+- Release 1.0 waits for a clean `make signoff` that passes both levels.
 
 ## Building and testing
 
@@ -115,8 +120,8 @@ RTL (`grant-latency`), takes the partition through placement, holds the
 placed partition to the placement gate (`check-place-psw_port`) and to the
 floorplan, scan and pin order targets (`check-floorplan`), checks that the
 latency check and both gates fail on a planted fault, and runs `signoff run
---early` on both levels. It passed on clean clones of d0ccea4 and 0549b4a with 8
-threads at low priority and an empty HOME (runs F26 and F27).
+--early` on both levels. It passed on clean clones of d0ccea4, 0549b4a and fd21ab8 with 8
+threads at low priority and an empty HOME (runs F26 to F28).
 
 `make signoff` rebuilds both levels from RTL to GDS, writes the hand-off
 views, runs `signoff` on each level and then the project's own checks. It
