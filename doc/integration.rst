@@ -17,7 +17,10 @@ Both levels pass their whole sign-off runs. The partition's layout P13
 (commit 81fe076) ends SIGNOFF PASS in S20, which ran on the current RTL
 (commit 09816e1). The top's layout T36 (commit a9db571) is T35 with a last
 ECO stage (``flow/psw_top/eco_fix.tcl``) and ends SIGNOFF PASS in S23. The
-project's own checks pass on the same two layouts (section 12). The
+project's own checks pass on the same two layouts (section 12). A rebuild
+from a clean checkout (T37 on P15, commit 751814e) misses setup in
+``gen2`` at slow by 0.028 ns in its top sign-off run S26, so the design is
+not yet signed off from a clean checkout and no release has been made. The
 hand-off views in the build were written from T35 and P13, because ``make
 handoff`` has not been run on T36 (section 11). The runs are listed in
 *Kinross-PSW runs*. Each figure below names the run, or the make target and
