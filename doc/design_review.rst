@@ -183,18 +183,19 @@ F5   The scheduler reads limit minus consumed        medium    Settled in the sp
      exactly 2048, and the design does not. At                 counters are not widened.                     at 65cd557
      c7b8eb4 a mutant survived because the bench
      never reaches 2048.
-T1   At T31 the top missed setup by 0.366 ns in      high      ``cfg_vc`` loads a cycle after the CFG grant  bench passed at d4b49a8 (21 items); an    open
+T1   At T31 the top missed setup by 0.366 ns in      high      ``cfg_vc`` loads a cycle after the CFG grant  bench passed at d4b49a8 (21 items); an    closed
      ``gen2`` at slow. ``cfg_vc`` took its enable              from the grant registers, as ``line_vc``      sby k-induction of the busy and hold
      from the end of the pick (-0.366 ns), and the             does from the take registers (42c0a3b). The   change against the previous RTL passed
      four busy flops shared one enable from the                busy and hold bits are written in every slot  and a planted fault failed; the pipeline
      pick, so synthesis gave them a clock gate                 of their source, with the pick's busy flag    model checks the ``cfg_vc`` load and
      whose clock comes 0.77 ns ahead of theirs                 built per candidate, so no gate forms         fails on a late read (414442a); a reader
      (-0.344 ns at its enable).                                (d4b49a8). ``doc/spec.rst``, sections 5.2     given the specification and the change
-                                                               and 9.                                        found no fault (record r16). Neither
-                                                                                                             class is among the top's misses since:
-                                                                                                             T35 misses by 0.027 ns at ``busy_q[0]``
-                                                                                                             D (S19), a path through the pick that
-                                                                                                             sizing could not close
+                                                               and 9.                                        found no fault (record r16). S30 (P15,
+                                                                                                             T38) meets ``gen2`` setup at slow by
+                                                                                                             0.019 ns, and its worst path
+                                                                                                             (``u_route.slot_q[0]`` to
+                                                                                                             ``lookup_requester_bus_q[5]``) does not
+                                                                                                             pass the pick
 ===  ==============================================  ========  ============================================  ========================================  ======
 
 The bench runs named above are those of ``doc/spec.rst``, section 15.2, and

@@ -3,7 +3,9 @@
 # Both levels from RTL to GDS, and the partition's views
 # ============================================================================
 
-FLOW_THREADS ?= $(if $(THREADS),$(THREADS),8)
+# The layouts are signed off as built with 13 threads, and the placer and
+# router give other results at other counts, so THREADS never sets this
+FLOW_THREADS := 13
 OPENROAD     ?= openroad -exit -no_init -threads $(FLOW_THREADS)
 YOSYS        ?= yosys -q
 PYTHON       ?= python3
@@ -269,10 +271,10 @@ abstract-psw_port: $(TOP_BLOCK_VIEWS)
 # ----------------------------------------------------------------------------
 
 early-psw_port: $(BUILD_DIR)/psw_port/3_place.odb
-	signoff run signoff/psw_port.toml --early $(BUILD_DIR)/psw_port/3_place.odb -j $(FLOW_THREADS) --out $(BUILD_DIR)/signoff/early-psw_port
+	signoff run signoff/psw_port.toml --early $(BUILD_DIR)/psw_port/3_place.odb -j $(THREADS) --out $(BUILD_DIR)/signoff/early-psw_port
 
 early-psw_top: $(BUILD_DIR)/psw_top/1_synth.v
-	signoff run signoff/psw_top.toml --early $(BUILD_DIR)/psw_top/1_synth.v -j $(FLOW_THREADS) --out $(BUILD_DIR)/signoff/early-psw_top
+	signoff run signoff/psw_top.toml --early $(BUILD_DIR)/psw_top/1_synth.v -j $(THREADS) --out $(BUILD_DIR)/signoff/early-psw_top
 
 CHECK_FLOORPLAN = $(OPENROAD) -python scripts/check_floorplan.py \
   --floorplan $(BUILD_DIR)/psw_port/2_1_floorplan.odb --placed $(BUILD_DIR)/psw_port/3_place.odb \

@@ -163,10 +163,10 @@ pin-order: $(BUILD_DIR)/psw_port/6_final.odb $(BUILD_DIR)/psw_top/6_final.odb
 # Every level from RTL to GDS, the sign-off command on each, then the
 # project's own checks. Hours long, so it stays out of CI.
 signoff-psw_port: $(BUILD_DIR)/psw_port/6_final.gds
-	signoff run signoff/psw_port.toml -j $(FLOW_THREADS) --record
+	signoff run signoff/psw_port.toml -j $(THREADS) --record
 
 signoff-psw_top: $(BUILD_DIR)/psw_top/6_final.gds $(TOP_BLOCK_VIEWS) signoff-psw_port
-	signoff run signoff/psw_top.toml -j $(FLOW_THREADS) --record
+	signoff run signoff/psw_top.toml -j $(THREADS) --record
 
 signoff: handoff signoff-psw_port signoff-psw_top
 	$(MAKE) gate-checks grant-latency flat-timing clock-tree-check ir-sum check-outline check-floorplan

@@ -104,17 +104,14 @@ closure work that a run measured short of its aim.
 - The top's control mutants score exactly the 70% bar (S30).
 - Partition and top rebuilds do not repeat exactly at different thread
   counts (P13, P14 and P15 share one netlist and differ in placement). The
-  signed-off layouts were built with 6 threads up to the top's reroute and
-  13 after it (record r17); a rebuild with other counts may place
-  differently.
+  flow's thread count is now fixed at 13 in `mk/flow.mk`.
 - The main build of this project's machine still holds T36 (a9db571) and
   P13; the release figures are those of the clean clone's P15 and T38.
 
 ## Release 1.0
 
-Release 1.0 is the commit whose README carries this section, tagged
-`v1.0`. Its design files (RTL, constraints, flow and `signoff/`) are those
-of commit c4386f1; later commits before the tag change only `runs/`,
+Release 1.0 is commit 8473168. Its design files (RTL, constraints, flow and `signoff/`) are those
+of commit c4386f1; later commits up to 8473168 change only `runs/`,
 `doc/` and this README.
 
 - **Figures.** Every figure above comes from a clean clone of this
@@ -193,7 +190,10 @@ Each of the project's own checks has a `-fault` target that plants a defect
 and succeeds only when the check fails on it.
 
 `build/` holds every result and is rebuilt from the committed files. A stage
-is redone when the content of its inputs changes.
+is redone when the content of its inputs changes. The flow stages of both
+levels run with 13 threads whatever `THREADS` is, since the placer and the
+router give other layouts at other counts; `THREADS` sets the sign-off runs
+and the project's checks.
 
 ## Repository
 
