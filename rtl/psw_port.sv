@@ -221,7 +221,8 @@ module psw_port
     .port_crossing_rst_n (port_crossing_reset_n),
     .tcvc_map            (tcvc_map),
     .completer_id        (completer_id),
-    .downstream          (downstream)
+    .downstream          (downstream),
+    .test_enable         (scan_en)
   );
 
   // --------------------------------------------------------------------------
@@ -348,7 +349,8 @@ module psw_port
     .queue_data          (queue_data),
     .queue_last          (queue_last),
     .queue_vc            (queue_vc),
-    .queue_type0         (queue_type0)
+    .queue_type0         (queue_type0),
+    .test_enable         (scan_en)
   );
 
   port_read u_read (
@@ -403,7 +405,8 @@ module psw_port
     .read_rst_n  (port_crossing_reset_n),
     .read_pop    (release_pop),
     .read_data   (release_head),
-    .read_empty  (release_empty)
+    .read_empty  (release_empty),
+    .test_enable (scan_en)
   );
 
   // --------------------------------------------------------------------------
@@ -432,7 +435,8 @@ module psw_port
     .credit_class        (credit_class),
     .credit_hdr          (credit_hdr),
     .credit_data         (credit_data),
-    .credit_room         (credit_room)
+    .credit_room         (credit_room),
+    .test_enable         (scan_en)
   );
 
   port_egress u_egress (
@@ -461,15 +465,17 @@ module psw_port
     .consumed_valid      (consumed_valid),
     .consumed_class      (consumed_class),
     .consumed_data       (consumed_data),
-    .abort_done          (abort_done)
+    .abort_done          (abort_done),
+    .test_enable         (scan_en)
   );
 
   // --------------------------------------------------------------------------
   // Scan
   // --------------------------------------------------------------------------
 
-  // Chains are stitched in layout
-  assign scan_unused = scan_en ^ scan_in[0] ^ scan_in[1];
+  // Chains are stitched in layout. The register gates take scan_en as their
+  // test enable, so every flop shifts.
+  assign scan_unused = scan_in[0] ^ scan_in[1];
   assign scan_out    = 2'b00;
 
 endmodule

@@ -134,8 +134,8 @@ reason = "the core reset stage also resets the PCLK side's crossing ends through
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_release_fifo.storage_q[*][*]_reg", "u_egress.storage_q[*][*]_reg",
-          "u_desc_queue.u_desc_fifo.storage_q[*][*]_reg"]
+from   = ["u_release_fifo.storage_q[*]_reg", "u_egress.storage_q[*]_reg",
+          "u_desc_queue.u_desc_fifo.storage_q[*]_reg"]
 reason = "FIFO words, read only where the synchronised write pointer shows them written"
 
 [[crossing]]

@@ -16,12 +16,13 @@ module port_async_fifo #(
   input  logic                 read_rst_n,
   input  logic                 read_pop,
   output logic [WIDTH-1:0]     read_data,
-  output logic                 read_empty
+  output logic                 read_empty,
+  input  logic                 test_enable
 );
 
   localparam int DEPTH = 1 << ADDR_BITS;
 
-  logic [WIDTH-1:0]   storage_q [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage_q;
   logic [ADDR_BITS:0] write_pointer_q;
   logic [ADDR_BITS:0] write_gray_q;
   logic [ADDR_BITS:0] read_pointer_q;
@@ -49,9 +50,31 @@ module port_async_fifo #(
   assign write_accept       = write_push && write_free != '0;
   assign write_pointer_next = write_pointer_q + 1'b1;
 
-  always_ff @(posedge write_clk) begin
-    if (write_accept) begin
-      storage_q[write_pointer_q[ADDR_BITS-1:0]] <= write_data;
+  // Words of 16 bits or more take a clock gate each
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    logic word_load;
+
+    assign word_load = write_accept && write_pointer_q[ADDR_BITS-1:0] == ADDR_BITS'(i);
+
+    if (WIDTH >= 16) begin : g_gated
+      logic gated_clk;
+
+      psw_register_gate u_gate (
+        .clk         (write_clk),
+        .enable      (word_load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        storage_q[i] <= write_data;
+      end
+    end else begin : g_enabled
+      always_ff @(posedge write_clk) begin
+        if (word_load) begin
+          storage_q[i] <= write_data;
+        end
+      end
     end
   end
 

@@ -13,7 +13,8 @@ module port_config (
   input  logic        port_crossing_rst_n,
   output logic [7:0]  tcvc_map,
   output logic [15:0] completer_id,
-  output logic        downstream
+  output logic        downstream,
+  input  logic        test_enable
 );
 
   logic [7:0]  tcvc_map_q;
@@ -39,7 +40,8 @@ module port_config (
     .target_clk    (port_clk),
     .target_rst_n  (port_crossing_rst_n),
     .target_data   ({tcvc_map, completer_id}),
-    .target_update (update_unused)
+    .target_update (update_unused),
+    .test_enable   (test_enable)
   );
 
   // The device number of the completer ID is the port number

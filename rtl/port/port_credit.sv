@@ -27,7 +27,8 @@ module port_credit
   output logic [2:0]  credit_class,
   output logic [7:0]  credit_hdr,
   output logic [11:0] credit_data,
-  output logic [1:0]  credit_room
+  output logic [1:0]  credit_room,
+  input  logic        test_enable
 );
 
   localparam int SNAPSHOT_BITS = CLASSES * 40;
@@ -56,6 +57,7 @@ module port_credit
   logic [2:0]  report_class_q;
   logic [4:0]  reported_q;
   logic [4:0]  drained;
+  logic        core_limit_gated_clk;
 
   // --------------------------------------------------------------------------
   // PCLK side: limits from tx_fc and consumed counts, reset only by rst_n
@@ -77,24 +79,46 @@ module port_credit
     end
   end
 
-  always_ff @(posedge port_clk or negedge port_rst_n) begin
-    if (!port_rst_n) begin
-      for (int q = 0; q < CLASSES; q++) begin
-        limit_hdr_q[q]     <= 8'd0;
-        limit_data_q[q]    <= 12'd0;
+  for (genvar q = 0; q < CLASSES; q++) begin : g_class
+    logic limit_load;
+    logic consumed_load;
+    logic limit_gated_clk;
+    logic consumed_gated_clk;
+
+    assign limit_load    = fc_valid_q && fc_type_q != 2'd3 && {fc_vc_q, fc_type_q} == {1'(q / 3), 2'(q % 3)};
+    assign consumed_load = consumed_valid && consumed_class == 3'(q);
+
+    psw_register_gate u_limit_gate (
+      .clk         (port_clk),
+      .enable      (limit_load),
+      .test_enable (test_enable),
+      .gated_clk   (limit_gated_clk)
+    );
+
+    psw_register_gate u_consumed_gate (
+      .clk         (port_clk),
+      .enable      (consumed_load),
+      .test_enable (test_enable),
+      .gated_clk   (consumed_gated_clk)
+    );
+
+    always_ff @(posedge limit_gated_clk or negedge port_rst_n) begin
+      if (!port_rst_n) begin
+        limit_hdr_q[q]  <= 8'd0;
+        limit_data_q[q] <= 12'd0;
+      end else begin
+        limit_hdr_q[q]  <= fc_hdr_q;
+        limit_data_q[q] <= fc_data_q;
+      end
+    end
+
+    always_ff @(posedge consumed_gated_clk or negedge port_rst_n) begin
+      if (!port_rst_n) begin
         consumed_hdr_q[q]  <= 8'd0;
         consumed_data_q[q] <= 12'd0;
-      end
-    end else begin
-      for (int q = 0; q < CLASSES; q++) begin
-        if (fc_valid_q && fc_type_q != 2'd3 && {fc_vc_q, fc_type_q} == {1'(q / 3), 2'(q % 3)}) begin
-          limit_hdr_q[q]  <= fc_hdr_q;
-          limit_data_q[q] <= fc_data_q;
-        end
-        if (consumed_valid && consumed_class == 3'(q)) begin
-          consumed_hdr_q[q]  <= consumed_hdr_q[q] + 8'd1;
-          consumed_data_q[q] <= consumed_data_q[q] + {3'd0, consumed_data};
-        end
+      end else begin
+        consumed_hdr_q[q]  <= consumed_hdr_q[q] + 8'd1;
+        consumed_data_q[q] <= consumed_data_q[q] + {3'd0, consumed_data};
       end
     end
   end
@@ -114,7 +138,8 @@ module port_credit
     .target_clk    (core_clk),
     .target_rst_n  (core_crossing_rst_n),
     .target_data   (snapshot),
-    .target_update (snapshot_update)
+    .target_update (snapshot_update),
+    .test_enable   (test_enable)
   );
 
   // --------------------------------------------------------------------------
@@ -131,12 +156,30 @@ module port_credit
     end
   end
 
+  psw_register_gate u_limit_gate (
+    .clk         (core_clk),
+    .enable      (snapshot_update),
+    .test_enable (test_enable),
+    .gated_clk   (core_limit_gated_clk)
+  );
+
+  always_ff @(posedge core_limit_gated_clk or negedge core_crossing_rst_n) begin
+    if (!core_crossing_rst_n) begin
+      for (int q = 0; q < CLASSES; q++) begin
+        core_limit_hdr_q[q]  <= 8'd0;
+        core_limit_data_q[q] <= 12'd0;
+      end
+    end else begin
+      for (int q = 0; q < CLASSES; q++) begin
+        {core_limit_hdr_q[q], core_limit_data_q[q]} <= snapshot[q*40+20 +: 20];
+      end
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_crossing_rst_n) begin
     if (!core_crossing_rst_n) begin
       snapshot_loaded <= 1'b0;
       for (int q = 0; q < CLASSES; q++) begin
-        core_limit_hdr_q[q]  <= 8'd0;
-        core_limit_data_q[q] <= 12'd0;
         pending_hdr_q[q]     <= 8'd0;
         pending_data_q[q]    <= 12'd0;
       end
@@ -160,13 +203,9 @@ module port_credit
         owed_data = sent[q] ? 12'd0 : pending_data_q[q];
 
         if (live && snapshot_update && !snapshot_loaded) begin
-          core_limit_hdr_q[q]  <= snap_limit_hdr;
-          core_limit_data_q[q] <= snap_limit_data;
           pending_hdr_q[q]     <= snap_limit_hdr - snap_consumed_hdr;
           pending_data_q[q]    <= snap_limit_data - snap_consumed_data;
         end else if (snapshot_update) begin
-          core_limit_hdr_q[q]  <= snap_limit_hdr;
-          core_limit_data_q[q] <= snap_limit_data;
           pending_hdr_q[q]     <= owed_hdr + (snap_limit_hdr - core_limit_hdr_q[q]);
           pending_data_q[q]    <= owed_data + (snap_limit_data - core_limit_data_q[q]);
         end else begin

@@ -43,7 +43,8 @@ module port_desc_queue
   output logic [23:0] queue_data,
   output logic [11:0] queue_last,
   output logic [5:0]  queue_vc,
-  output logic [5:0]  queue_type0
+  output logic [5:0]  queue_type0,
+  input  logic        test_enable
 );
 
   localparam int MAX_DEPTH   = DESC_ENTRIES;
@@ -63,6 +64,7 @@ module port_desc_queue
   logic        fifo_empty;
   descriptor_t fifo_head;
   logic        fifo_pop;
+  logic        route_gated_clk;
   logic [7:0]  route_start_q;
   logic [3:0]  route_lines_q;
   logic [3:0]  route_data_q;
@@ -102,7 +104,8 @@ module port_desc_queue
     .read_rst_n  (core_crossing_rst_n),
     .read_pop    (fifo_pop),
     .read_data   (fifo_head),
-    .read_empty  (fifo_empty)
+    .read_empty  (fifo_empty),
+    .test_enable (test_enable)
   );
 
   // --------------------------------------------------------------------------
@@ -135,7 +138,23 @@ module port_desc_queue
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      route_req_valid     <= 1'b0;
+      route_req_valid <= 1'b0;
+    end else if (fifo_pop) begin
+      route_req_valid <= 1'b1;
+    end else if (enqueue) begin
+      route_req_valid <= 1'b0;
+    end
+  end
+
+  psw_register_gate u_route_gate (
+    .clk         (core_clk),
+    .enable      (fifo_pop),
+    .test_enable (test_enable),
+    .gated_clk   (route_gated_clk)
+  );
+
+  always_ff @(posedge route_gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       route_req_fmt_type  <= 8'd0;
       route_req_tc        <= 3'd0;
       route_req_addr      <= 64'd0;
@@ -146,8 +165,7 @@ module port_desc_queue
       route_lines_q       <= 4'd0;
       route_data_q        <= 4'd0;
       route_last_q        <= 2'd0;
-    end else if (fifo_pop) begin
-      route_req_valid     <= 1'b1;
+    end else begin
       route_req_fmt_type  <= fifo_head.fmt_type;
       route_req_tc        <= fifo_head.tc;
       route_req_addr      <= fifo_head.addr;
@@ -158,8 +176,6 @@ module port_desc_queue
       route_lines_q       <= fifo_head.lines;
       route_data_q        <= fifo_head.data;
       route_last_q        <= fifo_head.last;
-    end else if (enqueue) begin
-      route_req_valid <= 1'b0;
     end
   end
 
@@ -184,7 +200,7 @@ module port_desc_queue
     localparam bit ORDERED    = (q % 3) != 0;
     localparam int VC         = q / 3;
 
-    entry_t                storage_q [DEPTH];
+    entry_t [DEPTH-1:0]    storage_q;
     logic [5:0]            ahead_q   [DEPTH];
     logic [INDEX_BITS-1:0] read_q;
     logic [INDEX_BITS-1:0] write_q;
@@ -204,9 +220,18 @@ module port_desc_queue
     // Posted TLPs of the same VC still queued when this one arrives
     assign ahead_start = 6'(posted_count[VC]) - 6'(posted_pop[VC]);
 
-    always_ff @(posedge core_clk) begin
-      if (push) begin
-        storage_q[write_q] <= incoming;
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      logic gated_clk;
+
+      psw_register_gate u_gate (
+        .clk         (core_clk),
+        .enable      (push && write_q == INDEX_BITS'(i)),
+        .test_enable (test_enable),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        storage_q[i] <= incoming;
       end
     end
 

@@ -31,7 +31,8 @@ module port_egress
   output logic         consumed_valid,
   output logic [2:0]   consumed_class,
   output logic [8:0]   consumed_data,
-  output logic         abort_done
+  output logic         abort_done,
+  input  logic         test_enable
 );
 
   typedef struct packed {
@@ -50,12 +51,13 @@ module port_egress
   logic         in_type0_q;
   logic         in_vc_q;
   logic [127:0] in_data_q;
-  line_t        storage_q [EGRESS_LINES];
+  line_t [EGRESS_LINES-1:0] storage_q;
   line_t        entry;
   logic [4:0]   write_pointer_q;
   logic [4:0]   write_gray_q;
   logic [4:0]   write_pointer_next;
   logic [4:0]   read_gray_core;
+  logic         line_write;
 
   // PCLK side
   logic [4:0]   read_pointer_q;
@@ -82,6 +84,7 @@ module port_egress
   logic         dw0_data;
   logic [4:0]   dw0_type;
   logic [9:0]   dw0_length;
+  logic         line_gated_clk;
 
   function automatic logic [4:0] gray_to_binary(logic [4:0] gray);
     logic [4:0] binary;
@@ -126,9 +129,20 @@ module port_egress
   end
 
   // Lines that arrive while the port is not up are discarded
-  always_ff @(posedge core_clk) begin
-    if (in_valid_q && up) begin
-      storage_q[write_pointer_q[3:0]] <= entry;
+  assign line_write = in_valid_q && up;
+
+  for (genvar i = 0; i < EGRESS_LINES; i++) begin : g_storage
+    logic gated_clk;
+
+    psw_register_gate u_gate (
+      .clk         (core_clk),
+      .enable      (line_write && write_pointer_q[3:0] == 4'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      storage_q[i] <= entry;
     end
   end
 
@@ -138,7 +152,7 @@ module port_egress
     if (!core_crossing_rst_n) begin
       write_pointer_q <= 5'd0;
       write_gray_q    <= 5'd0;
-    end else if (in_valid_q && up) begin
+    end else if (line_write) begin
       write_pointer_q <= write_pointer_next;
       write_gray_q    <= write_pointer_next ^ (write_pointer_next >> 1);
     end
@@ -211,10 +225,15 @@ module port_egress
     end
   end
 
-  always_ff @(posedge port_clk) begin
-    if (fetch) begin
-      line_q <= storage_q[read_pointer_q[3:0]];
-    end
+  psw_register_gate u_line_gate (
+    .clk         (port_clk),
+    .enable      (fetch),
+    .test_enable (test_enable),
+    .gated_clk   (line_gated_clk)
+  );
+
+  always_ff @(posedge line_gated_clk) begin
+    line_q <= storage_q[read_pointer_q[3:0]];
   end
 
   // A TLP is open for the port controller from its sop beat to its eop beat

@@ -12,7 +12,8 @@ module port_handoff #(
   input  logic             target_clk,
   input  logic             target_rst_n,
   output logic [WIDTH-1:0] target_data,
-  output logic             target_update
+  output logic             target_update,
+  input  logic             test_enable
 );
 
   logic [WIDTH-1:0] hold_q;
@@ -20,14 +21,33 @@ module port_handoff #(
   logic             ack_q;
   logic             request_sync;
   logic             ack_sync;
+  logic             source_load;
+  logic             target_load;
+  logic             source_gated_clk;
+  logic             target_gated_clk;
 
   // Source captures a new word each time the last one is acknowledged
+  assign source_load = ack_sync == request_q;
+
+  psw_register_gate u_source_gate (
+    .clk         (source_clk),
+    .enable      (source_load),
+    .test_enable (test_enable),
+    .gated_clk   (source_gated_clk)
+  );
+
+  always_ff @(posedge source_gated_clk or negedge source_rst_n) begin
+    if (!source_rst_n) begin
+      hold_q <= '0;
+    end else begin
+      hold_q <= source_data;
+    end
+  end
+
   always_ff @(posedge source_clk or negedge source_rst_n) begin
     if (!source_rst_n) begin
-      hold_q    <= '0;
       request_q <= 1'b0;
-    end else if (ack_sync == request_q) begin
-      hold_q    <= source_data;
+    end else if (source_load) begin
       request_q <= !request_q;
     end
   end
@@ -51,17 +71,31 @@ module port_handoff #(
   );
 
   // Target loads the held word while the request toggle differs from its ack
+  assign target_load = request_sync != ack_q;
+
+  psw_register_gate u_target_gate (
+    .clk         (target_clk),
+    .enable      (target_load),
+    .test_enable (test_enable),
+    .gated_clk   (target_gated_clk)
+  );
+
+  always_ff @(posedge target_gated_clk or negedge target_rst_n) begin
+    if (!target_rst_n) begin
+      target_data <= '0;
+    end else begin
+      target_data <= hold_q;
+    end
+  end
+
   always_ff @(posedge target_clk or negedge target_rst_n) begin
     if (!target_rst_n) begin
-      target_data   <= '0;
       ack_q         <= 1'b0;
       target_update <= 1'b0;
     end else begin
-      target_update <= 1'b0;
-      if (request_sync != ack_q) begin
-        target_data   <= hold_q;
-        ack_q         <= !ack_q;
-        target_update <= 1'b1;
+      target_update <= target_load;
+      if (target_load) begin
+        ack_q <= !ack_q;
       end
     end
   end

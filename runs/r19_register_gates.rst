@@ -1,0 +1,92 @@
+=================================================
+r19 Register load activity and the clock gates
+=================================================
+
+Release 1.0 gave 350.0 mW of workload power at the top (S30, ``gen2``,
+typical), 285.9 mW of it in the four partitions. Each partition took
+71.5 mW (S29): 32.0 mW in its clock network, 32.5 mW in its registers and
+5.3 mW in logic. Record r06 had replaced the partition's inferred clock
+gates by enable multiplexers, so all of its 5,968 flops were clocked in
+every cycle.
+
+Load activity
+=============
+
+``scripts/power/register_activity.py`` measured, before any design change,
+the share of clock cycles in which each register group loads under the
+workload bench run that sign-off's power check uses (``+test=workload``). A
+group is the flops that share a clock and a load enable, as Yosys's
+``opt_dff`` finds them after ``memory_map`` on the flattened RTL. The script
+writes that netlist with its internal names, adds a counter for each enable
+and for each clock, runs the bench in Verilator and checks that it still
+ends with BENCH PASS. Cycles count once the clock's own reset is released.
+It ran on the RTL of release 1.0, unchanged up to commit be06fd9, and wrote ``runs/activity/psw_port.tsv``
+(instance ``u_port0``, the one sign-off's partition power uses; the other
+three ports agree within 0.0001 in every mean) and
+``runs/activity/psw_top.tsv``. Both files are generated, by that script.
+
+The partition's groups of 20 flops and more are listed below, those of the
+same kind in one row. The core clock ran 2,276 cycles and PCLK 2,067.
+
+==========================================================  =====  ========  ===========  ==============
+Group                                                       Clock  Flops     Load share   Gated
+==========================================================  =====  ========  ===========  ==============
+No enable (bus, lookup and edge registers)                  core   845       1.000        no
+No enable (receive beats and edge registers)                PCLK   679       1.000        no
+``u_egress.storage_q``, 16 lines                            core   16 x 133  0.012 each   yes
+``u_credit.u_snapshot`` target word                         core   241       0.182        yes
+``u_credit.core_limit_*``                                   core   120       0.182        yes
+``u_desc_queue.route_*`` request                            core   128       0.021        yes
+``u_desc_queue.g_queue[*].storage_q``, 8 entries            core   8 x 26    0 to 0.007   yes
+``u_config.u_handoff`` source word                          core   25        0.184        yes
+``u_credit.u_snapshot`` source word                         PCLK   241       0.201        yes
+``u_egress.line_q``                                         PCLK   133       0.217        yes
+``u_desc_queue.u_desc_fifo.storage_q``, 4 words             PCLK   4 x 128   0.006 each   yes
+``u_credit.limit_*``, 6 classes                             PCLK   6 x 20    0.016-0.037  yes
+``u_credit.consumed_*``, 6 classes                          PCLK   6 x 20    0 to 0.023   yes
+``u_config.u_handoff`` target word                          PCLK   25        0.200        yes
+``u_egress.tx_data``                                        PCLK   32        0.836        no
+TLP fields of ``u_ingress_write`` and ``u_rx_check``        PCLK   313       0 to 0.023   no
+==========================================================  =====  ========  ===========  ==============
+
+The flop-weighted mean load share is 0.249 on the core clock and 0.364 on
+PCLK, and 0.036 and 0.089 over the flops that have an enable.
+
+At the top, 1,452 of 3,451 flops have no enable, and the 1,999 that have
+one load in 2.4% of the cycles on average. Synthesis already gates every
+top enable of four flops or more (``clockgate`` in ``flow/synth.tcl``,
+since run T10), so the top has no new group to gate.
+
+Choice
+======
+
+A gate costs about what two or three flops' clock pins cost, and the tree
+builder keeps leaf clusters of eight sinks. A group is gated when it has at
+least 20 flops and loads in at most a quarter of its cycles: 3,987 flops of
+the partition in 47 groups, 20 flops the smallest. ``u_egress.tx_data``
+loads in 84% of the PCLK cycles and is left as it is. The 15 groups of 16
+to 32 TLP fields in the ingress write and receive check units (313 flops,
+at most 2.3% load share) share their processes with registers that load in other
+cycles, and are not gated in this change.
+
+Each gate is an instance of ``psw_register_gate``
+(``rtl/lib/psw_register_gate.sv``), which holds the kit's
+``sg13g2_slgcp_1``. Its enable is the group's existing load condition and
+its test enable is ``scan_en``, so every flop is clocked in ``shift`` and
+the chains keep their order. The multiplexers in front of the gated flops
+are gone: synthesis gives 19,671 cells and 801,264 um2 against 27,619 cells
+and 867,873 um2 before (``build/psw_port/reports/synth_stat.txt``), with the
+same 5,968 flops.
+
+Estimate
+========
+
+S29 spent 5.4 uW per flop in the registers and 5.4 uW per sink in the clock
+network. A gated flop keeps its clock pin still in the cycles in which it
+does not load, and so does the part of the network below its gate, taken
+here as 70% of the network's share. Over the gated groups the flops are idle
+for 3,600 flop-cycles of every 3,987, which saves about
+3,600 x (5.4 + 0.7 x 5.4) uW = 33 mW per partition. The 194 gates after
+clustering (below) and about 100 delay buffers of the branch balance add
+about 2 mW. The estimate is 40 mW per partition and 64 + 4 x 40 = 224 mW at
+the top, against the target of 262 mW.
