@@ -42,55 +42,6 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# The tree builder balanced the core clock's branch into the PCLK scan mux
-# with a chain of 17 delay buffers, which in shift put the PCLK tree 2.1 ns
-# behind the core tree (input hold -1.28 ns at sign-off). The branch carries
-# no clock in gen2 or gen1, so the chain is taken out here.
-set chain {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match "delaybuf_*_CORE_PLL" [$inst getName]]} {
-    lappend chain [$inst getName]
-  }
-}
-
-# The chain's loads move to its input net and its cells go, because
-# remove_buffers stops the incremental router (GRT-0703)
-set head_net ""
-set loads {}
-foreach name $chain {
-  set inst [$block findInst $name]
-  set input_net [[$inst findITerm A] getNet]
-  set driven_by_chain 0
-  foreach iterm [$input_net getITerms] {
-    if {[$iterm isOutputSignal] && [[$iterm getInst] getName] in $chain} {
-      set driven_by_chain 1
-    }
-  }
-  if {!$driven_by_chain} {
-    set head_net $input_net
-  }
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $chain} {
-      lappend loads $iterm
-    }
-  }
-}
-if {$head_net ne ""} {
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $head_net
-  }
-  foreach name $chain {
-    set inst [$block findInst $name]
-    set output_net [[$inst findITerm X] getNet]
-    odb::dbInst_destroy $inst
-    if {[llength [$output_net getITerms]] == 0} {
-      odb::dbNet_destroy $output_net
-    }
-  }
-}
-puts "eco: [llength $chain] delay buffers taken off the PCLK scan mux branch"
-
 # Nets over their slew or capacitance limit (a long wire on an SRAM output,
 # a weak driver) get a strong buffer beside their driver
 # The slew and capacitance limits are tightened by 10%, since sign-off's

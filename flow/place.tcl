@@ -52,6 +52,7 @@ if {[info exists held_nets]} {
     $net setDoNotTouch 0
   }
 }
+source $::env(FLOW_DIR)/register_gates.tcl
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -112,6 +113,12 @@ report_checks -path_delay min -group_path_count 5 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
 
+# Clock gate enables, whose gates see the clock ahead of their registers
+set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_slgcp_*"] \
+  -filter "lib_pin_name == GATE"]
+report_checks -path_delay max -to $gate_enables -group_path_count 5 -format full_clock_expanded \
+  > $out_dir/reports/3_place_gates.txt
+
 set figures [open $out_dir/reports/3_place.figures w]
 foreach corner {slow fast} {
   set setup [sta::worst_slack -max -scene $corner]
@@ -119,6 +126,9 @@ foreach corner {slow fast} {
   set hold  [sta::worst_slack -min -scene $corner]
   puts $figures [format "%-6s wns %8.3f tns %10.3f hold %8.3f" $corner $setup $total $hold]
 }
+set worst_gate [lindex [find_timing_paths -to $gate_enables -path_delay max -sort_by_slack -group_path_count 1] 0]
+puts $figures [format "gates  wns %8.3f at %s" [get_property $worst_gate slack] \
+  [get_full_name [get_property $worst_gate endpoint]]]
 close $figures
 puts [exec cat $out_dir/reports/3_place.figures]
 report_design_area

@@ -47,7 +47,7 @@ psw_port_TOP_SCRIPTS :=
 psw_top_TOP_SCRIPTS  := flow/psw_top/antenna_cells.tcl flow/psw_top/groute_options.tcl
 psw_port_PLACE_SCRIPTS :=
 psw_top_PLACE_SCRIPTS  := flow/psw_top/place_options.tcl
-psw_port_CTS_SCRIPTS :=
+psw_port_CTS_SCRIPTS := flow/psw_port/clock_balance.tcl
 psw_top_CTS_SCRIPTS  := flow/psw_top/clock_balance.tcl flow/psw_top/useful_skew.tcl
 # The partition repairs and routes its ECO incrementally; the top routes again
 # from scratch after its repairs (flow/psw_top/eco.tcl)
@@ -104,7 +104,7 @@ $(BUILD_DIR)/$(1)/2_2_pdn.odb: $(BUILD_DIR)/$(1)/stamps/pdn
 	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/2_2_pdn.log flow/$(1)/pdn.tcl
 
 $(BUILD_DIR)/$(1)/stamps/place: $(BUILD_DIR)/$(1)/2_2_pdn.odb FORCE
-	@$$(STAMP) $$@ $(BUILD_DIR)/$(1)/2_2_pdn.odb flow/place.tcl flow/repair.tcl flow/scan_chains.tcl $$($(1)_PLACE_SCRIPTS) \
+	@$$(STAMP) $$@ $(BUILD_DIR)/$(1)/2_2_pdn.odb flow/place.tcl flow/repair.tcl flow/scan_chains.tcl flow/register_gates.tcl $$($(1)_PLACE_SCRIPTS) \
 	  $$(LAYOUT_SCRIPTS) $$($(1)_SDC)
 
 $(BUILD_DIR)/$(1)/3_place.odb: $(BUILD_DIR)/$(1)/stamps/place

@@ -455,7 +455,7 @@ puts $figures "new or resized cells [llength $new_cells], nets routed again [dic
 # stage on T37's input the 11 um net from _18163_ to _18164_, whose sink
 # had moved one row, got guides over 446 um and 0.199 pF (-1.325 ns), and
 # over 202 um with every layer adjustment at zero.
-global_route -congestion_iterations 10 -allow_congestion
+global_route -congestion_iterations $iterations {*}$route_options
 set route_options [list -droute_end_iter 20 -output_drc $out_dir/reports/${label}_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 

@@ -18,10 +18,11 @@ foreach net [$block getNets] {
 }
 puts "reroute: $destroyed signal wires removed"
 
-# Settings of groute.tcl and droute.tcl
-# The first global route's layer adjustments
+# The first global route's layer adjustments and rounds. With 10 rounds
+# here against its 40, T38's reroute left 54 edges of overflow to the
+# detailed router while the first route had none.
 source $::env(FLOW_DIR)/psw_top/groute_options.tcl
-global_route -congestion_iterations 10 -verbose -allow_congestion \
+global_route -congestion_iterations $iterations -verbose {*}$route_options \
   -congestion_report_file $out_dir/reports/5_3_congestion.rpt
 
 # The router's iterations are capped at 20. In run T25 the top's route fell
