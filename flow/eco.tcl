@@ -4,9 +4,17 @@
 # ============================================================================
 
 set out_dir $::env(OUT_DIR)
-read_db $out_dir/5_2_route.odb
+set eco_in  $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+read_db $out_dir/$eco_in.odb
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/settings.tcl
+# Parasitics come first, since the constraints count the port budgets from
+# the registers' mean clock arrival as the session sees it when they are
+# read (PCLK at fast 0.55 ns with no wires against 0.754 ns extracted, which
+# left tx_ready to u_egress.tx_data at -0.16 ns hold in sign-off while the
+# flow read +0.04 ns)
+read_parasitics $out_dir/$eco_in.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -15,9 +23,7 @@ set_propagated_clock [all_clocks]
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-read_parasitics $out_dir/5_2_route.spef
-
-set figures [open $out_dir/reports/5_3_eco.figures w]
+set figures [open $out_dir/reports/$eco_out.figures w]
 foreach corner {slow fast} {
   set setup [sta::worst_slack -max -scene $corner]
   set hold  [sta::worst_slack -min -scene $corner]
@@ -46,7 +52,7 @@ global_route -start_incremental
 # a weak driver) get a strong buffer beside their driver
 # The slew and capacitance limits are tightened by 10%, since sign-off's
 # extraction read more load than the flow's
-set report $out_dir/reports/5_3_eco_electrical.txt
+set report $out_dir/reports/${eco_out}_electrical.txt
 set_max_transition 2.25 [current_design]
 set_max_capacitance 0.25 [current_design]
 report_check_types -max_slew -max_capacitance -violators > $report
@@ -177,25 +183,49 @@ puts "eco: $count buffers at SRAM outputs with long wires"
 
 # Setup is repaired by sizing and pin swaps alone, since rebuffering here
 # stops on nets whose global routes the incremental router no longer holds
-# (RSZ-0074)
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10 -sequence "sizeup,swap"
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+# (RSZ-0074). The flow times gen2 only; gen1 has the same input budgets with
+# 0.082 ns more uncertainty, so the setup margin covers that (P18 read
+# -0.01 ns in gen1 at bus_in_data to u_egress.in_data_q with 0.1 ns). The
+# hold margin covers the step from this session's estimates of the changed
+# nets to their extraction (P18: tx_ready to u_egress.tx_data -0.017 ns
+# after a repair at 0.02 ns).
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 10 -sequence "sizeup,swap"
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 
 # Hold repair leaves some endpoints in every round (RSZ-0064), mostly SRAM
-# inputs, so each one left gets a delay cell of its own in front of the pin
-set left {}
+# inputs, so each one left within the margin gets a delay cell of its own in
+# front of the pin where its setup slack has room for one (P19:
+# u_egress.tx_data at +0.01 ns here and -0.02 ns once routed)
+set close {}
 foreach corner {slow fast} {
   foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
-                  -endpoint_path_count 1 -slack_max 0.0] {
+                  -endpoint_path_count 1 -slack_max 0.05] {
     set pin [$path pin]
     if {![$pin is_top_level_port]} {
-      dict set left [get_full_name $pin] 1
+      dict set close [get_full_name $pin] 1
     }
   }
 }
+
+# Each search ends the last one's paths, so setup is read pin by pin after.
+# A pin with less setup room takes a buf_1 (about 0.1 ns at slow) instead of
+# the delay cell (P19: u_egress.tx_data[11] had 0.30 ns of setup).
+set left {}
+foreach name [dict keys $close] {
+  set setup [lindex [find_timing_paths -path_delay max -to [get_pins $name] -group_path_count 1] 0]
+  if {$setup eq ""} {
+    continue
+  }
+  set room [get_property $setup slack]
+  if {$room > 0.5} {
+    dict set left $name sg13g2_dlygate4sd1_1
+  } elseif {$room > 0.2} {
+    dict set left $name sg13g2_buf_1
+  }
+}
 set count 0
-foreach name [dict keys $left] {
-  insert_buffer -load_pins [get_pins $name] -buffer_cell sg13g2_dlygate4sd1_1 \
+dict for {name cell} $left {
+  insert_buffer -load_pins [get_pins $name] -buffer_cell $cell \
     -buffer_name hold_delay_$count -net_name hold_delay_net_$count
   incr count
 }
@@ -245,7 +275,7 @@ foreach name [dict keys $touched] {
 puts "eco: [llength $changed_cells] new or resized cells, [dict size $touched] nets to route again"
 global_route -end_incremental
 
-set route_options [list -droute_end_iter 64 -output_drc $out_dir/reports/5_3_eco_drc.rpt -verbose 1]
+set route_options [list -droute_end_iter 64 -output_drc $out_dir/reports/${eco_out}_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
 # Antennas left by routing get diodes, and the router then joins them
@@ -257,5 +287,5 @@ while {[check_antennas] > 0 && $round < 3} {
   incr round
 }
 check_antennas -report_file $out_dir/reports/5_3_antennas.txt
-write_db $out_dir/5_3_eco.odb
+write_db $out_dir/$eco_out.odb
 close $figures

@@ -33,10 +33,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
 
+read_parasitics $out_dir/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_parasitics $out_dir/6_final.spef
 
 set report $out_dir/reports/6_final.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report

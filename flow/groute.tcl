@@ -8,6 +8,10 @@ set level   $::env(LEVEL)
 read_db $out_dir/4_cts.odb
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/settings.tcl
+# The constraints count the port budgets from the registers' mean clock
+# arrival as the session sees it when they are read, so wires are estimated
+# first
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 

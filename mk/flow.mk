@@ -59,7 +59,7 @@ psw_port_ROUTE_SCRIPT := flow/droute.tcl
 psw_top_ROUTE_SCRIPT  := flow/psw_top/droute.tcl
 psw_port_ECO_DEPS    :=
 psw_top_ECO_DEPS     := flow/psw_top/groute_options.tcl flow/psw_top/weak_drivers.tcl
-ECO_OUTPUT_psw_port  := 5_3_eco.odb
+ECO_OUTPUT_psw_port  := 5_3_eco_first.odb
 ECO_OUTPUT_psw_top   := 5_3_eco_placed.odb
 psw_top_VIEWS  := $(BUILD_DIR)/psw_port/views
 SYNTH_SCRIPTS  := flow/synth.tcl flow/abc.script
@@ -150,6 +150,7 @@ $(BUILD_DIR)/$(1)/$(ECO_OUTPUT_$(1)): $(BUILD_DIR)/$(1)/stamps/eco
 	$$(call FLOW_ENV,$(1)) STAGE=5_2_route $(if $(filter psw_top,$(1)),BLOCK_VIEWS=$$(psw_top_VIEWS)) \
 	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/5_3_extract.log flow/extract.tcl
 	$$(call FLOW_ENV,$(1)) SDC_FILE=$$($(1)_SDC) $(if $(filter psw_top,$(1)),BLOCK_VIEWS=$$(psw_top_VIEWS)) \
+	  ECO_IN=5_2_route ECO_OUT=$(basename $(ECO_OUTPUT_$(1))) \
 	  $$(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/5_3_eco.log $$($(1)_ECO_SCRIPTS)
 
 $(BUILD_DIR)/$(1)/stamps/final: $(BUILD_DIR)/$(1)/5_3_eco.odb FORCE
@@ -246,6 +247,18 @@ $$(BUILD_DIR)/psw_top/$(2).odb: $$(BUILD_DIR)/psw_top/stamps/$(3)
 endef
 $(eval $(call fix_round,5_3_sized4,5_3_fixed5,fix5))
 $(eval $(call fix_round,5_3_fixed5,5_3_eco,fix6))
+
+# The partition's ECO runs again on the first pass's extraction, since the
+# routes of that pass's changes moved some hold paths by up to 0.28 ns (run
+# P20: u_egress.tx_data -0.02 ns at fast after a repair to +0.05 ns)
+$(BUILD_DIR)/psw_port/stamps/eco2: $(BUILD_DIR)/psw_port/5_3_eco_first.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/psw_port/5_3_eco_first.odb flow/extract.tcl flow/eco.tcl $(LAYOUT_SCRIPTS) $(psw_port_SDC)
+
+$(BUILD_DIR)/psw_port/5_3_eco.odb: $(BUILD_DIR)/psw_port/stamps/eco2
+	$(call FLOW_ENV,psw_port) STAGE=5_3_eco_first \
+	  $(OPENROAD) -log $(BUILD_DIR)/psw_port/logs/5_4_extract.log flow/extract.tcl
+	$(call FLOW_ENV,psw_port) SDC_FILE=$(psw_port_SDC) ECO_IN=5_3_eco_first ECO_OUT=5_3_eco \
+	  $(OPENROAD) -log $(BUILD_DIR)/psw_port/logs/5_4_eco.log flow/eco.tcl
 
 # ----------------------------------------------------------------------------
 # Partition views for the top

@@ -90,3 +90,64 @@ for 3,600 flop-cycles of every 3,987, which saves about
 clustering (below) and about 100 delay buffers of the branch balance add
 about 2 mW. The estimate is 40 mW per partition and 64 + 4 x 40 = 224 mW at
 the top, against the target of 262 mW.
+
+First builds of the partition
+=============================
+
+Runs P17 to P21 built the partition from the gated netlist. Timing below is
+the flow's own, ``gen2`` with 5% derates, unless a sign-off run is named.
+
+**Gate placement.** After global placement each gate's registers are
+clustered (``flow/register_gates.tcl``). The egress lines spread their 133
+flops over the block, one per bit slice of the line FIFO, up to 816 um from
+their centre. Clusters within 200 um of their centre and of at least 16
+registers give 194 gates from the 47 of the netlist, eight for each egress
+line.
+
+**Tree.** The tree builder treated each gate as an internal node and padded
+the ungated branches to match (four delay buffers at the root of the
+register tree). With placement estimates at slow, the core registers sat at
+1.76 to 2.01 ns and the PCLK registers at 1.72 to 2.29 ns, the late tail
+behind small gates whose branches got three buffer levels.
+``flow/psw_port/clock_balance.tcl`` brings every branch within 0.30 ns of
+its clock's latest (97 buf_4 on PCLK, none needed on the core clock): PCLK
+registers 1.95 to 2.28 ns.
+
+**Scan mux branch.** The tree builder balanced the core clock's input of the
+PCLK scan mux like a register, with 18 delay buffers (1.8 ns). In ``shift``
+this put the PCLK tree 3 ns behind the core tree, and the shift hold repair
+added 2,594 hold buffers, some on ``gen2`` setup paths into
+``u_egress.line_q`` (global route -1.340 ns, TNS -17.7 ns). The chain now
+goes before any repair and the mux takes the core clock from the block
+pin's net: 57 shift hold buffers, global route -0.015 ns. The old removal
+after routing in ``flow/eco.tcl`` is gone.
+
+**Port budgets.** Sign-off of P17 (``signoff run signoff/psw_port.toml``,
+its own ``--out``, at 3577bcf) failed hold by 0.160 ns at fast from
+``tx_ready`` to ``u_egress.tx_data[22]`` while the flow read +0.04 ns. The
+constraints take the earliest change of a transaction-layer input from the
+partition's mean PCLK arrival, measured when they are read, and the flow's
+ECO and final stages read them before the parasitics (PCLK mean at fast
+0.55 ns without wires, 0.754 ns extracted). Every routed stage now reads its
+parasitics first, and global routing estimates the wires before reading
+the constraints. The same run failed ``gen1`` setup by 0.020 ns at
+``bus_in_data[29]``, on an input path that ``gen2`` meets with its smaller
+uncertainty; the ECO's setup margin is now 0.2 ns. Its crossing list named
+two flops that synthesis now merges into their Gray copies
+(``u_egress.read_pointer_q[4]``, ``u_release_fifo.write_pointer_q[2]``);
+they are out of ``signoff/psw_port.toml``. Every other check of that run
+passed, the gate-level bench runs, LVS, DRC, IR drop and power among them.
+
+==========  ==============================================  =========  ==========
+Run         Change                                          Setup      Hold fast
+==========  ==============================================  =========  ==========
+P17         first gated build                               0.000      +0.009 (sign-off -0.160)
+P18         parasitics before constraints                   0.000      -0.017
+P19         ECO setup margin 0.2 ns, hold margin 0.05 ns    0.000      -0.016
+P20         ECO delay cells by setup room                   0.000      -0.019
+==========  ==============================================  =========  ==========
+
+The ECO's own session saw ``u_egress.tx_data[11]`` at +0.26 ns of hold
+before its changes; the nets it changed and routed again took that to
+-0.02 ns. The ECO therefore runs a second time, on the first pass's
+extraction.

@@ -58,3 +58,8 @@ puts "antenna cells: $count diodes at the partitions' boundary"
 detailed_placement
 check_placement -verbose
 global_connect
+
+# The stage estimated wires before these cells, for the constraints' port
+# budgets; the estimate follows the new placement, or the next repair stops
+# on an inconsistent parasitics state (EST-0104)
+estimate_parasitics -placement

@@ -14,6 +14,12 @@ set level   $::env(LEVEL)
 read_db $out_dir/5_2_route.odb
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/settings.tcl
+# Parasitics come first, since the constraints count the port budgets from
+# the registers' mean clock arrival as the session sees it when they are
+# read (PCLK at fast 0.55 ns with no wires against 0.754 ns extracted, which
+# left tx_ready to u_egress.tx_data at -0.16 ns hold in sign-off while the
+# flow read +0.04 ns)
+read_parasitics $out_dir/5_2_route.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -21,8 +27,6 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
-
-read_parasitics $out_dir/5_2_route.spef
 
 set figures [open $out_dir/reports/5_3_eco.figures w]
 foreach corner {slow fast} {

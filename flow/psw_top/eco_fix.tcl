@@ -42,10 +42,10 @@ read_db $out_dir/$size_in.odb
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/settings.tcl
 
+read_parasitics $out_dir/$size_in.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_parasitics $out_dir/$size_in.spef
 
 # Bounds of the later clock, in seconds. In a scratch session on T35's
 # extraction a buf_2 (or a buf_1) before u_sched.busy_q[2]'s clock pin, with

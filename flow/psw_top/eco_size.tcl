@@ -29,10 +29,10 @@ read_db $out_dir/$size_in.odb
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/settings.tcl
 
+read_parasitics $out_dir/$size_in.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_parasitics $out_dir/$size_in.spef
 
 set figures [open $out_dir/reports/$label.figures w]
 foreach corner {slow fast} {
