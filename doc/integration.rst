@@ -13,7 +13,10 @@ north edge at the centre. The ports and registers are specified in
 the behaviour in *Kinross-PSW switching core specification* (called the
 specification).
 
-Both levels are signed off from a clean checkout, as release 1.0 (README).
+These notes describe release 1.0 (commit 8473168), whose two levels are
+signed off from a clean checkout (README). The later commits clock most of
+the partition's registers through clock gates; section 13 gives what that
+changes for the chip, as far as runs have measured it.
 In a clean clone, ``make signoff`` built the partition's layout P15 and the
 top's layout T38 from an empty build folder, carried across commits (README,
 release section), wrote the hand-off views from them and, at commit
@@ -780,3 +783,37 @@ Both layouts contain the broadcast VC change of design review F2 (commit
 65cd557). The credit bound of design review F5 is a rule on the link partner
 (port description, section 3.2). It never advertises more than 127 unused
 header or 2047 unused data credits of a class.
+
+------------------------------
+13 Register-gated partition
+------------------------------
+
+From commit 25049c0 on, 3,987 flops of each partition in 47 register groups
+take their clock through instances of the kit's ``sg13g2_slgcp_1``, 194
+after the flow gives each cluster of a group its own copy. The top's own
+clock gates are unchanged. The partition of commit 6ceccb7 (layout P21,
+sign-off run S34) differs from release 1.0's as listed below.
+
+==========================  ==============================================  ======================================
+Item                        Register-gated partition                        Release 1.0
+==========================  ==============================================  ======================================
+Outline                     1,800.00 x 914.76 um, core 1,779.84 x 892.08    1,865.76 x 948.78 um, core 1,845.60 x
+                            um, margins as in section 1.1                   926.10 um
+Pins                        same edges, layers and order, at the positions  ``constraints/psw_port.pins`` of
+                            of ``constraints/psw_port.pins``                release 1.0
+Scan                        ``scan_en`` = 1 opens every register gate, so   the top's gates only
+                            every flop shifts; 2 chains of 3,742 and 2,158
+                            flops
+Workload power, typical     40.5 mW per partition (S34)                     71.5 mW (S29)
+Hold, setup                 hold +0.049 ns at fast, setup 0 ns (S34)        +0.036 ns, 0 ns (S29)
+==========================  ==============================================  ======================================
+
+Inside the partition the flow balances each clock's branches within 0.30 ns
+of its latest, and at the slow corner its core registers sat at 1.76 to
+2.01 ns and its PCLK registers at 1.95 to 2.28 ns behind the partition's
+pins with placement estimates (record r19). No top has been built to sign-off on this partition yet, so
+the insertion and skew from the top's pins (section 3.2), the top's outline
+(section 1.1) and the block's power are not measured for it. The top's
+power is estimated at 226 mW, release 1.0's 350.0 mW less four times the
+partition's saving of 30.9 mW.
+

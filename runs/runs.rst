@@ -77,7 +77,15 @@ T37   psw_top    751814e     final     -0.028     -0.041      +0.061    --      
 T38   psw_top    6263101     final     +0.019     0.000       +0.060    --        0      --            T37's sizing rounds with the two-pass last ECO: 3 buf_8 beside slow nand2_2, 4 later clocks, whole global route; S28, S30 (r18)
 P16   psw_port   8473168     GDS       0.000      0.000       +0.041    0         0      --            confirmation ``make signoff THREADS=13`` from an empty build at the v1.0 tree; placement differs from P15; no sign-off run yet
 T39   psw_top    8473168     eco       -0.287     -2.291      +0.050    0         4      --            same confirmation run on P16: placement -0.133, tree -0.466, global route -0.139 (TNS -0.323); first route 4 violations after 15 iterations; ECO sized +0.114 estimated; stopped in the reroute when the session ended
+P17   psw_port   3577bcf     GDS       0.000      0.000       +0.009    0         0      --            register gates (47 in RTL, 194 after clustering), branch balance, scan mux chain off at the tree; core 1779.84 x 892.08; S33 failed hold -0.160 (r19)
+P18   psw_port   3577bcf+    GDS       0.000      0.000       -0.017    0         0      --            parasitics read before the constraints in the ECO and final stages (r19)
+P19   psw_port   3577bcf+    GDS       0.000      0.000       -0.016    0         0      --            ECO setup margin 0.2 ns, hold margin 0.05 ns (r19)
+P20   psw_port   3577bcf+    GDS       0.000      0.000       -0.019    0         0      --            ECO delay cells by setup room; u_egress.tx_data left at -0.02 ns after routing (r19)
+P21   psw_port   6ceccb7     GDS       0.000      0.000       +0.049    0         0      671,290       ECO run twice, the second on the first's extraction; S34, S35 (r19)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
+
+P18 to P20 ran on working trees between 3577bcf and 6ceccb7, with the flow
+changes that 6ceccb7 commits; the area of P21 is the cell area of S34.
 
 P01 and P02 used the first partition constraints, which gave the scheduler
 interface 0.6 ns and the other north ports 1.5 ns with no room for the edge
@@ -215,6 +223,13 @@ S31    psw_port   819d533     ``--release`` on P15 after the clean ``make signof
                               (record r18)
 S32    psw_top    819d533     ``--release`` on T38 with P15: SIGNOFF PASS, 31 passed; setup +0.019 ns, hold
                               +0.060 ns; the kit's extra DRC rules not run (record r18)
+S33    psw_port   3577bcf     SIGNOFF FAIL on P17 (own ``--out``): hold -0.160 ns at fast (``tx_ready`` to
+                              ``u_egress.tx_data[22]``), gen1 setup -0.020 ns, two stale crossing names,
+                              mutants 83.3%; power 40.5 mW; every other check passed (record r19)
+S34    psw_port   6ceccb7     on P21 (own ``--out``): 28 passed, mutants open (83.3% / 90%, on the pending
+                              list), ``record`` failed against release 1.0's figures; setup 0 ns, hold
+                              +0.049 ns (fast), shift +1.688 ns, IR 0.121%, power 40.549 mW (clock 17.19,
+                              registers 17.54, logic 4.10, SRAMs 1.72), die 1,646,568 um2 (record r19)
 =====  =========  ==========  ==============================================================================
 
 S07 was a partial run (``--only``) of the top's routed database of T10,

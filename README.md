@@ -12,21 +12,13 @@ port, and the glitch-free core clock mux. One layout is timed in three modes:
 
 ![Final top, run T38: four partitions along the south edge, the spine above them](runs/t38_psw_top_final.png)
 
-**Both levels are signed off from a clean checkout.** In a clean clone, `make
-signoff` built the partition P15 and the top T38 from an empty build folder
-(carried across commits, see the release section), wrote the hand-off views
-and, at commit c4386f1 (`make signoff THREADS=13`), ended SIGNOFF PASS on
-both levels:
-`psw_port` in S29 (29 checks) and `psw_top` in S30 (30 checks), followed by
-every one of the project's own checks, which passed (record r18). In S30 the
-top meets setup in `gen2` at slow by +0.019 ns, `gen1` by +2.271 ns and
-`shift` by +0.553 ns, hold by +0.060 ns at fast, with no pin over a slew,
-capacitance or fanout limit, DRC 0, LVS, IR drop 0.175%. The partition meets
-setup in every mode (worst 0 ns, at the scan input's lockup latch), hold
-+0.036 ns at fast, IR drop 0.102%. The written hand-off constraints
-reproduce sign-off's worst slacks within 0.011% of the period in plain `sta`
-sessions (`make handoff-sdc-check`). Release 1.0 is described in its own
-section below.
+**Release 1.0 (commit 8473168) is signed off at both levels. The commits
+after it clock the partition's registers through clock gates, and that
+design is not yet signed off at the top.** Release 1.0's partition P15 and
+top T38 ended SIGNOFF PASS in S29 and S30 (`make signoff THREADS=13` at
+c4386f1 in a clean clone), and every one of the project's own checks
+passed (record r18). The tables below give release 1.0's figures; the
+register-gate work, which is to become release 1.1, has its own section.
 
 T38 comes from the committed flow: the scheduler change at the cause of the
 worst paths (design review T1), buffers beside slow single-strength gates,
@@ -37,9 +29,10 @@ pass only if its own extraction is no worse than its input.
 
 RTL freeze is declared at commit 60828ff (the RTL is that of 3df87ea). From
 then on CI also runs coverage, and an RTL change needs a reason from a report,
-a review or a failing test.
+a review or a failing test. The partition's clock gates are such a change,
+made for the workload power of S29 and S30 (record r19).
 
-## Targets and results
+## Targets and results of release 1.0
 
 Each figure names its run (`runs/runs.rst`) and the commit that made it.
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates and the
@@ -86,18 +79,80 @@ says otherwise.
 | Coverage, lines / branches | 90% / 90% | partition 98.99% / 98.56%, top 99.11% / 98.23% | S29, S30 | met |
 | Murphi models | no error, under 5 min each | both pass (121 s each; the pipeline model with the `cfg_vc` check, 1,432,814 states) | `make model` at 414442a | met |
 
+## Register gates (release 1.1 work)
+
+Release 1.0 clocked all 5,968 flops of each partition in every cycle, since
+record r06 had replaced its inferred clock gates by enable multiplexers.
+Under the workload bench, 3,987 of them in 47 groups load in at most a
+quarter of their cycles (`scripts/power/register_activity.py`, record
+r19). Each such group now takes its clock through `psw_register_gate`,
+an instance of the kit's `sg13g2_slgcp_1` whose test enable is
+`scan_en`, so every flop shifts. The flow clusters each gate's registers
+after global placement and gives each cluster its own copy of the gate
+(194 gates), balances every branch of each partition clock within 0.30 ns,
+and takes the tree builder's delay chain off the PCLK scan mux's core input
+before any repair. The top keeps the clock gates that synthesis infers for
+its own enables, as in release 1.0.
+
+Figures of the partition before and after are listed below (release 1.0:
+S29 on P15; now: S34 on P21, commit 6ceccb7).
+
+| Figure, `psw_port` | Release 1.0 | Register gates |
+|---|---|---|
+| Workload power (typical, `gen2`) | 71.5 mW | 40.5 mW |
+| of which clock network / registers / logic / SRAMs | 32.0 / 32.5 / 5.3 / 1.7 mW | 17.2 / 17.5 / 4.1 / 1.7 mW |
+| Cells in the synthesized netlist | 27,615 | 19,667 |
+| Placed cells (with fill and taps) | 41,079 | 31,731 |
+| Cell area | 735,950 um2 | 671,290 um2 |
+| Starting utilization | 55.8% | 55.9% |
+| Core | 1,845.60 by 926.10 um | 1,779.84 by 892.08 um |
+| Die area | 1,770,196 um2 | 1,646,568 um2 (1,800.00 by 914.76 um) |
+| Setup, every mode and corner | 0 ns | 0 ns (`gen2`, `gen1`), +1.688 ns `shift` |
+| Hold, fast | +0.036 ns | +0.049 ns |
+| IR drop | 0.102% | 0.121% |
+| Sign-off | SIGNOFF PASS | 28 passed, mutants open (below), `record` failed until the figures are recorded |
+
+The partition's mutant score on the new draw is 83.3% against the 85% bar
+(25 of 30); two of its five survivors are new with the changed RTL
+(`u_pclk_mux`'s select stuck at 0, which shows only in scan mode, and
+`u_credit.core_limit_data_q[0]` stuck at 0). The testbench is locked in this
+change, so the item stands in `signoff/pending`. Control mutants score 90%.
+
+At the top, which counts each partition at its own run's power, the
+partitions' saving is 4 x 30.9 = 124 mW, so the top is estimated at
+350.0 - 124 = 226 mW against the target of 262 mW. No top run with the gated
+partition has reached sign-off yet: top run T40 on P21 was in detailed
+routing at the end of this work, after a global route of -0.312 ns (TNS
+-0.654 ns) with no overflow. The top's die area follows the partition
+outline and is not measured yet.
+
 ## Open items
 
-None of these is a failing check; each is a margin or a target of the
-closure work that a run measured short of its aim.
+For release 1.0, none of these is a failing check; each is a margin or a
+target of the closure work that a run measured short of its aim. The
+register-gate work adds the first three.
 
+- The top has not been built to sign-off on the gated partition (T40 was in
+  detailed routing at the end of this work), so the top's power, die area,
+  clock insertion and skew, flat timing and the project's netlist checks of
+  both levels are not measured for it. Release 1.1 needs one uninterrupted
+  `make signoff` from an empty build, then `signoff run --release` at both
+  levels.
+- The partition's mutant score on the changed RTL is 83.3% against 85%
+  (`signoff/pending`); the testbench is locked in this change.
+- The partition's `record` check fails until `runs/signoff.csv` holds the
+  gated partition's figures; the recording run (`signoff run
+  signoff/psw_port.toml --record`) was under way at the end of this work.
 - The top's setup margin is 19 ps in `gen2` at slow (S30), and the
   partition's hold margin 36 ps at fast (S29). Both come from the last ECO
   stages, which stop once the worst slack is met.
-- The top's reroute after its ECO ends its global route with 54 edges of
-  overflow, at most 3 tracks over, all horizontal (T38, log `5_3_reroute`),
-  and leaves them to the detailed router, which reaches no violation. The
-  first global route has none.
+- The top's reroute after its ECO ended its global route with 54 edges of
+  overflow, at most 3 tracks over (T38, log `5_3_reroute`), and left them to
+  the detailed router, which reached no violation. The first global route
+  had none. The cause was in the flow: the reroute, and the last ECO's whole
+  global route, ran 10 congestion rounds where the first route runs 40; both
+  now take the first route's rounds. No top run has reached the reroute
+  since.
 - The core clock skew across both levels is 0.522 ns with sign-off's
   parasitics and 0.504 ns with the flow's (limit 0.6 ns), a little above the
   0.5 ns that the clock balance aims at.
@@ -105,8 +160,8 @@ closure work that a run measured short of its aim.
 - Partition and top rebuilds do not repeat exactly at different thread
   counts (P13, P14 and P15 share one netlist and differ in placement). The
   flow's thread count is now fixed at 13 in `mk/flow.mk`.
-- The main build of this project's machine still holds T36 (a9db571) and
-  P13; the release figures are those of the clean clone's P15 and T38.
+- Groups of 16 to 32 TLP fields in the ingress write and receive check units
+  (313 flops, at most 2.3% load share) are not gated (record r19).
 
 ## Release 1.0
 
@@ -142,7 +197,8 @@ of commit c4386f1; later commits up to 8473168 change only `runs/`,
   team how to connect, clock, reset, power and test the block. The views
   are built, not committed: `make signoff` (or `make handoff` after the
   flow) rebuilds them from the committed files.
-- **Open items.** Those listed above. `signoff/pending` is empty.
+- **Open items.** Those listed above; `signoff/pending` was empty at
+  release 1.0.
 
 ## Building and testing
 
