@@ -230,6 +230,9 @@ S34    psw_port   6ceccb7     on P21 (own ``--out``): 28 passed, mutants open (8
                               list), ``record`` failed against release 1.0's figures; setup 0 ns, hold
                               +0.049 ns (fast), shift +1.688 ns, IR 0.121%, power 40.549 mW (clock 17.19,
                               registers 17.54, logic 4.10, SRAMs 1.72), die 1,646,568 um2 (record r19)
+S35    psw_port   0d1b8bf     SIGNOFF OPEN on P21 by ``signoff run signoff/psw_port.toml --record``: 28
+                              passed, mutants open as listed in ``signoff/pending``; figures as S34;
+                              ``runs/signoff.csv`` holds its figures for ``psw_port`` (record r19)
 =====  =========  ==========  ==============================================================================
 
 S07 was a partial run (``--only``) of the top's routed database of T10,

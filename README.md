@@ -110,7 +110,7 @@ S29 on P15; now: S34 on P21, commit 6ceccb7).
 | Setup, every mode and corner | 0 ns | 0 ns (`gen2`, `gen1`), +1.688 ns `shift` |
 | Hold, fast | +0.036 ns | +0.049 ns |
 | IR drop | 0.102% | 0.121% |
-| Sign-off | SIGNOFF PASS | 28 passed, mutants open (below), `record` failed until the figures are recorded |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN in S35 (`--record`): 28 passed, mutants open (below) |
 
 The partition's mutant score on the new draw is 83.3% against the 85% bar
 (25 of 30); two of its five survivors are new with the changed RTL
@@ -130,7 +130,7 @@ outline and is not measured yet.
 
 For release 1.0, none of these is a failing check; each is a margin or a
 target of the closure work that a run measured short of its aim. The
-register-gate work adds the first three.
+register-gate work adds the first two.
 
 - The top has not been built to sign-off on the gated partition (T40 was in
   detailed routing at the end of this work), so the top's power, die area,
@@ -140,9 +140,6 @@ register-gate work adds the first three.
   levels.
 - The partition's mutant score on the changed RTL is 83.3% against 85%
   (`signoff/pending`); the testbench is locked in this change.
-- The partition's `record` check fails until `runs/signoff.csv` holds the
-  gated partition's figures; the recording run (`signoff run
-  signoff/psw_port.toml --record`) was under way at the end of this work.
 - The top's setup margin is 19 ps in `gen2` at slow (S30), and the
   partition's hold margin 36 ps at fast (S29). Both come from the last ECO
   stages, which stop once the worst slack is met.
