@@ -323,6 +323,10 @@ F29    c4386f1     CI (.ci/run on a clean clone)          the same twelve checks
 F30    8473168     CI (.ci/run on a clean clone)          the same twelve checks on the release 1.0 commit (records and
                                                           docs only since F29): 12 passed, nice 15 beside a clean make
                                                           signoff, HOME empty
+F31    7bc0b6a     CI (.ci/run on a clean clone)          the same twelve checks with the register gates, the new
+                                                          partition outline's pins and the flow at 13 threads: 12
+                                                          passed in about 14 minutes, nice 10 beside the top's
+                                                          detailed route, HOME empty
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and
