@@ -151,3 +151,45 @@ The ECO's own session saw ``u_egress.tx_data[11]`` at +0.26 ns of hold
 before its changes; the nets it changed and routed again took that to
 -0.02 ns. The ECO therefore runs a second time, on the first pass's
 extraction.
+
+Sign-off of P21
+===============
+
+P21 (commit 6ceccb7) read setup 0 ns and hold +0.049 ns at fast in the
+flow. Sign-off S34 (own ``--out``) and the recording run S35 (commit
+0d1b8bf) passed 28 checks, with mutants open as listed in
+``signoff/pending``:
+
+.. code-block:: text
+
+   PASS  slack        57 of 57 items passed
+   PASS  gatesim      12 of 12 items passed
+   PASS  crossings    9 of 9 items passed
+   OPEN  mutants      (all 83.333 %, at least 85; control 90 %)
+   SIGNOFF OPEN psw_port (not signed off): 28 passed; open: mutants
+
+The partition's figures before and after are listed below (S29 on P15,
+S34 on P21).
+
+==========================  ================  ================
+Figure                      S29 (P15)         S34 (P21)
+==========================  ================  ================
+Workload power              71.49 mW          40.55 mW
+Clock network               32.00 mW          17.19 mW
+Registers                   32.46 mW          17.54 mW
+Logic                       5.31 mW           4.10 mW
+SRAMs                       1.72 mW           1.72 mW
+Synthesized cells           27,615            19,667
+Cell area                   735,950 um2       671,290 um2
+Die area                    1,770,196 um2     1,646,568 um2
+Hold, fast                  +0.036 ns         +0.049 ns
+IR drop                     0.102%            0.121%
+==========================  ================  ================
+
+The power is 0.55 mW above the estimate of 40 mW. The project's scan flush
+and four-state runs on P21's final netlist, run directly for the partition
+(``tb/gate/scan_flush.py`` and ``tb/gate/four_state.py`` with ``--level
+psw_port``), passed: both chains shifted through the open gates (3,998
+cycles), and 19 control outputs were known after reset. The scan flush's
+planted cut link was caught. The top-level checks need a top built on P21
+and were not run.

@@ -110,6 +110,7 @@ S29 on P15; now: S34 on P21, commit 6ceccb7).
 | Setup, every mode and corner | 0 ns | 0 ns (`gen2`, `gen1`), +1.688 ns `shift` |
 | Hold, fast | +0.036 ns | +0.049 ns |
 | IR drop | 0.102% | 0.121% |
+| Scan flush and four-state reset, partition netlist | pass | pass (2 chains through the open gates; 19 outputs known), run directly with `--level psw_port` |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN in S35 (`--record`): 28 passed, mutants open (below) |
 
 The partition's mutant score on the new draw is 83.3% against the 85% bar
