@@ -193,3 +193,31 @@ psw_port``), passed: both chains shifted through the open gates (3,998
 cycles), and 19 control outputs were known after reset. The scan flush's
 planted cut link was caught. The top-level checks need a top built on P21
 and were not run.
+
+Top on P21
+==========
+
+Run T40 started the top from synthesis on P21's views at commit 6ceccb7,
+with the top's own scripts unchanged apart from the congestion rounds of its
+whole global routes and the order of parasitics and constraints. The top
+shrinks with the partition: die 7,360.32 by 1,379.70 um (10,155,033 um2,
+against 10,777,296 um2 in S30). ``make check-outline`` on its placement
+passed: channels 39.84 um, partition utilization 55.9%.
+
+==============  =========  ==========  ============  =======================================
+Stage           WNS (ns)   TNS (ns)    Hold fast     Note
+==============  =========  ==========  ============  =======================================
+Placement       -0.280     -6.455      -0.671        147 top clock gates after clustering
+Clock tree      -0.322     -6.496      +0.052        gating checks +0.056 ns
+Global route    -0.312     -0.654      +0.051        no overflow, 7.00 m of wire
+==============  =========  ==========  ============  =======================================
+
+The clock balance put the partitions' pins at 2.90 to 2.94 ns and their
+registers from 4.19 to 4.52 ns, and the top's branches within 4.19 to 4.33
+ns (placement estimates at slow), under the 5.1 ns insertion limit. The worst
+path at global route runs from ``u_route.lookup_source_q[1]`` to
+``u_route.route_rsp_kind[1]``; the worst gating check is the scheduler's
+own gate ``_34010_``, fed from ``u_sched.source_class_select_q[1]``, as in
+release 1.0. The first detailed route was still running (456 violations
+after 10 iterations) when this work ended, so the top's ECO, reroute,
+sizing rounds and sign-off are not run on P21.

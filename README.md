@@ -122,10 +122,14 @@ change, so the item stands in `signoff/pending`. Control mutants score 90%.
 At the top, which counts each partition at its own run's power, the
 partitions' saving is 4 x 30.9 = 124 mW, so the top is estimated at
 350.0 - 124 = 226 mW against the target of 262 mW. No top run with the gated
-partition has reached sign-off yet: top run T40 on P21 was in detailed
-routing at the end of this work, after a global route of -0.312 ns (TNS
--0.654 ns) with no overflow. The top's die area follows the partition
-outline and is not measured yet.
+partition has reached sign-off yet: top run T40 on P21 was in its first
+detailed route at the end of this work, after a global route of -0.312 ns
+(TNS -0.654 ns) with no overflow. Its die is 7,360.32 by 1,379.70 um
+(10,155,033 um2, against 10,777,296 um2 at release 1.0), and `make
+check-outline` on its placement passed (channels 39.84 um, partition
+utilization 55.9%).
+
+![Top T40 placed on the gated partition P21](runs/t40_psw_top_place.png)
 
 ## Open items
 
