@@ -218,6 +218,7 @@ ns (placement estimates at slow), under the 5.1 ns insertion limit. The worst
 path at global route runs from ``u_route.lookup_source_q[1]`` to
 ``u_route.route_rsp_kind[1]``; the worst gating check is the scheduler's
 own gate ``_34010_``, fed from ``u_sched.source_class_select_q[1]``, as in
-release 1.0. The first detailed route was still running (456 violations
-after 10 iterations) when this work ended, so the top's ECO, reroute,
-sizing rounds and sign-off are not run on P21.
+release 1.0. The first detailed route was still running when this work ended:
+233 violations after 11 iterations, and its 12th iteration had run on one
+thread for about 25 minutes, in one region (load average 1.0). The top's
+ECO, reroute, sizing rounds and sign-off are not run on P21.

@@ -82,7 +82,7 @@ P18   psw_port   3577bcf+    GDS       0.000      0.000       -0.017    0       
 P19   psw_port   3577bcf+    GDS       0.000      0.000       -0.016    0         0      --            ECO setup margin 0.2 ns, hold margin 0.05 ns (r19)
 P20   psw_port   3577bcf+    GDS       0.000      0.000       -0.019    0         0      --            ECO delay cells by setup room; u_egress.tx_data left at -0.02 ns after routing (r19)
 P21   psw_port   6ceccb7     GDS       0.000      0.000       +0.049    0         0      671,290       ECO run twice, the second on the first's extraction; S34, S35 (r19)
-T40   psw_top    6ceccb7     droute    -0.312     -0.654      +0.051    0         --     --            first top on the gated partition P21: placement -0.280, tree -0.322, global route as given; die 7,360.32 x 1,379.70; first detailed route still running at the end of the session (r19)
+T40   psw_top    6ceccb7     droute    -0.312     -0.654      +0.051    0         --     --            first top on the gated partition P21: placement -0.280, tree -0.322, global route as given; die 7,360.32 x 1,379.70; first detailed route at 233 violations after 11 iterations, still running at the end of the session (r19)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
 P18 to P20 ran on working trees between 3577bcf and 6ceccb7, with the flow
