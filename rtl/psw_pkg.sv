@@ -77,12 +77,28 @@ package psw_pkg;
     logic [7:0] result;
     sum    = {1'b0, line} + {5'd0, count};
     result = sum[7:0];
+
+    // A count can pass a small region more than once, so each region
+    // compares the sum with every wrap that a 4-bit count can reach
     for (int i = 0; i < CLASSES; i++) begin
-      if (q == 3'(i) && sum > {1'b0, region_final(i)}) begin
-        result = 8'(sum - 9'(region_lines(i)));
+      for (int wraps = 1; wraps <= 15; wraps++) begin
+        if (q == 3'(i) && (wraps - 1) * region_lines(i) < 15
+            && sum > 9'(region_base(i) + wraps * region_lines(i) - 1)) begin
+          result = 8'(sum - 9'(wraps * region_lines(i)));
+        end
       end
     end
     return result;
+  endfunction
+
+  // Binary value of a 4-bit Gray count
+  function automatic logic [3:0] gray_to_binary(logic [3:0] gray);
+    logic [3:0] value;
+    value[3] = gray[3];
+    for (int i = 2; i >= 0; i--) begin
+      value[i] = value[i + 1] ^ gray[i];
+    end
+    return value;
   endfunction
 
   // Credit type of a TLP from fmt[1] and type, as PCIe counts it

@@ -137,7 +137,7 @@ module psw_port
   logic [3:0]   tlp_data;
   logic [8:0]   tlp_release_data;
   logic         tlp_header_bad;
-  logic         malformed_toggle;
+  logic [3:0]   malformed_gray;
 
   // Buffer
   logic [3:0]   write_enable;
@@ -293,7 +293,7 @@ module psw_port
     .rx_fc_type       (rx_fc_type),
     .rx_fc_hdr        (rx_fc_hdr),
     .rx_fc_data       (rx_fc_data),
-    .malformed_toggle (malformed_toggle)
+    .malformed_gray   (malformed_gray)
   );
 
   port_buffer u_buffer (
@@ -386,7 +386,7 @@ module psw_port
     .bus_out_vc       (bus_out_vc),
     .release_push     (release_push),
     .release_entry    (release_entry),
-    .malformed_toggle (malformed_toggle),
+    .malformed_gray   (malformed_gray),
     .stat_malformed   (stat_malformed),
     .stat_drop        (stat_drop),
     .stat_ur          (stat_ur)

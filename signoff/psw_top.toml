@@ -78,8 +78,9 @@ reason = "lockup latch where an even chain passes from a partition's core segmen
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["clk_sel_ref", "u_clock_root.u_sync_ref.stage2_q_reg"]
-reason = "the clock select into each clock's two-flop synchroniser of the glitch-free mux, and the REFCLK side's enable into the core clock's two-flop copy of clk_ref_active"
+from   = ["clk_sel_ref", "u_clock_root.select_q_reg", "u_clock_root.u_sync_pll.stage2_q_reg",
+          "u_clock_root.u_sync_ref.stage2_q_reg"]
+reason = "the clock select into its REFCLK synchroniser, the select in force and each gate's enable into the other clock's two-flop synchronisers of the glitch-free mux, and the REFCLK side's enable into the core clock's two-flop copy of clk_ref_active"
 
 [[crossing]]
 scheme = "synchroniser"

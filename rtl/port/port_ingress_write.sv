@@ -42,7 +42,7 @@ module port_ingress_write
   output logic [1:0]        rx_fc_type,
   output logic [7:0]        rx_fc_hdr,
   output logic [11:0]       rx_fc_data,
-  output logic              malformed_toggle
+  output logic [3:0]        malformed_gray
 );
 
   typedef enum logic [1:0] {
@@ -123,6 +123,7 @@ module port_ingress_write
   logic [5:0]   malformed_events;
   logic         malformed_report;
   logic [6:0]   malformed_sum;
+  logic [3:0]   malformed_count;
   logic         pop;
   logic         any_pending;
   logic [2:0]   emit_class;
@@ -528,22 +529,24 @@ module port_ingress_write
   // Malformed count towards the core
   // --------------------------------------------------------------------------
 
-  // The toggle moves at most every second cycle, so the core sees every edge
-  // even on REFCLK. The owed count saturates at 63 under a flood of one-beat
-  // TLPs, in reporting cycles too, since two events can arrive with a report.
+  // Reports go as a Gray count that moves at most every second cycle, so
+  // the core reads every report even after its clock pauses for a switch.
+  // The owed count saturates at 63 under a flood of one-beat TLPs, in
+  // reporting cycles too, since two events can arrive with a report.
   assign malformed_report = malformed_owed_q != 6'd0 && !malformed_wait_q;
   assign malformed_sum    = {1'b0, malformed_owed_q} + {1'b0, malformed_events} - {6'd0, malformed_report};
+  assign malformed_count  = gray_to_binary(malformed_gray) + 4'd1;
 
   always_ff @(posedge clk or negedge crossing_rst_n) begin
     if (!crossing_rst_n) begin
       malformed_owed_q <= 6'd0;
       malformed_wait_q <= 1'b0;
-      malformed_toggle <= 1'b0;
+      malformed_gray   <= 4'd0;
     end else begin
       malformed_wait_q <= malformed_report;
       malformed_owed_q <= malformed_sum[6] ? 6'd63 : malformed_sum[5:0];
       if (malformed_report) begin
-        malformed_toggle <= !malformed_toggle;
+        malformed_gray <= malformed_count ^ (malformed_count >> 1);
       end
     end
   end

@@ -38,7 +38,7 @@ module port_read
   output logic        bus_out_vc,
   output logic        release_push,
   output release_t    release_entry,
-  input  logic        malformed_toggle,
+  input  logic [3:0]  malformed_gray,
   output logic        stat_malformed,
   output logic        stat_drop,
   output logic        stat_ur
@@ -71,8 +71,9 @@ module port_read
   logic        line_type0_q;
   logic        line_vc_q;
 
-  logic        malformed_sync;
-  logic        malformed_seen_q;
+  logic [3:0]  malformed_sync;
+  logic [3:0]  malformed_seen_q;
+  logic        malformed_new;
 
   logic        first;
   logic        next;
@@ -271,22 +272,29 @@ module port_read
     end
   end
 
-  psw_sync #(
-    .RESET_VALUE (1'b0)
-  ) u_malformed_sync (
-    .clk   (clk),
-    .rst_n (crossing_rst_n),
-    .d     (malformed_toggle),
-    .q     (malformed_sync)
-  );
+  // One count each cycle until the core has caught up with the PCLK side
+  for (genvar i = 0; i < 4; i++) begin : g_malformed_sync
+    psw_sync #(
+      .RESET_VALUE (1'b0)
+    ) u_sync (
+      .clk   (clk),
+      .rst_n (crossing_rst_n),
+      .d     (malformed_gray[i]),
+      .q     (malformed_sync[i])
+    );
+  end
+
+  assign malformed_new = gray_to_binary(malformed_sync) != malformed_seen_q;
 
   always_ff @(posedge clk or negedge crossing_rst_n) begin
     if (!crossing_rst_n) begin
-      malformed_seen_q <= 1'b0;
+      malformed_seen_q <= 4'd0;
       stat_malformed   <= 1'b0;
     end else begin
-      malformed_seen_q <= malformed_sync;
-      stat_malformed   <= malformed_sync != malformed_seen_q;
+      stat_malformed <= malformed_new;
+      if (malformed_new) begin
+        malformed_seen_q <= malformed_seen_q + 4'd1;
+      end
     end
   end
 

@@ -20,6 +20,10 @@ module psw_clock_root (
   logic ref_enable;
   logic pll_request;
   logic ref_request;
+  logic select_sync;
+  logic pll_enable_ref;
+  logic switch_settled;
+  logic select_q;
   logic pll_gated_clk;
   logic ref_gated_clk;
   logic muxed_clk;
@@ -31,9 +35,42 @@ module psw_clock_root (
   // Glitch-free mux
   // --------------------------------------------------------------------------
 
+  // Select and CORE_PLL enable on REFCLK
+  psw_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_sync_select (
+    .clk   (refclk),
+    .rst_n (core_rst_n),
+    .d     (clk_sel_ref),
+    .q     (select_sync)
+  );
+
+  psw_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_sync_pll_enable (
+    .clk   (refclk),
+    .rst_n (core_rst_n),
+    .d     (pll_enable),
+    .q     (pll_enable_ref)
+  );
+
+  // The select in force changes only once the last switch has completed.
+  // A request withdrawn inside the other clock's synchroniser would let
+  // both gates open, so a reversal waits for the switch in progress.
+  assign switch_settled = select_q ? (ref_enable && !pll_enable_ref)
+                                   : (pll_enable_ref && !ref_enable);
+
+  always_ff @(posedge refclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      select_q <= 1'b1;
+    end else if (switch_settled) begin
+      select_q <= select_sync;
+    end
+  end
+
   // Each side asks for the clock only once the other side has let go
-  assign pll_request = !clk_sel_ref && !ref_enable;
-  assign ref_request = clk_sel_ref && !pll_enable;
+  assign pll_request = !select_q && !ref_enable;
+  assign ref_request = select_q && !pll_enable;
 
   psw_sync #(
     .RESET_VALUE (1'b0)
