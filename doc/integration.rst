@@ -273,13 +273,15 @@ sequence is listed below (specification, section 11).
 ====  ==========================================  ===================================================
 Step  Chip                                        Core
 ====  ==========================================  ===================================================
-1     raises ``clk_sel_ref``, CORE_PLL toggling   CORE_PLL gate enable falls after two CORE_PLL edges
+1     raises ``clk_sel_ref``, CORE_PLL toggling   select in force follows at the third REFCLK edge,
+                                                  CORE_PLL gate enable falls after two CORE_PLL edges
 2     keeps CORE_PLL toggling                     REFCLK gate enable and ``clk_ref_active`` rise
                                                   after two REFCLK edges
 3     may stop or relock the PLL once             core runs on REFCLK
       ``clk_ref_active`` is high
-4     lowers ``clk_sel_ref`` once the PLL is      REFCLK gate enable and ``clk_ref_active`` fall
-      locked and its output stable                after two REFCLK edges
+4     lowers ``clk_sel_ref`` once the PLL is      select in force follows at the third REFCLK edge,
+      locked and its output stable                REFCLK gate enable and ``clk_ref_active`` fall
+                                                  after two REFCLK edges
 5     --                                          CORE_PLL gate enable rises two CORE_PLL edges
                                                   later, core runs on CORE_PLL
 ====  ==========================================  ===================================================
@@ -288,8 +290,9 @@ Each gate opens and closes only while its clock is low, so the core clock
 carries only whole pulses of either clock. Between the two it stays low for
 up to about 3 CORE_PLL and 3 REFCLK periods, about 52 ns by the
 specification's count, which no run has measured. If ``clk_sel_ref`` changes
-again before a switch has completed, the mux follows the last value, and the
-two clocks are never gated through at once.
+again before a switch has completed, the select in force keeps its value
+until that switch is done and then follows the last value, so the two clocks
+are never gated through at once.
 
 If CORE_PLL stops while its gate enable is high, that enable cannot fall, the
 core clock stops, and only ``core_rst_n`` recovers it. The core cannot see a

@@ -104,9 +104,13 @@ The core clock root ``psw_clock_root`` sits in the spine below the north-edge
 clock pins. A glitch-free mux selects CORE_PLL or REFCLK. Each input clock
 passes a latch-based clock gate (``psw_clock_gate``, cell ``sg13g2_lgcp_1``)
 and the two gated clocks are joined by an OR cell. The enable of each gate
-comes from a two-flop synchroniser on its own clock. A gate asks for its clock
-only while the select points to it and the other gate's enable is low, so the
-two gates are never open at once. The scan clock mux (``psw_clock_mux``,
+comes from a two-flop synchroniser on its own clock. ``clk_sel_ref`` passes a
+two-flop synchroniser on REFCLK into the select in force, which takes a new
+value only once the last switch has completed (the REFCLK enable high and the
+CORE_PLL enable, synchronised to REFCLK, low, or the reverse). A gate asks for
+its clock only while the select in force points to it and the other gate's
+enable is low. A request is therefore never withdrawn while it is inside a
+synchroniser, and the two gates are never open at once. The scan clock mux (``psw_clock_mux``,
 ``sg13g2_mux2_1``) follows, and ``scan_mode`` = 1 selects ``scan_clk``.
 
 ``clk_sel_ref`` = 1 selects REFCLK. ``clk_ref_active`` is the REFCLK gate
@@ -555,10 +559,12 @@ the next ``rx_sop``. A beat without ``rx_sop`` outside a TLP is discarded and
 not counted. A beat with both ``rx_sop`` and ``rx_eop`` is a malformed TLP of
 one DW.
 
-The PCLK side reports malformed TLPs to the core with a toggle that moves at
-most once every 2 PCLK cycles, so that the core sees every edge in every
-mode. Up to 63 malformed TLPs can wait to be reported, and further ones are
-not counted. Only a flood of one-beat TLPs reaches that backlog.
+The PCLK side reports malformed TLPs to the core as a 4-bit Gray count that
+steps at most once every 2 PCLK cycles. The core counts one TLP a cycle until
+its own count equals the synchronised one, so no report is lost while the
+core clock pauses for a switch (section 11). Up to 63 malformed TLPs can wait
+to be reported, and further ones are not counted. Only a flood of one-beat
+TLPs reaches that backlog.
 
 7.3 Routing
 ===========
@@ -1008,12 +1014,17 @@ after it ends. The results are listed in section 15.2.
 ------------------------------
 
 A Gen2 part moves its core to REFCLK while the PLL relocks. The chip raises
-``clk_sel_ref``, and the CORE_PLL gate enable falls after two CORE_PLL edges.
-The REFCLK gate enable then rises after two REFCLK edges, and
-``clk_ref_active`` rises with it. Only then may CORE_PLL stop. To return, the
-chip lowers ``clk_sel_ref`` once CORE_PLL is stable. The REFCLK gate enable
-and ``clk_ref_active`` fall after two REFCLK edges, and the CORE_PLL gate
-enable rises two CORE_PLL edges later.
+``clk_sel_ref``, and the select in force follows at the third REFCLK edge.
+The CORE_PLL gate enable then falls after two CORE_PLL edges, and the REFCLK
+gate enable rises after two REFCLK edges, with ``clk_ref_active``. Only then
+may CORE_PLL stop. To return, the chip lowers ``clk_sel_ref`` once CORE_PLL is
+stable. The select in force follows at the third REFCLK edge, the REFCLK gate
+enable and ``clk_ref_active`` fall two REFCLK edges later, and the CORE_PLL
+gate enable rises two CORE_PLL edges after that.
+
+If ``clk_sel_ref`` changes again before a switch has completed, the new value
+waits until the CORE_PLL enable, synchronised to REFCLK, agrees with the
+REFCLK enable, and the mux then follows the last value.
 
 Each latch-based gate opens and closes only while its clock is low, so the
 core clock carries only whole pulses of either clock. Between the two clocks
