@@ -224,13 +224,28 @@ Inside the partition the tree is built from ``core_clk`` and from the PCLK
 scan mux with repeaters every 200 um and leaf clusters of at most eight
 sinks, the kit's fanout limit. The SRAM clock pins are taken off before the
 tree is built and hung on the nearest leaf net of their own clock, so that
-they are clocked with the flops around them. The partition has no clock gate,
-so every register of a domain sits on one tree. The top keeps a clock gate
+they are clocked with the flops around them. The top keeps a clock gate
 for every enable of four flops or more, because its gated registers sit
 together in the spine. Each PCLK enters its partition's south edge and
 passes the scan clock mux there before its tree. In ``shift`` that mux
 selects the partition's ``core_clk``, which then carries SCAN_CLK, because
 the partition has no other scan clock pin.
+
+In the partition, 47 register groups (28 on the core clock and 19 on PCLK)
+take their clock through register gates (``psw_register_gate``, cell
+``sg13g2_slgcp_1``). The enable of each gate is the load condition of its
+group. Its test enable is ``scan_en``, which clocks every flop in ``shift``.
+After global placement the registers of each gate are split into the fewest
+clusters that keep every register within 200 um of its cluster's centre, with
+at most one cluster per 16 registers, and each cluster gets its own copy of
+the gate at that centre (``flow/register_gates.tcl``), so that no gated
+branch runs across the block. The tree builder takes each gate as a node of
+its clock's tree and pads the ungated branches to match. Every branch of each
+partition clock, gated or not, is then brought within 0.30 ns of that clock's
+latest branch by chains of ``sg13g2_buf_4``, put as high in the tree as the
+neighbouring branches allow and, on a gated branch, ahead of the gate
+(``flow/psw_port/clock_balance.tcl``). The SRAM clock pins take no gate and
+stay on leaf nets of the ungated tree, next to the flops around them.
 
 The budgets of the trees are given below. The limits hold in ``gen2`` and
 ``gen1``.
