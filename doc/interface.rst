@@ -315,7 +315,7 @@ windows of bridges 1 to 3 these offsets read 0.
 Offset        Name                Access  Reset         Fields
 ============  ==================  ======  ============  ==================================================
 0x200         SW_ID               RO      0x50535701    [31:0] identifier
-0x204         SW_STATUS           RO      0x00000000    [3:0] port N up, [4] ``clk_ref_active``
+0x204         SW_STATUS           RO      0x00000010    [3:0] port N up, [4] ``clk_ref_active``
                                                         synchronised to the core clock
 0x210 + 4N    TCVC_MAP N          RW      0x00000000    [7:0] bit TC = 1 maps TC to VC1 on link N
 0x220 + 4N    ERR_MALFORMED N     RW      0x00000000    [15:0] malformed TLPs dropped at port N
