@@ -620,12 +620,15 @@ any     Msg rrr = 010                   as a completion, with the target bus DW2
 any     Msg rrr = 100                   none (a local message is consumed)
 ======  ==============================  ====================================================
 
-The requester bus of a completion is DW2[31:24]. The windows and bus ranges
-are defined with the registers in ``doc/interface.rst``, section 5.1. Three
-rules settle the cases that the table leaves open:
+Port M is one of ports 1 to 3. Bridge 0's windows and bus range route
+nothing, except that a Type 1 request from port 0 to bridge 0's secondary bus
+goes to the registers of bridges 1 to 3 (``top_cfg``). The requester bus of a
+completion is DW2[31:24]. The windows and bus ranges are defined with the
+registers in ``doc/interface.rst``, section 5.1. Three rules settle the cases
+that the table leaves open:
 
-- An address in the source bridge's own window gives no route, even where a
-  peer bridge's window also holds it.
+- An address in the own window of a downstream source's bridge gives no
+  route, even where a peer bridge's window also holds it.
 - Where the windows or bus ranges of several bridges hold an address or bus,
   the lowest bridge number wins.
 - Source validation applies only to the default route to port 0. A request
