@@ -527,18 +527,18 @@ as on the PCIe wire (bit 31 is bit 7 of the first byte). The supported TLPs
 are listed below, by the header fields fmt[2:0] (DW0[31:29]) and
 type[4:0] (DW0[28:24]).
 
-==================  =============  ===========  ==========  ================================
-TLP                 fmt            type         Class       Routing
-==================  =============  ===========  ==========  ================================
-MRd 3DW / 4DW       000 / 001      00000        NP          address
-MWr 3DW / 4DW       010 / 011      00000        P           address
-IORd                000            00010        NP          address, length 1
-IOWr                010            00010        NP          address, length 1
-CfgRd0 / CfgWr0     000 / 010      00100        NP          ID, length 1, from port 0 only
-CfgRd1 / CfgWr1     000 / 010      00101        NP          ID, length 1, from port 0 only
-Msg / MsgD          001 / 011      10rrr        P           by rrr (section 7.3)
-Cpl / CplD          000 / 010      01010        Cpl         ID
-==================  =============  ===========  ==========  ================================
+==================  =============  ========================  ==========  ================================
+TLP                 fmt            type                      Class       Routing
+==================  =============  ========================  ==========  ================================
+MRd 3DW / 4DW       000 / 001      00000                     NP          address
+MWr 3DW / 4DW       010 / 011      00000                     P           address
+IORd                000            00010                     NP          address, length 1
+IOWr                010            00010                     NP          address, length 1
+CfgRd0 / CfgWr0     000 / 010      00100                     NP          ID, length 1, from port 0 only
+CfgRd1 / CfgWr1     000 / 010      00101                     NP          ID, length 1, from port 0 only
+Msg / MsgD          001 / 011      10rrr, rrr = 000 to 101   P           by rrr (section 7.3)
+Cpl / CplD          000 / 010      01010                     Cpl         ID
+==================  =============  ========================  ==========  ================================
 
 The digest (TD, DW0[15]) is carried through unchanged and not checked. The
 attribute bits are carried through and not used for ordering.
@@ -560,10 +560,12 @@ its port in any of these cases:
 - a broadcast message (rrr = 011) received on a downstream port
 
 Its lines are freed and its credits released as in section 6.2. The credits
-are those that DW0 implies: the class from fmt and type as in PCIe (MWr and
-messages posted, Cpl and CplD completions, every other request non-posted),
-the VC from the port's TC/VC map, and ceil(length / 4) data credits when fmt
-has data. A beat with
+are those that DW0 implies. The class comes from the type field as in PCIe:
+type 00000 with data (MWr) and every type 10rrr are posted, types 01010 and
+01011 are completions whatever fmt, and every other type is non-posted. The
+VC comes from the port's TC/VC map. The TLP releases ceil(length / 4) data
+credits when fmt has data, where a length field of 0 counts as 1024 DW (256
+data credits), and none otherwise. A beat with
 ``rx_sop`` inside a TLP ends the open TLP as malformed and starts a new TLP.
 After a TLP that reached 37 DW without ``rx_eop``, beats are discarded up to
 the next ``rx_sop``. A beat without ``rx_sop`` outside a TLP is discarded and
