@@ -184,7 +184,9 @@ updates it after every TLP of that class.
 The register port is a four-phase handshake with no clock. ``reg_req`` passes
 a two-flop synchroniser on the core clock. Edge c0 below is the first core
 clock edge at which the synchroniser output is 1, two or three edges after
-``reg_req`` rises. The sequence of one access is given below.
+``reg_req`` rises. The register port leaves reset at the fourth core clock
+edge after ``core_rst_n`` rises, so c0 is never earlier than the sixth. The
+sequence of one access is given below.
 
 ======================  ================================================================================
 When                    What happens
@@ -399,7 +401,9 @@ Case    Requests                                           Outcome
                                                            request and acknowledged, so a write may be
                                                            performed twice.
 5       first core cycle after ``core_rst_n`` ends         A ``reg_req`` that is 1 is seen by the
-                                                           synchroniser (reset to 0) as a new request.
+                                                           synchroniser (reset to 0) as a new request. Its
+                                                           c0 is the sixth core clock edge after
+                                                           ``core_rst_n`` rises (section 4.1).
 6       ``TCVC_MAP`` written with traffic on the port      Applies to route lookups after the write, and
                                                            at ingress after the settling time of section
                                                            5.4. Within that time either map may be used.
