@@ -991,7 +991,8 @@ Event                              What is seen at every port
 ``core_rst_n`` falls               Every core register is reset. Every queued TLP is discarded, and
                                    TLPs in the bus pipeline are lost. The register port stops and
                                    ``reg_ack`` falls.
-PCLK side sees the core reset      ``rx_ready`` falls. No further egress line is read. A TLP open on
+PCLK side sees the core reset      ``rx_ready`` falls at the first rising edge of PCLK after
+                                   ``core_rst_n`` falls. No further egress line is read. A TLP open on
                                    tx is ended by one beat with ``tx_valid``, ``tx_eop`` and
                                    ``tx_abort`` at 1 (``tx_data`` is not defined) as soon as
                                    ``tx_ready`` allows, and this beat may replace a beat that was
