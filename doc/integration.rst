@@ -381,8 +381,10 @@ Step  Action
 
 No order between ``core_rst_n`` and the port resets is required. Port N comes
 up only after both are released and both handshakes have completed
-(specification, section 10.4). The port controller holds ``pN_rst_n`` low
-while its link is down.
+(specification, section 10.4). With ``tx_ready`` high, a port whose
+``pN_rst_n`` is already high is up within 128 core cycles after
+``core_rst_n`` rises. The port controller holds ``pN_rst_n`` low while its
+link is down.
 
 6.3 Each reset alone
 ====================

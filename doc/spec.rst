@@ -1009,10 +1009,12 @@ Handshake complete                 ``rx_ready`` may rise. The snapshot is loaded
                                    the scheduler receives the initial credits (section 6.3).
 =================================  ==================================================================
 
-A port whose ``tx_ready`` stays low keeps its abort pending and stays not up,
-while the other ports come up (C4 in ``doc/design_review.rst``). A TLP that ends with ``tx_abort`` is not
-counted as consumed, so the link partner's credits stay consistent with the
-core's counts after the reset.
+With ``tx_ready`` high, each port is up within 128 core cycles after
+``core_rst_n`` rises. A port whose ``tx_ready`` stays low keeps its abort
+pending and stays not up, while the other ports come up (C4 in
+``doc/design_review.rst``). A TLP that ends with ``tx_abort`` is not counted
+as consumed, so the link partner's credits stay consistent with the core's
+counts after the reset.
 
 10.4 Both resets and scan
 =========================
