@@ -364,6 +364,11 @@ register in the same order.
 The completion carries status SC and the completer ID of the addressed
 bridge, which is bridge N's primary bus number, device N (0 for bridge 0) and
 function 0. A CfgRd is answered with a CplD of one DW and a CfgWr with a Cpl.
+The completer ID is taken after the access, as the completion is sent, so a
+CfgWr to ``BUS_NUMBERS`` is answered with its new primary bus number. A
+register-port write to the same bridge's ``BUS_NUMBERS`` that is performed in
+the cycle after the in-band access (as in case 1 of section 7.1) also sets
+the completer ID of that completion.
 
 ------------------------------
 7 Collisions and order
