@@ -1100,7 +1100,10 @@ Gen2 part on REFCLK          100 MHz     400 MB/s       500 MB/s
 A 128-byte posted write with a 3 DW header (35 DW in 9 lines) takes 9 slots,
 261.8 ns in ``gen2``, against 280 ns for its 35 DW on the tx stream at one DW
 per PCLK cycle. The tx stream, not the bus, therefore sets the sustained
-rate. The sustained workload must reach 490 MB/s at every port.
+rate. The sustained workload must reach 490 MB/s at every port. In ``gen1``
+the same workload must reach 245 MB/s at every port (line rate 250 MB/s). A
+Gen2 part on REFCLK has no rate target, because its slot rate of 400 MB/s is
+below the line.
 
 13.2 Latency
 ============

@@ -65,7 +65,8 @@ says otherwise.
 | Credit gating, one core cycle (R10) | slack >= 0 | +0.213 ns flat at `u_sched.grant_dest[2]` in `gen2` at slow (S29 and S30 parasitics) | `make flat-timing` in the clean clone | met |
 | Hand-off SDC in a plain `sta` session | worst slacks equal sign-off's within 2% of the period | within 0.011% in every mode, corner and check of both levels | `make handoff-sdc-check` in the clean clone on S29 and S30 | met |
 | Sustained egress rate, least of four ports | >= 490 MB/s | 499.3 MB/s | S10 and F16 | met |
-| Gen1 and mixed peer-to-peer rates (no limit) | -- | 248 and 362.7 MB/s | F12, 4a35047 | recorded |
+| Gen1 egress rate, least of four ports | >= 245 MB/s | 248 MB/s (the bench reports it without a check) | F12, 4a35047 | met |
+| Mixed peer-to-peer rate (no limit) | -- | 362.7 MB/s | F12, 4a35047 | recorded |
 | Grant to egress FIFO write | <= 9 core cycles | 7 cycles on each of 14,137 lines, all twelve bench runs | `make grant-latency` in the clean `make signoff` at c4386f1 | met |
 | Starting utilization, partition | 56% | 55.8% | `check-floorplan` and `check-outline` in the clean `make signoff` | met |
 | Channels between partitions | <= 40 um | 39.84 um each, partitions 18.90 um above the core edge over the port-buffer rows | placement of T38 (`check-outline`; its planted fault caught in earlier runs) | met |
