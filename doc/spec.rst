@@ -799,6 +799,10 @@ grant. A reservation ended by a grant is cleared one cycle after the grant,
 so the next source's evaluation may still be refused by it. A new
 reservation is made from the state before the grant of the same evaluation.
 
+A head refused at a destination is granted there before the other sources
+start more than 10 TLPs there, once the credits and room that it needs there
+are covered.
+
 8.3 Ordering
 ============
 
