@@ -184,7 +184,9 @@ updates it after every TLP of that class.
 The register port is a four-phase handshake with no clock. ``reg_req`` passes
 a two-flop synchroniser on the core clock. Edge c0 below is the first core
 clock edge at which the synchroniser output is 1, two or three edges after
-``reg_req`` rises. The sequence of one access is given below.
+``reg_req`` rises. The register port leaves reset at the fourth core clock
+edge after ``core_rst_n`` rises, so c0 is never earlier than the sixth. The
+sequence of one access is given below.
 
 ======================  ================================================================================
 When                    What happens
@@ -315,7 +317,7 @@ windows of bridges 1 to 3 these offsets read 0.
 Offset        Name                Access  Reset         Fields
 ============  ==================  ======  ============  ==================================================
 0x200         SW_ID               RO      0x50535701    [31:0] identifier
-0x204         SW_STATUS           RO      0x00000000    [3:0] port N up, [4] ``clk_ref_active``
+0x204         SW_STATUS           RO      0x00000010    [3:0] port N up, [4] ``clk_ref_active``
                                                         synchronised to the core clock
 0x210 + 4N    TCVC_MAP N          RW      0x00000000    [7:0] bit TC = 1 maps TC to VC1 on link N
 0x220 + 4N    ERR_MALFORMED N     RW      0x00000000    [15:0] malformed TLPs dropped at port N
@@ -362,6 +364,11 @@ register in the same order.
 The completion carries status SC and the completer ID of the addressed
 bridge, which is bridge N's primary bus number, device N (0 for bridge 0) and
 function 0. A CfgRd is answered with a CplD of one DW and a CfgWr with a Cpl.
+The completer ID is taken after the access, as the completion is sent, so a
+CfgWr to ``BUS_NUMBERS`` is answered with its new primary bus number. A
+register-port write to the same bridge's ``BUS_NUMBERS`` that is performed in
+the cycle after the in-band access (as in case 1 of section 7.1) also sets
+the completer ID of that completion.
 
 ------------------------------
 7 Collisions and order
@@ -399,7 +406,9 @@ Case    Requests                                           Outcome
                                                            request and acknowledged, so a write may be
                                                            performed twice.
 5       first core cycle after ``core_rst_n`` ends         A ``reg_req`` that is 1 is seen by the
-                                                           synchroniser (reset to 0) as a new request.
+                                                           synchroniser (reset to 0) as a new request. Its
+                                                           c0 is the sixth core clock edge after
+                                                           ``core_rst_n`` rises (section 4.1).
 6       ``TCVC_MAP`` written with traffic on the port      Applies to route lookups after the write, and
                                                            at ingress after the settling time of section
                                                            5.4. Within that time either map may be used.

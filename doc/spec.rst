@@ -228,13 +228,28 @@ Inside the partition the tree is built from ``core_clk`` and from the PCLK
 scan mux with repeaters every 200 um and leaf clusters of at most eight
 sinks, the kit's fanout limit. The SRAM clock pins are taken off before the
 tree is built and hung on the nearest leaf net of their own clock, so that
-they are clocked with the flops around them. The partition has no clock gate,
-so every register of a domain sits on one tree. The top keeps a clock gate
+they are clocked with the flops around them. The top keeps a clock gate
 for every enable of four flops or more, because its gated registers sit
 together in the spine. Each PCLK enters its partition's south edge and
 passes the scan clock mux there before its tree. In ``shift`` that mux
 selects the partition's ``core_clk``, which then carries SCAN_CLK, because
 the partition has no other scan clock pin.
+
+In the partition, 47 register groups (28 on the core clock and 19 on PCLK)
+take their clock through register gates (``psw_register_gate``, cell
+``sg13g2_slgcp_1``). The enable of each gate is the load condition of its
+group. Its test enable is ``scan_en``, which clocks every flop in ``shift``.
+After global placement the registers of each gate are split into the fewest
+clusters that keep every register within 200 um of its cluster's centre, with
+at most one cluster per 16 registers, and each cluster gets its own copy of
+the gate at that centre (``flow/register_gates.tcl``), so that no gated
+branch runs across the block. The tree builder takes each gate as a node of
+its clock's tree and pads the ungated branches to match. Every branch of each
+partition clock, gated or not, is then brought within 0.30 ns of that clock's
+latest branch by chains of ``sg13g2_buf_4``, put as high in the tree as the
+neighbouring branches allow and, on a gated branch, ahead of the gate
+(``flow/psw_port/clock_balance.tcl``). The SRAM clock pins take no gate and
+stay on leaf nets of the ungated tree, next to the flops around them.
 
 The budgets of the trees are given below. The limits hold in ``gen2`` and
 ``gen1``.
@@ -516,18 +531,18 @@ as on the PCIe wire (bit 31 is bit 7 of the first byte). The supported TLPs
 are listed below, by the header fields fmt[2:0] (DW0[31:29]) and
 type[4:0] (DW0[28:24]).
 
-==================  =============  ===========  ==========  ================================
-TLP                 fmt            type         Class       Routing
-==================  =============  ===========  ==========  ================================
-MRd 3DW / 4DW       000 / 001      00000        NP          address
-MWr 3DW / 4DW       010 / 011      00000        P           address
-IORd                000            00010        NP          address, length 1
-IOWr                010            00010        NP          address, length 1
-CfgRd0 / CfgWr0     000 / 010      00100        NP          ID, length 1, from port 0 only
-CfgRd1 / CfgWr1     000 / 010      00101        NP          ID, length 1, from port 0 only
-Msg / MsgD          001 / 011      10rrr        P           by rrr (section 7.3)
-Cpl / CplD          000 / 010      01010        Cpl         ID
-==================  =============  ===========  ==========  ================================
+==================  =============  ========================  ==========  ================================
+TLP                 fmt            type                      Class       Routing
+==================  =============  ========================  ==========  ================================
+MRd 3DW / 4DW       000 / 001      00000                     NP          address
+MWr 3DW / 4DW       010 / 011      00000                     P           address
+IORd                000            00010                     NP          address, length 1
+IOWr                010            00010                     NP          address, length 1
+CfgRd0 / CfgWr0     000 / 010      00100                     NP          ID, length 1, from port 0 only
+CfgRd1 / CfgWr1     000 / 010      00101                     NP          ID, length 1, from port 0 only
+Msg / MsgD          001 / 011      10rrr, rrr = 000 to 101   P           by rrr (section 7.3)
+Cpl / CplD          000 / 010      01010                     Cpl         ID
+==================  =============  ========================  ==========  ================================
 
 The digest (TD, DW0[15]) is carried through unchanged and not checked. The
 attribute bits are carried through and not used for ordering.
@@ -549,10 +564,12 @@ its port in any of these cases:
 - a broadcast message (rrr = 011) received on a downstream port
 
 Its lines are freed and its credits released as in section 6.2. The credits
-are those that DW0 implies: the class from fmt and type as in PCIe (MWr and
-messages posted, Cpl and CplD completions, every other request non-posted),
-the VC from the port's TC/VC map, and ceil(length / 4) data credits when fmt
-has data. A beat with
+are those that DW0 implies. The class comes from the type field as in PCIe:
+type 00000 with data (MWr) and every type 10rrr are posted, types 01010 and
+01011 are completions whatever fmt, and every other type is non-posted. The
+VC comes from the port's TC/VC map. The TLP releases ceil(length / 4) data
+credits when fmt has data, where a length field of 0 counts as 1024 DW (256
+data credits), and none otherwise. A beat with
 ``rx_sop`` inside a TLP ends the open TLP as malformed and starts a new TLP.
 After a TLP that reached 37 DW without ``rx_eop``, beats are discarded up to
 the next ``rx_sop``. A beat without ``rx_sop`` outside a TLP is discarded and
@@ -611,12 +628,15 @@ any     Msg rrr = 010                   as a completion, with the target bus DW2
 any     Msg rrr = 100                   none (a local message is consumed)
 ======  ==============================  ====================================================
 
-The requester bus of a completion is DW2[31:24]. The windows and bus ranges
-are defined with the registers in ``doc/interface.rst``, section 5.1. Three
-rules settle the cases that the table leaves open:
+Port M is one of ports 1 to 3. Bridge 0's windows and bus range route
+nothing, except that a Type 1 request from port 0 to bridge 0's secondary bus
+goes to the registers of bridges 1 to 3 (``top_cfg``). The requester bus of a
+completion is DW2[31:24]. The windows and bus ranges are defined with the
+registers in ``doc/interface.rst``, section 5.1. Three rules settle the cases
+that the table leaves open:
 
-- An address in the source bridge's own window gives no route, even where a
-  peer bridge's window also holds it.
+- An address in the own window of a downstream source's bridge gives no
+  route, even where a peer bridge's window also holds it.
 - Where the windows or bus ranges of several bridges hold an address or bus,
   the lowest bridge number wins.
 - Source validation applies only to the default route to port 0. A request
@@ -784,6 +804,10 @@ The RTL differs from these rules in two ways, both of which only delay a
 grant. A reservation ended by a grant is cleared one cycle after the grant,
 so the next source's evaluation may still be refused by it. A new
 reservation is made from the state before the grant of the same evaluation.
+
+A head refused at a destination is granted there before the other sources
+start more than 10 TLPs there, once the credits and room that it needs there
+are covered.
 
 8.3 Ordering
 ============
@@ -977,7 +1001,8 @@ Event                              What is seen at every port
 ``core_rst_n`` falls               Every core register is reset. Every queued TLP is discarded, and
                                    TLPs in the bus pipeline are lost. The register port stops and
                                    ``reg_ack`` falls.
-PCLK side sees the core reset      ``rx_ready`` falls. No further egress line is read. A TLP open on
+PCLK side sees the core reset      ``rx_ready`` falls at the first rising edge of PCLK after
+                                   ``core_rst_n`` falls. No further egress line is read. A TLP open on
                                    tx is ended by one beat with ``tx_valid``, ``tx_eop`` and
                                    ``tx_abort`` at 1 (``tx_data`` is not defined) as soon as
                                    ``tx_ready`` allows, and this beat may replace a beat that was
@@ -994,10 +1019,12 @@ Handshake complete                 ``rx_ready`` may rise. The snapshot is loaded
                                    the scheduler receives the initial credits (section 6.3).
 =================================  ==================================================================
 
-A port whose ``tx_ready`` stays low keeps its abort pending and stays not up,
-while the other ports come up (C4 in ``doc/design_review.rst``). A TLP that ends with ``tx_abort`` is not
-counted as consumed, so the link partner's credits stay consistent with the
-core's counts after the reset.
+With ``tx_ready`` high, each port is up within 128 core cycles after
+``core_rst_n`` rises. A port whose ``tx_ready`` stays low keeps its abort
+pending and stays not up, while the other ports come up (C4 in
+``doc/design_review.rst``). A TLP that ends with ``tx_abort`` is not counted
+as consumed, so the link partner's credits stay consistent with the core's
+counts after the reset.
 
 10.4 Both resets and scan
 =========================
@@ -1088,7 +1115,10 @@ Gen2 part on REFCLK          100 MHz     400 MB/s       500 MB/s
 A 128-byte posted write with a 3 DW header (35 DW in 9 lines) takes 9 slots,
 261.8 ns in ``gen2``, against 280 ns for its 35 DW on the tx stream at one DW
 per PCLK cycle. The tx stream, not the bus, therefore sets the sustained
-rate. The sustained workload must reach 490 MB/s at every port.
+rate. The sustained workload must reach 490 MB/s at every port. In ``gen1``
+the same workload must reach 245 MB/s at every port (line rate 250 MB/s). A
+Gen2 part on REFCLK has no rate target, because its slot rate of 400 MB/s is
+below the line.
 
 13.2 Latency
 ============
