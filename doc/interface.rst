@@ -459,8 +459,9 @@ Case    Requests                                           Outcome
 17      UR completion and another TLP for the source's     As two TLPs for one destination (case 8).
         own egress
 18      overlapping windows or bus ranges                  The lowest bridge number wins. An address in
-                                                           the source bridge's own window gives no route,
-                                                           even where a peer window also holds it.
+                                                           the own window of a downstream source's bridge
+                                                           gives no route, even where a peer window also
+                                                           holds it.
 ======  =================================================  ==============================================
 
 7.3 Resets and clocks
