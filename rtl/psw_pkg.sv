@@ -81,10 +81,13 @@ package psw_pkg;
     // A count can pass a small region more than once, so each region
     // compares the sum with every wrap that a 4-bit count can reach
     for (int i = 0; i < CLASSES; i++) begin
+      int base;
+      int size;
+      base = region_base(i);
+      size = region_lines(i);
       for (int wraps = 1; wraps <= 15; wraps++) begin
-        if (q == 3'(i) && (wraps - 1) * region_lines(i) < 15
-            && sum > 9'(region_base(i) + wraps * region_lines(i) - 1)) begin
-          result = 8'(sum - 9'(wraps * region_lines(i)));
+        if (q == 3'(i) && (wraps - 1) * size < 15 && sum > 9'(base + wraps * size - 1)) begin
+          result = 8'(sum - 9'(wraps * size));
         end
       end
     end
