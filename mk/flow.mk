@@ -54,7 +54,7 @@ psw_top_CTS_SCRIPTS  := flow/psw_top/clock_balance.tcl flow/psw_top/useful_skew.
 psw_port_ECO_SCRIPTS := flow/eco.tcl
 psw_top_ECO_SCRIPTS  := flow/psw_top/eco.tcl
 # The top's first detailed route only feeds the ECO's extraction and stops
-# after 15 iterations (flow/psw_top/droute.tcl)
+# after 5 iterations (flow/psw_top/droute.tcl)
 psw_port_ROUTE_SCRIPT := flow/droute.tcl
 psw_top_ROUTE_SCRIPT  := flow/psw_top/droute.tcl
 psw_port_ECO_DEPS    :=
