@@ -248,17 +248,23 @@ endef
 $(eval $(call fix_round,5_3_sized4,5_3_fixed5,fix5))
 $(eval $(call fix_round,5_3_fixed5,5_3_eco,fix6))
 
-# The partition's ECO runs again on the first pass's extraction, since the
-# routes of that pass's changes moved some hold paths by up to 0.28 ns (run
-# P20: u_egress.tx_data -0.02 ns at fast after a repair to +0.05 ns)
-$(BUILD_DIR)/psw_port/stamps/eco2: $(BUILD_DIR)/psw_port/5_3_eco_first.odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/psw_port/5_3_eco_first.odb flow/extract.tcl flow/eco.tcl $(LAYOUT_SCRIPTS) $(psw_port_SDC)
+# The partition's ECO runs three times, each pass on the last one's
+# extraction, since the routes of a pass's changes move some paths by up to
+# 0.28 ns (run P20: u_egress.tx_data -0.02 ns hold at fast after a repair to
+# +0.05 ns; run P22: tx_ready to u_egress.tx_data -0.24 ns setup at slow
+# after the second pass's hold buffer, behind an a21oi_1 on 0.13 pF)
+define eco_pass
+$(BUILD_DIR)/psw_port/stamps/$(3): $(BUILD_DIR)/psw_port/$(1).odb FORCE
+	@$$(STAMP) $$@ $(BUILD_DIR)/psw_port/$(1).odb flow/extract.tcl flow/eco.tcl $$(LAYOUT_SCRIPTS) $$(psw_port_SDC)
 
-$(BUILD_DIR)/psw_port/5_3_eco.odb: $(BUILD_DIR)/psw_port/stamps/eco2
-	$(call FLOW_ENV,psw_port) STAGE=5_3_eco_first \
-	  $(OPENROAD) -log $(BUILD_DIR)/psw_port/logs/5_4_extract.log flow/extract.tcl
-	$(call FLOW_ENV,psw_port) SDC_FILE=$(psw_port_SDC) ECO_IN=5_3_eco_first ECO_OUT=5_3_eco \
-	  $(OPENROAD) -log $(BUILD_DIR)/psw_port/logs/5_4_eco.log flow/eco.tcl
+$(BUILD_DIR)/psw_port/$(2).odb: $(BUILD_DIR)/psw_port/stamps/$(3)
+	$$(call FLOW_ENV,psw_port) STAGE=$(1) \
+	  $$(OPENROAD) -log $(BUILD_DIR)/psw_port/logs/$(4)_extract.log flow/extract.tcl
+	$$(call FLOW_ENV,psw_port) SDC_FILE=$$(psw_port_SDC) ECO_IN=$(1) ECO_OUT=$(2) \
+	  $$(OPENROAD) -log $(BUILD_DIR)/psw_port/logs/$(4)_eco.log flow/eco.tcl
+endef
+$(eval $(call eco_pass,5_3_eco_first,5_3_eco_second,eco2,5_4))
+$(eval $(call eco_pass,5_3_eco_second,5_3_eco,eco3,5_5))
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
