@@ -1498,8 +1498,12 @@ Run                       Covers
                           a reserving source and of its destination, the sequence of M2,
                           exact header and data limits at port 3 with its returns held,
                           TC5 on VC1 at port 1 with its releases counted on VC1, an
-                          emptied queue that must reserve nothing, and posted,
-                          non-posted and completion TLPs on VC1 to port 2
+                          emptied queue that must reserve nothing, posted,
+                          non-posted and completion TLPs on VC1 to port 2, and from
+                          port 1 a 3 DW MRd followed by two IOWr (NP0) or two 4 DW MRd
+                          (NP1) with digests, which wrap around the 3-line region, each
+                          sequence three times while a completion waits on the first
+                          line of the next region
 ``core_reset``            core reset alone with egress TLPs open, with credits partly
                           used, with one egress held by ``tx_ready`` = 0, with 40 header
                           credits per class at port 0 (72 TLPs while its returns are

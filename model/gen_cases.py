@@ -1005,6 +1005,7 @@ def case_port_reset():
     exact_credits_by_class(case)
     ingress_map(case)
     empty_queue_reserves_nothing(case)
+    non_posted_wraps(case)
     case.credits_idle()
     return case
 
@@ -1220,6 +1221,72 @@ def empty_queue_reserves_nothing(case):
     case.credit(2, CREDIT_RETURN)
     case.wait(timeout_ns=20000)
     case.tcvc_map(1, 0x00)
+
+
+def held_completion(case, source, dest, tc=0):
+    """A 1-line CplD from source waits in its completion region.
+
+    The other two ports fill the 16 lines of dest's egress FIFO while dest
+    takes no beat, so the completion stays on its first line until dest's
+    tx_ready returns.
+    """
+    case.tx_ready(dest, READY_LOW)
+    first, second = [port for port in range(4) if port not in (source, dest)]
+    case.write(first, dest, 32)
+    case.write(second, dest, 24)
+    for count in range(3):
+        case.write(first, dest, 1)
+    case.delay(1500)
+    case.reply(source, REQUESTER[dest], 1, tc=tc)
+    case.delay(500)
+
+
+def non_posted_wraps(case):
+    """Non-posted TLPs that wrap around the 3-line regions NP0 and NP1 of port 1.
+
+    A 3 DW MRd takes 2 lines with its UR line, and an IOWr or a 4 DW MRd with
+    a digest takes 3, so after the MRd each of the others starts on the
+    region's last line and wraps. With one header credit every TLP waits for
+    the release of the one before. A port reset puts every region of port 1
+    at its first line, and a completion then waits on the first line of the
+    next region, which no write of the sequence may reach. Each MRd moves
+    the start back by one line, so the sequence runs three times.
+    """
+    case.port_reset(1, 0)
+    case.wait_up()
+    case.stable(1)
+    held_completion(case, 1, 0)
+    for round in range(3):
+        case.read(1, 2, 1)
+        for count in range(2):
+            tag = case.next_tag(1)
+            tlp = Tlp([dw0(2, 0x02, 0, 1, 0, 1), (REQUESTER[1] << 16) | (tag << 8) | 0x0F,
+                       IO_BASE[2] + 0x40 + 4 * tag, 0], case.next_seed(1), case.next_seed(1) ^ 0xD16E57)
+            case.send(1, tlp)
+    case.wait_tx_count(2, 9, 20000)
+    case.tx_ready(0, READY_ALWAYS)
+    case.wait(timeout_ns=20000)
+
+    # TC1 on VC1 at the source and at the destination
+    case.port_reset(1, 0)
+    case.wait_up()
+    case.stable(1)
+    case.tcvc_map(1, 0x02)
+    case.tcvc_map(0, 0x02)
+    held_completion(case, 1, 2, tc=1)
+    for round in range(3):
+        case.read(1, 0, 1, tc=1)
+        for count in range(2):
+            tag = case.next_tag(1)
+            address = UPSTREAM_64 + 0x1000 + 0x40 * tag
+            tlp = Tlp([dw0(1, 0x00, 1, 1, 0, 4), (REQUESTER[1] << 16) | (tag << 8) | 0xFF,
+                       address >> 32, address & 0xFFFFFFFC], 0, case.next_seed(1) ^ 0xD16E57)
+            case.send(1, tlp)
+    case.wait_tx_count(0, 9, 20000)
+    case.tx_ready(2, READY_ALWAYS)
+    case.wait(timeout_ns=20000)
+    case.tcvc_map(1, 0x00)
+    case.tcvc_map(0, 0x00)
 
 
 def case_core_reset():
