@@ -1491,8 +1491,13 @@ Run                       Covers
 ``gen1``                  the permutation and mixed requests with the core on REFCLK and
                           PCLK at 62.5 MHz (``FIGURE gen1_mbps``)
 ``switchover``            the core clock switched both ways three times with TLPs in
-                          flight, then traffic through every port with ``scan_mode`` = 1,
-                          ``scan_en`` = 0 and SCAN_CLK at 40 ns on every tree
+                          flight, 16 pairs of switches inside bursts of eight two-beat
+                          malformed TLPs from port 0 (three posted, one non-posted and one
+                          completion on VC0, one of each class on VC1 at TC7), the select
+                          stepped by 1 ns through one report period, each burst counted
+                          exactly in ``ERR_MALFORMED``, then traffic through every port
+                          with ``scan_mode`` = 1, ``scan_en`` = 0 and SCAN_CLK at 40 ns on
+                          every tree
 ``port_reset``            each port reset alone for one PCLK cycle and long in
                           mid-traffic, a short reset under a long egress TLP, the reset of
                           a reserving source and of its destination, the sequence of M2,

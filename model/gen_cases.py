@@ -55,6 +55,7 @@ FORM_SOP_INSIDE = 3
 FORM_NO_EOP = 4
 FORM_ONE_BEAT = 5
 FORM_OPEN_BEAT = 6
+FORM_TWO_BEATS = 7
 
 # TX_READY modes
 READY_ALWAYS = 0
@@ -897,6 +898,7 @@ def case_switchover():
         case.clock_select(0, 1000)
         case.reg_read(0x204)
         case.wait()
+    malformed_across_switch(case)
     case.clock_select(1, 1000)
     for count in range(8):
         for source in range(4):
@@ -909,6 +911,41 @@ def case_switchover():
     case.check_counters()
     scan_clocked_traffic(case)
     return case
+
+
+def malformed_across_switch(case, port=0, leads=range(50, 66)):
+    """Eight two-beat malformed TLPs while the core clock pauses for a switch.
+
+    TC7 is on VC1 at the port, so the burst holds three posted TLPs and one
+    non-posted and one completion on VC0 and one TLP of each class on VC1,
+    exactly the ingress header credits. The PCLK side reports one malformed
+    TLP every two PCLK cycles, so one or two reports fall into the pause
+    between the two clocks. The select changes some lead_ns after the burst
+    is queued, which is 35 to 55 ns after its first beat, and the lead steps
+    through one report period (16 ns) to place the pause at every phase of
+    the reports. Each lead switches once towards REFCLK and once back.
+    """
+    case.tcvc_map(port, 0x80)
+    case.reg_write(0x220 + 4 * port, 0)
+    for lead_ns in leads:
+        for select in (1, 0):
+            for tc in (0, 7):
+                for count in range(3 if tc == 0 else 1):
+                    tlp = memory_write(MEMORY[1] + 0x40 * count, 1, REQUESTER[port], case.next_tag(port),
+                                       tc, 0, case.next_seed(port))
+                    case.send(port, tlp, form=FORM_TWO_BEATS)
+                tlp = memory_read(MEMORY[2], 1, REQUESTER[port], case.next_tag(port), tc)
+                case.send(port, tlp, form=FORM_TWO_BEATS)
+                tlp = completion(REQUESTER[port] | 0x8, REQUESTER[3], case.next_tag(port), 0, 0, tc)
+                case.send(port, tlp, form=FORM_TWO_BEATS)
+            case.delay(lead_ns)
+            case.clock_select(select, 1000)
+            case.wait_sent(1 << port, 2000)
+            case.delay(300)
+            case.reg_read(0x220 + 4 * port)
+            case.reg_write(0x220 + 4 * port, 0)
+            case.credits_idle()
+    case.tcvc_map(port, 0x00)
 
 
 def scan_clocked_traffic(case):
