@@ -61,12 +61,15 @@ four-state-fault: $(PORT_NETLIST)
 # Clock switch-over
 # ----------------------------------------------------------------------------
 
+# One build for the switchover and reversal runs
+
 SWITCH_OVER = $(PYTHON) tb/gate/switch_over.py --port-netlist $(PORT_NETLIST) --top-netlist $(TOP_NETLIST) \
   --liberty $(CELL_LIBERTY) --sram-models $(SRAM_MODELS) --jobs $(GATE_THREADS)
 
 switch-over: $(PORT_NETLIST) $(TOP_NETLIST)
 	$(SWITCH_OVER) --work $(GATE_DIR)/switch_over
 
-# The REFCLK gate of the clock root is tied open, so both clocks meet at the OR
+# The REFCLK gate of the clock root is tied open, so both clocks meet at the
+# OR, and the switchover and reversal runs must each catch it
 switch-over-fault: $(PORT_NETLIST) $(TOP_NETLIST)
 	$(SWITCH_OVER) --plant ref-gate-open --work $(GATE_DIR)/switch_over_fault

@@ -46,6 +46,7 @@ OP_REG_WRITE_ASYNC = 0x17
 OP_START = 0x18
 OP_REG_READ_RANGE = 0x19
 OP_SCAN_CLOCK = 0x1A
+OP_CLOCK_REVERSAL = 0x1B
 
 # SEND forms
 FORM_GOOD = 0
@@ -265,6 +266,11 @@ class Case:
     def clock_select(self, value, bound_ns):
         self.record(OP_CLOCK_SELECT, 0, [value, bound_ns])
         self.switch.clock_ref_active = value
+
+    def clock_reversal(self, start, phases_ps, reversals_ps, settle_ns):
+        """Trials that change clk_sel_ref from start and back, over (first, step, count) ranges."""
+        self.record(OP_CLOCK_REVERSAL, 0, [start] + list(phases_ps) + list(reversals_ps) + [settle_ns])
+        self.switch.clock_ref_active = start
 
     def scan_clock(self):
         self.record(OP_SCAN_CLOCK, 0)
@@ -948,6 +954,34 @@ def malformed_across_switch(case, port=0, leads=range(50, 66)):
     case.tcvc_map(port, 0x00)
 
 
+def case_reversal():
+    """clk_sel_ref reversed while a switch is in progress, for the netlist run.
+
+    From each clock the select changes and changes back 0 to 99.5 ns later,
+    at every REFCLK phase from 0 to 9.5 ns, in 0.5 ns steps. The first 100 ns
+    hold every stage of both synchronisers and the gate enables, and 200 ns
+    of settling cover a whole switch each way. TLPs are in flight across the
+    first trials.
+    """
+    case = Case("reversal")
+    case.setup_registers()
+    case.wait_up()
+    for start in (0, 1):
+        case.clock_select(start, 1000)
+        for count in range(8):
+            for source in range(4):
+                case.write(source, PERMUTATION[source], 32 if count % 2 else 12, count % 3 == 1)
+            case.read(0, 1 + count % 3, 2)
+            case.reply(3, 0x0000, 8)
+        case.clock_reversal(start, (0, 500, 20), (0, 500, 200), 200)
+        case.wait()
+    case.clock_select(0, 1000)
+    case.reg_read(0x204)
+    case.credits_idle()
+    case.check_counters()
+    return case
+
+
 def scan_clocked_traffic(case):
     """Traffic through every port with scan_mode = 1 and scan_en = 0.
 
@@ -1531,6 +1565,7 @@ CASES = {
     "regport": case_regport,
     "gen1": case_gen1,
     "switchover": case_switchover,
+    "reversal": case_reversal,
     "port_reset": case_port_reset,
     "core_reset": case_core_reset,
     "mixed": case_mixed,
