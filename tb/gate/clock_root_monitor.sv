@@ -121,8 +121,8 @@ module clock_root_monitor #(
 
   always @(select) begin
     if ($time > 0) begin
-      $display("SELECT %0d at %0d ps pll-fall %0d ps ref-fall %0d ps", select, $time, pll_fall_ps,
-               ref_fall_ps);
+      $display("SELECT %0d at %0d ps pll-fall %0d ps ref-fall %0d ps enables %0d%0d", select, $time,
+               pll_fall_ps, ref_fall_ps, pll_enable, ref_enable);
     end
   end
 
