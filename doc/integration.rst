@@ -300,7 +300,11 @@ high. This requirement rests on the chip (design review, row P1).
 The netlist simulation (``make gate-checks`` on the final netlists of P15
 and T38) switched the core clock both ways four times with TLPs in flight.
 No TLP was lost or duplicated, and the shortest phase at the clock root and
-at the four partition pins was 3.636 ns, half a CORE_PLL period.
+at the four partition pins was 3.636 ns, half a CORE_PLL period. The same
+target now also reverses ``clk_sel_ref`` while a switch is in progress, over
+8,000 trials from both clocks, and checks that the two gates are never open
+together (specification, section 15.2). That sweep has not yet been run on
+a routed netlist.
 
 The register port and the ports see the following during and after a switch:
 

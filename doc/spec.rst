@@ -1531,6 +1531,15 @@ Run                       Covers
                           broadcasts among writes to every port, each delivered once (F2)
 ========================  ===============================================================
 
+The table ``reversal`` is not a sign-off run, because only the netlist run
+``make switch-over`` can see the gates of the clock root. From CORE_PLL and
+from REFCLK it changes ``clk_sel_ref`` and changes it back 0 to 99.5 ns
+later, with REFCLK rising 0 to 9.5 ns after the CORE_PLL edge of the change,
+both in 0.5 ns steps, 4,000 trials from each clock. A monitor on the two
+gates fails the run if both enables are high together, if a gated pulse of
+one clock passes while the other gate is open, or if the core clock has a
+phase shorter than 3.636 ns.
+
 The top's sign-off runs the first twelve, the most that it accepts.
 ``credit_bound`` runs in the partition's sign-off with ``workload``,
 ``routing``, ``malformed``, ``port_reset`` and ``core_reset``. The broadcast

@@ -328,6 +328,14 @@ F31    7bc0b6a     CI (.ci/run on a clean clone)          the same twelve checks
                                                           partition outline's pins and the flow at 13 threads: 12
                                                           passed in about 14 minutes, nice 10 beside the top's
                                                           detailed route, HOME empty
+F32    f4572fb     lock, design, bench of both levels     top: ``switchover`` (11 errors) and ``port_reset`` (15) fail,
+                   (working tree)                         the other ten pass; partition: ``port_reset`` fails (record r20)
+F33    f4572fb     lock, design, bench of both levels     21 of 21 and 10 of 10 items passed, mixed 361.5 MB/s
+                   with the RTL and sign-off files of
+                   d59f04e (working tree)
+F34    f4572fb     lock, design, bench of both levels     21 of 21 and 10 of 10 items passed, mixed 361.5 MB/s
+                   with the RTL and sign-off files of
+                   2d9f081 (working tree)
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and

@@ -237,7 +237,7 @@ takes several hours and runs outside CI. Other targets are listed below.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF by corner, standalone constraints by mode and pin order of both levels in `build/handoff/` |
 | `make handoff-sdc-check` | each hand-off SDC read into a plain `sta` session against sign-off's slack (and its `-fault` target) |
 | `make pin-order` | writes `constraints/LEVEL.pins` again from the final databases |
-| `make gate-checks` | scan flush through every chain, four-state reset (Icarus) and clock switch-over on the netlists |
+| `make gate-checks` | scan flush through every chain, four-state reset (Icarus) and clock switch-over with its select reversal sweep on the netlists |
 | `make grant-latency` | slot grant to egress FIFO write in every bench run on the RTL, with a monitor bound into `psw_top` |
 | `make flat-timing`, `clock-tree-check` | flat timing of the whole hierarchy, core and PCLK insertion and skew |
 | `make ir-sum`, `check-outline` | the two levels' IR drops added, channel widths and the partition's utilization |
