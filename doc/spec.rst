@@ -1532,15 +1532,24 @@ Run                       Covers
 ``gen1``                  the permutation and mixed requests with the core on REFCLK and
                           PCLK at 62.5 MHz (``FIGURE gen1_mbps``)
 ``switchover``            the core clock switched both ways three times with TLPs in
-                          flight, then traffic through every port with ``scan_mode`` = 1,
-                          ``scan_en`` = 0 and SCAN_CLK at 40 ns on every tree
+                          flight, 16 pairs of switches inside bursts of eight two-beat
+                          malformed TLPs from port 0 (three posted, one non-posted and one
+                          completion on VC0, one of each class on VC1 at TC7), the select
+                          stepped by 1 ns through one report period, each burst counted
+                          exactly in ``ERR_MALFORMED``, then traffic through every port
+                          with ``scan_mode`` = 1, ``scan_en`` = 0 and SCAN_CLK at 40 ns on
+                          every tree
 ``port_reset``            each port reset alone for one PCLK cycle and long in
                           mid-traffic, a short reset under a long egress TLP, the reset of
                           a reserving source and of its destination, the sequence of M2,
                           exact header and data limits at port 3 with its returns held,
                           TC5 on VC1 at port 1 with its releases counted on VC1, an
-                          emptied queue that must reserve nothing, and posted,
-                          non-posted and completion TLPs on VC1 to port 2
+                          emptied queue that must reserve nothing, posted,
+                          non-posted and completion TLPs on VC1 to port 2, and from
+                          port 1 a 3 DW MRd followed by two IOWr (NP0) or two 4 DW MRd
+                          (NP1) with digests, which wrap around the 3-line region, each
+                          sequence three times while a completion waits on the first
+                          line of the next region
 ``core_reset``            core reset alone with egress TLPs open, with credits partly
                           used, with one egress held by ``tx_ready`` = 0, with 40 header
                           credits per class at port 0 (72 TLPs while its returns are
@@ -1562,6 +1571,15 @@ Run                       Covers
                           waits, and two writes on the other VC both pass. Then 24
                           broadcasts among writes to every port, each delivered once (F2)
 ========================  ===============================================================
+
+The table ``reversal`` is not a sign-off run, because only the netlist run
+``make switch-over`` can see the gates of the clock root. From CORE_PLL and
+from REFCLK it changes ``clk_sel_ref`` and changes it back 0 to 99.5 ns
+later, with REFCLK rising 0 to 9.5 ns after the CORE_PLL edge of the change,
+both in 0.5 ns steps, 4,000 trials from each clock. A monitor on the two
+gates fails the run if both enables are high together, if a gated pulse of
+one clock passes while the other gate is open, or if the core clock has a
+phase shorter than 3.636 ns.
 
 The top's sign-off runs the first twelve, the most that it accepts.
 ``credit_bound`` runs in the partition's sign-off with ``workload``,

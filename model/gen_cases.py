@@ -46,6 +46,7 @@ OP_REG_WRITE_ASYNC = 0x17
 OP_START = 0x18
 OP_REG_READ_RANGE = 0x19
 OP_SCAN_CLOCK = 0x1A
+OP_CLOCK_REVERSAL = 0x1B
 
 # SEND forms
 FORM_GOOD = 0
@@ -55,6 +56,7 @@ FORM_SOP_INSIDE = 3
 FORM_NO_EOP = 4
 FORM_ONE_BEAT = 5
 FORM_OPEN_BEAT = 6
+FORM_TWO_BEATS = 7
 
 # TX_READY modes
 READY_ALWAYS = 0
@@ -264,6 +266,11 @@ class Case:
     def clock_select(self, value, bound_ns):
         self.record(OP_CLOCK_SELECT, 0, [value, bound_ns])
         self.switch.clock_ref_active = value
+
+    def clock_reversal(self, start, phases_ps, reversals_ps, settle_ns):
+        """Trials that change clk_sel_ref from start and back, over (first, step, count) ranges."""
+        self.record(OP_CLOCK_REVERSAL, 0, [start] + list(phases_ps) + list(reversals_ps) + [settle_ns])
+        self.switch.clock_ref_active = start
 
     def scan_clock(self):
         self.record(OP_SCAN_CLOCK, 0)
@@ -897,6 +904,7 @@ def case_switchover():
         case.clock_select(0, 1000)
         case.reg_read(0x204)
         case.wait()
+    malformed_across_switch(case)
     case.clock_select(1, 1000)
     for count in range(8):
         for source in range(4):
@@ -908,6 +916,69 @@ def case_switchover():
     case.credits_idle()
     case.check_counters()
     scan_clocked_traffic(case)
+    return case
+
+
+def malformed_across_switch(case, port=0, leads=range(50, 66)):
+    """Eight two-beat malformed TLPs while the core clock pauses for a switch.
+
+    TC7 is on VC1 at the port, so the burst holds three posted TLPs and one
+    non-posted and one completion on VC0 and one TLP of each class on VC1,
+    exactly the ingress header credits. The PCLK side reports one malformed
+    TLP every two PCLK cycles, so one or two reports fall into the pause
+    between the two clocks. The select changes some lead_ns after the burst
+    is queued, which is 35 to 55 ns after its first beat, and the lead steps
+    through one report period (16 ns) to place the pause at every phase of
+    the reports. Each lead switches once towards REFCLK and once back.
+    """
+    case.tcvc_map(port, 0x80)
+    case.reg_write(0x220 + 4 * port, 0)
+    for lead_ns in leads:
+        for select in (1, 0):
+            for tc in (0, 7):
+                for count in range(3 if tc == 0 else 1):
+                    tlp = memory_write(MEMORY[1] + 0x40 * count, 1, REQUESTER[port], case.next_tag(port),
+                                       tc, 0, case.next_seed(port))
+                    case.send(port, tlp, form=FORM_TWO_BEATS)
+                tlp = memory_read(MEMORY[2], 1, REQUESTER[port], case.next_tag(port), tc)
+                case.send(port, tlp, form=FORM_TWO_BEATS)
+                tlp = completion(REQUESTER[port] | 0x8, REQUESTER[3], case.next_tag(port), 0, 0, tc)
+                case.send(port, tlp, form=FORM_TWO_BEATS)
+            case.delay(lead_ns)
+            case.clock_select(select, 1000)
+            case.wait_sent(1 << port, 2000)
+            case.delay(300)
+            case.reg_read(0x220 + 4 * port)
+            case.reg_write(0x220 + 4 * port, 0)
+            case.credits_idle()
+    case.tcvc_map(port, 0x00)
+
+
+def case_reversal():
+    """clk_sel_ref reversed while a switch is in progress, for the netlist run.
+
+    From each clock the select changes and changes back 0 to 99.5 ns later,
+    at every REFCLK phase from 0 to 9.5 ns, in 0.5 ns steps. The first 100 ns
+    hold every stage of both synchronisers and the gate enables, and 200 ns
+    of settling cover a whole switch each way. TLPs are in flight across the
+    first trials.
+    """
+    case = Case("reversal")
+    case.setup_registers()
+    case.wait_up()
+    for start in (0, 1):
+        case.clock_select(start, 1000)
+        for count in range(8):
+            for source in range(4):
+                case.write(source, PERMUTATION[source], 32 if count % 2 else 12, count % 3 == 1)
+            case.read(0, 1 + count % 3, 2)
+            case.reply(3, 0x0000, 8)
+        case.clock_reversal(start, (0, 500, 20), (0, 500, 200), 200)
+        case.wait()
+    case.clock_select(0, 1000)
+    case.reg_read(0x204)
+    case.credits_idle()
+    case.check_counters()
     return case
 
 
@@ -1005,6 +1076,7 @@ def case_port_reset():
     exact_credits_by_class(case)
     ingress_map(case)
     empty_queue_reserves_nothing(case)
+    non_posted_wraps(case)
     case.credits_idle()
     return case
 
@@ -1222,6 +1294,72 @@ def empty_queue_reserves_nothing(case):
     case.tcvc_map(1, 0x00)
 
 
+def held_completion(case, source, dest, tc=0):
+    """A 1-line CplD from source waits in its completion region.
+
+    The other two ports fill the 16 lines of dest's egress FIFO while dest
+    takes no beat, so the completion stays on its first line until dest's
+    tx_ready returns.
+    """
+    case.tx_ready(dest, READY_LOW)
+    first, second = [port for port in range(4) if port not in (source, dest)]
+    case.write(first, dest, 32)
+    case.write(second, dest, 24)
+    for count in range(3):
+        case.write(first, dest, 1)
+    case.delay(1500)
+    case.reply(source, REQUESTER[dest], 1, tc=tc)
+    case.delay(500)
+
+
+def non_posted_wraps(case):
+    """Non-posted TLPs that wrap around the 3-line regions NP0 and NP1 of port 1.
+
+    A 3 DW MRd takes 2 lines with its UR line, and an IOWr or a 4 DW MRd with
+    a digest takes 3, so after the MRd each of the others starts on the
+    region's last line and wraps. With one header credit every TLP waits for
+    the release of the one before. A port reset puts every region of port 1
+    at its first line, and a completion then waits on the first line of the
+    next region, which no write of the sequence may reach. Each MRd moves
+    the start back by one line, so the sequence runs three times.
+    """
+    case.port_reset(1, 0)
+    case.wait_up()
+    case.stable(1)
+    held_completion(case, 1, 0)
+    for round in range(3):
+        case.read(1, 2, 1)
+        for count in range(2):
+            tag = case.next_tag(1)
+            tlp = Tlp([dw0(2, 0x02, 0, 1, 0, 1), (REQUESTER[1] << 16) | (tag << 8) | 0x0F,
+                       IO_BASE[2] + 0x40 + 4 * tag, 0], case.next_seed(1), case.next_seed(1) ^ 0xD16E57)
+            case.send(1, tlp)
+    case.wait_tx_count(2, 9, 20000)
+    case.tx_ready(0, READY_ALWAYS)
+    case.wait(timeout_ns=20000)
+
+    # TC1 on VC1 at the source and at the destination
+    case.port_reset(1, 0)
+    case.wait_up()
+    case.stable(1)
+    case.tcvc_map(1, 0x02)
+    case.tcvc_map(0, 0x02)
+    held_completion(case, 1, 2, tc=1)
+    for round in range(3):
+        case.read(1, 0, 1, tc=1)
+        for count in range(2):
+            tag = case.next_tag(1)
+            address = UPSTREAM_64 + 0x1000 + 0x40 * tag
+            tlp = Tlp([dw0(1, 0x00, 1, 1, 0, 4), (REQUESTER[1] << 16) | (tag << 8) | 0xFF,
+                       address >> 32, address & 0xFFFFFFFC], 0, case.next_seed(1) ^ 0xD16E57)
+            case.send(1, tlp)
+    case.wait_tx_count(0, 9, 20000)
+    case.tx_ready(2, READY_ALWAYS)
+    case.wait(timeout_ns=20000)
+    case.tcvc_map(1, 0x00)
+    case.tcvc_map(0, 0x00)
+
+
 def case_core_reset():
     case = Case("core_reset")
     case.credit_limits(2, [(3, 24), (2, 2), (2, 8), (3, 24), (2, 2), (2, 8)], True)
@@ -1427,6 +1565,7 @@ CASES = {
     "regport": case_regport,
     "gen1": case_gen1,
     "switchover": case_switchover,
+    "reversal": case_reversal,
     "port_reset": case_port_reset,
     "core_reset": case_core_reset,
     "mixed": case_mixed,
