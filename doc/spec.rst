@@ -1362,7 +1362,7 @@ The switch has the following limitations by design.
 - Each source is served from the heads of its six queues, so a posted TLP
   for a busy destination holds up later TLPs of the same port and VC. Mixed
   peer-to-peer traffic of 128-byte writes, each to a random other port, was
-  measured at 362.7 MB/s per port (73% of the line rate, run ``mixed``),
+  measured at 361.5 MB/s per port (72% of the line rate, run ``mixed`` in F33),
   below the 390 MB/s that a cycle model of the plan gave. Fanout traffic
   between the upstream port and the downstream ports loses nothing, because
   each downstream egress then has one source.
