@@ -83,6 +83,8 @@ P19   psw_port   3577bcf+    GDS       0.000      0.000       -0.016    0       
 P20   psw_port   3577bcf+    GDS       0.000      0.000       -0.019    0         0      --            ECO delay cells by setup room; u_egress.tx_data left at -0.02 ns after routing (r19)
 P21   psw_port   6ceccb7     GDS       0.000      0.000       +0.049    0         0      671,290       ECO run twice, the second on the first's extraction; S34, S35 (r19)
 T40   psw_top    6ceccb7     droute    -0.312     -0.654      +0.051    0         --     --            first top on the gated partition P21: placement -0.280, tree -0.322, global route as given; die 7,360.32 x 1,379.70; first detailed route at 233 violations after 11 iterations, still running at the end of the session (r19)
+P22   psw_port   2d9f081     GDS       -0.236     -0.626      +0.052    0         0      --            the three mended defects, rebuilt from an empty build; die 1,806.24 x 918.54; setup 0 before the ECO's second pass, -0.236 after it at ``tx_ready`` to ``u_egress.tx_data`` (r20)
+P23   psw_port   bc541fe     GDS       0.000      0.000       +0.052    0         0      686,510       P22 with a third ECO pass on the second one's extraction (21 long-wire buffers); S36, S37 (r20)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
 P18 to P20 ran on working trees between 3577bcf and 6ceccb7, with the flow
@@ -234,6 +236,13 @@ S34    psw_port   6ceccb7     on P21 (own ``--out``): 28 passed, mutants open (8
 S35    psw_port   0d1b8bf     SIGNOFF OPEN on P21 by ``signoff run signoff/psw_port.toml --record``: 28
                               passed, mutants open as listed in ``signoff/pending``; figures as S34;
                               ``runs/signoff.csv`` holds its figures for ``psw_port`` (record r19)
+S36    psw_port   bc541fe     SIGNOFF FAIL on P23 by ``signoff run signoff/psw_port.toml --record``: 27
+                              passed, crossings failed on two FIFO pointer bits that synthesis now keeps in
+                              place of their Gray copies, mutants open as listed; setup 0 ns, hold +0.052 ns
+                              (fast), power 41.021 mW, die 1,659,100 um2 (record r20)
+S37    psw_port   f124ab4     SIGNOFF OPEN on P23 by ``signoff run signoff/psw_port.toml --record``: 28
+                              passed, mutants open as listed in ``signoff/pending``; figures as S36;
+                              ``runs/signoff.csv`` holds its figures for ``psw_port`` (record r20)
 =====  =========  ==========  ==============================================================================
 
 S07 was a partial run (``--only``) of the top's routed database of T10,
