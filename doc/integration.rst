@@ -14,9 +14,14 @@ the behaviour in *Kinross-PSW switching core specification* (called the
 specification).
 
 These notes describe release 1.0 (commit 8473168), whose two levels are
-signed off from a clean checkout (README). The later commits clock most of
-the partition's registers through clock gates; section 13 gives what that
-changes for the chip, as far as runs have measured it.
+signed off from a clean checkout (README). Its RTL carries three defects on
+legal input that later commits mend: a non-posted TLP that wraps its 3-line
+region is corrupted, a reversal of ``clk_sel_ref`` during a switch can open
+both clock gates, and malformed TLPs reported while the core clock pauses
+are not counted (README). The later commits also clock most of the
+partition's registers through clock gates. Sections 4 and 13 give what
+these changes mean for the chip, as far as runs have measured them.
+
 In a clean clone, ``make signoff`` built the partition's layout P15 and the
 top's layout T38 from an empty build folder, carried across commits (README,
 release section), wrote the hand-off views from them and, at commit
@@ -306,8 +311,10 @@ No TLP was lost or duplicated, and the shortest phase at the clock root and
 at the four partition pins was 3.636 ns, half a CORE_PLL period. The same
 target now also reverses ``clk_sel_ref`` while a switch is in progress, over
 8,000 trials from both clocks, and checks that the two gates are never open
-together (specification, section 15.2). That sweep has not yet been run on
-a routed netlist.
+together (specification, section 15.2). On P23's final netlist and the top's
+netlist after its ECO in T41 (every logic change of the top's flow, before
+the sizing rounds), both runs passed: the two gates were never open
+together and the shortest phase was 3.636 ns (record r20).
 
 The register port and the ports see the following during and after a switch:
 
@@ -798,23 +805,24 @@ header or 2047 unused data credits of a class.
 ------------------------------
 
 From commit 25049c0 on, 3,987 flops of each partition in 47 register groups
-take their clock through instances of the kit's ``sg13g2_slgcp_1``, 194
-after the flow gives each cluster of a group its own copy. The top's own
-clock gates are unchanged. The partition of commit 6ceccb7 (layout P21,
-sign-off run S34) differs from release 1.0's as listed below.
+take their clock through instances of the kit's ``sg13g2_slgcp_1``, one copy
+for each placement cluster of a group. The top's own clock gates are
+unchanged. The partition of commit f124ab4 (layout P23, sign-off run S37),
+which also carries the mended non-posted region wrap and malformed-report
+crossing, differs from release 1.0's as listed below.
 
 ==========================  ==============================================  ======================================
 Item                        Register-gated partition                        Release 1.0
 ==========================  ==============================================  ======================================
-Outline                     1,800.00 x 914.76 um, core 1,779.84 x 892.08    1,865.76 x 948.78 um, core 1,845.60 x
+Outline                     1,806.24 x 918.54 um, core 1,786.08 x 895.86    1,865.76 x 948.78 um, core 1,845.60 x
                             um, margins as in section 1.1                   926.10 um
 Pins                        same edges, layers and order, at the positions  ``constraints/psw_port.pins`` of
                             of ``constraints/psw_port.pins``                release 1.0
 Scan                        ``scan_en`` = 1 opens every register gate, so   the top's gates only
-                            every flop shifts; 2 chains of 3,742 and 2,158
+                            every flop shifts; 2 chains of 3,745 and 2,161
                             flops
-Workload power, typical     40.5 mW per partition (S34)                     71.5 mW (S29)
-Hold, setup                 hold +0.049 ns at fast, setup 0 ns (S34)        +0.036 ns, 0 ns (S29)
+Workload power, typical     41.0 mW per partition (S37)                     71.5 mW (S29)
+Hold, setup                 hold +0.052 ns at fast, setup 0 ns (S37)        +0.036 ns, 0 ns (S29)
 ==========================  ==============================================  ======================================
 
 Inside the partition the flow balances each clock's branches within 0.30 ns

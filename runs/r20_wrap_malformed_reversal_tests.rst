@@ -68,4 +68,89 @@ the mended RTL the PLL gate enable falls later after the select change,
 because the select now passes a REFCLK synchroniser, so the sweep is timed
 from the select change and not from the enable.
 
-Not run: the sweep on routed netlists, and the fault target on 2d9f081.
+The fault target was not run on 2d9f081.
+
+Layouts of the mended RTL
+=========================
+
+The mended RTL was laid out from an empty build folder (this machine's
+build cache was empty). The partition's synthesis at d59f04e did not end:
+with the region functions called inside ``line_advance``'s wrap loop,
+synthesis built their logic for every comparison (68,662 cells to fold) and
+was stopped after 20 minutes. 2d9f081 reads each region's base and size
+once per class, and synthesis then took 68 s.
+
+P22 (2d9f081) met setup before its second ECO pass and read -0.236 ns after
+it, at slow on ``tx_ready`` to ``u_egress.tx_data[17]``, where the pass's hold
+buffer (``dlygate4sd3_1``) sat ahead of an ``a21oi_1`` driving 0.13 pF with a
+1.70 ns slew. A third pass on the second pass's extraction (bc541fe) gave P23.
+
+==============================  ============  ============
+Figure, ``psw_port``            P22           P23
+==============================  ============  ============
+Setup, slow (flow)              -0.236 ns     0 ns
+Hold, fast (flow)               +0.052 ns     +0.052 ns
+Third pass                      --            21 long-wire buffers, 170 cells
+==============================  ============  ============
+
+S36 on P23 failed only ``crossings``: synthesis merges each FIFO pointer's
+top bit with its Gray copy, and which name survives moved with the netlist
+(``u_egress.write_pointer_q[4]``, ``u_release_fifo.write_pointer_q[2]``).
+With both listed (f124ab4), S37 ended SIGNOFF OPEN psw_port, 28 passed,
+mutants open as in ``signoff/pending``. Its figures: power 41.0 mW, die
+1,806.24 by 918.54 um, setup 0 ns, hold +0.052 ns at fast, IR drop 0.124%.
+The die grew from 1,800.00 by 914.76 um with the cells, so
+``constraints/psw_port.pins`` was written again (same names, edges, layers
+and order).
+
+The top T41 (bc541fe, on P23) placed at -1.389 ns, against -0.280 ns for
+T40 on the unmended RTL. The worst paths run from ``u_route.lookup_*`` to
+``u_route.route_rsp_*`` through 18 gates, mostly of single strength. The
+synthesized netlist is not slower: with 25 fF on every net and no
+placement, ``route_rsp_kind`` arrives at 10.46 ns on bc541fe's netlist and
+at 10.82 ns on e15302d's (``sta``, scratch script). The difference comes with
+placement, whose outline grew with the partition (die 7,385.28 by 1,383.48
+um). The stages read:
+
+==================  =========  ==========  ===========================================
+Stage               WNS (ns)   TNS (ns)    Note
+==================  =========  ==========  ===========================================
+Placement           -1.389     -27.352     ideal clocks
+Clock tree          -0.841     -24.328     gating check -0.221 ns at ``_33634_``
+Global route        -1.367     -53.258     no overflow
+First route, ECO    -1.642     -57.473     extracted; sized -0.425 (estimate), placed -0.377
+Reroute             --         --          global route 424 edges over (40 rounds)
+==================  =========  ==========  ===========================================
+
+The reroute's global route ran the first route's 40 congestion rounds and
+still left 424 edges of overflow, at most 4 tracks over on one layer, in
+22 minutes, where the first route had none in 3. The round
+count was therefore not the cause of T38's 54 edges.
+
+Netlist checks on T41's ECO netlist
+===================================
+
+The partition's checks ran on P23's final netlist, and the top's on the
+netlist written from T41's ``5_3_eco_placed.odb`` (scratch, not committed),
+which holds every logic change of the top's flow. Later stages only size
+and buffer. The switch-over run took the command of ``make switch-over``
+with ``--top-netlist`` set to that file and 3 threads.
+
+- Scan flush, ``--level psw_port`` on P23: 2 chains shifted (4,001 cycles),
+  passed.
+- Four-state reset, ``--level psw_port`` on P23: 19 control outputs known,
+  passed.
+- Switch-over on P23 and T41's ECO netlist: 18 passed, 0 failed (build 325 s,
+  ``switchover`` 17 s, ``reversal`` 973 s).
+
+.. code-block:: text
+
+   switch-over: reversal: clock root gates: both enables high 0 times, a gated pulse under the other open gate 0 times, 0 phases under 3.636 ns at the mux, PASS
+   switch-over: reversal from CORE_PLL: 2563 trials reversed 0.1 to 71.4 ns after the CORE_PLL gate enable fell
+   switch-over: reversal from CORE_PLL: 0 trials failed
+   switch-over: reversal from REFCLK: 2190 trials reversed 0.5 to 59.5 ns after the REFCLK gate enable fell
+   switch-over: reversal from REFCLK: 0 trials failed
+
+Not run on these layouts: the top's sign-off, flat timing, the clock tree
+check, the IR sum and the
+hand-off, because T41 had not reached its final stage when this work ended.

@@ -12,13 +12,15 @@ port, and the glitch-free core clock mux. One layout is timed in three modes:
 
 ![Final top, run T38: four partitions along the south edge, the spine above them](runs/t38_psw_top_final.png)
 
-**Release 1.0 (commit 8473168) is signed off at both levels. The commits
-after it clock the partition's registers through clock gates, and that
-design is not yet signed off at the top.** Release 1.0's partition P15 and
-top T38 ended SIGNOFF PASS in S29 and S30 (`make signoff THREADS=13` at
-c4386f1 in a clean clone), and every one of the project's own checks
-passed (record r18). The tables below give release 1.0's figures; the
-register-gate work, which is to become release 1.1, has its own section.
+**Release 1.0 (commit 8473168) is signed off at both levels, but its RTL
+carries three defects on legal input, listed below and mended since. The
+mended design is laid out again at the partition (P23, SIGNOFF OPEN with
+the mutant row of `signoff/pending`); its top (T41) has not reached
+sign-off.** Release 1.0's partition P15 and top T38 ended SIGNOFF PASS in
+S29 and S30 (`make signoff THREADS=13` at c4386f1 in a clean clone), and
+every one of the project's own checks passed (record r18). The tables below
+give release 1.0's figures; the register gates and the mended defects have
+their own sections.
 
 T38 comes from the committed flow: the scheduler change at the cause of the
 worst paths (design review T1), buffers beside slow single-strength gates,
@@ -80,6 +82,22 @@ says otherwise.
 | Coverage, lines / branches | 90% / 90% | partition 98.99% / 98.56%, top 99.11% / 98.23% | S29, S30 | met |
 | Murphi models | no error, under 5 min each | both pass (121 s each; the pipeline model with the `cfg_vc` check, 1,432,814 states) | `make model` at 414442a | met |
 
+## Defects of release 1.0, mended
+
+Each defect below is in the RTL of release 1.0 and of every commit up to
+e15302d. Each has a test that fails on e15302d and passes on the mended
+RTL (record r20).
+
+| Defect | Effect on release 1.0 | Mend | Test, result on e15302d / now |
+|---|---|---|---|
+| `line_advance` subtracted a region's size once, so the line after a two-line non-posted TLP's UR line (4 lines on, in a 3-line region) fell in the next region | a non-posted TLP that wraps region NP0 or NP1 leaves with the previous TLP's header and data, and a completion waiting in C0 or C1 is overwritten | every wrap that a 4-bit count can reach is compared (d59f04e, 2d9f081) | `port_reset` cases from port 1 through NP0 and NP1: fails / passes (F32, F34) |
+| each side of the glitch-free mux asked for its clock while the other side's request could still sit in its first synchroniser stage | a reversal of `clk_sel_ref` during a switch opened both gates; a 4 ps low phase in the sweep | `clk_sel_ref` passes a REFCLK synchroniser into a select in force that changes only once the last switch has completed (d59f04e) | `make switch-over` reversal sweep, 8,000 trials: 259 trials fail, shortest phase 0.004 ns / none fails, 3.636 ns (synthesized netlists, r20) |
+| malformed TLPs were reported to the core with a toggle | two moves of the toggle cancel while the core clock pauses for a switch, so `ERR_MALFORMED` lost counts | a 4-bit Gray count that the core follows one TLP a cycle (d59f04e) | `switchover` bursts around 32 switches: 11 reads short / all exact (F32, F34) |
+
+The mended RTL moves a switch's start to the third REFCLK edge after
+`clk_sel_ref` changes (specification, section 11); the pause between the
+two clocks is unchanged.
+
 ## Register gates (release 1.1 work)
 
 Release 1.0 clocked all 5,968 flops of each partition in every cycle, since
@@ -96,70 +114,84 @@ before any repair. The top keeps the clock gates that synthesis infers for
 its own enables, as in release 1.0.
 
 Figures of the partition before and after are listed below (release 1.0:
-S29 on P15; now: S34 on P21, commit 6ceccb7).
+S29 on P15; now: S37 on P23, commit f124ab4, which also carries the mended
+defects above).
 
-| Figure, `psw_port` | Release 1.0 | Register gates |
+| Figure, `psw_port` | Release 1.0 | Register gates, mended RTL |
 |---|---|---|
-| Workload power (typical, `gen2`) | 71.5 mW | 40.5 mW |
-| of which clock network / registers / logic / SRAMs | 32.0 / 32.5 / 5.3 / 1.7 mW | 17.2 / 17.5 / 4.1 / 1.7 mW |
-| Cells in the synthesized netlist | 27,615 | 19,667 |
-| Placed cells (with fill and taps) | 41,079 | 31,731 |
-| Cell area | 735,950 um2 | 671,290 um2 |
-| Starting utilization | 55.8% | 55.9% |
-| Core | 1,845.60 by 926.10 um | 1,779.84 by 892.08 um |
-| Die area | 1,770,196 um2 | 1,646,568 um2 (1,800.00 by 914.76 um) |
+| Workload power (typical, `gen2`) | 71.5 mW | 41.0 mW |
+| of which clock network / registers / logic / SRAMs | 32.0 / 32.5 / 5.3 / 1.7 mW | 17.4 / 17.6 / 4.3 / 1.7 mW |
+| Cells in the synthesized netlist | 27,615 | 20,347 |
+| Placed cells (with fill and taps) | 41,079 | 32,864 |
+| Cell area | 735,950 um2 | 686,515 um2 |
+| Starting utilization | 55.8% | 55.8% (`check-floorplan`) |
+| Core | 1,845.60 by 926.10 um | 1,786.08 by 895.86 um |
+| Die area | 1,770,196 um2 | 1,659,104 um2 (1,806.24 by 918.54 um) |
 | Setup, every mode and corner | 0 ns | 0 ns (`gen2`, `gen1`), +1.688 ns `shift` |
-| Hold, fast | +0.036 ns | +0.049 ns |
-| IR drop | 0.102% | 0.121% |
-| Scan flush and four-state reset, partition netlist | pass | pass (2 chains through the open gates; 19 outputs known), run directly with `--level psw_port` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN in S35 (`--record`): 28 passed, mutants open (below) |
+| Hold, fast | +0.036 ns | +0.052 ns |
+| IR drop | 0.102% | 0.124% |
+| Scan flush and four-state reset, partition netlist | pass | pass on P23 (2 chains of 3,745 and 2,161 flops through the open gates; 19 outputs known), run directly with `--level psw_port` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN in S37 (`--record`): 28 passed, mutants open (below) |
 
-The partition's mutant score on the new draw is 83.3% against the 85% bar
-(25 of 30); two of its five survivors are new with the changed RTL
-(`u_pclk_mux`'s select stuck at 0, which shows only in scan mode, and
-`u_credit.core_limit_data_q[0]` stuck at 0). The testbench is locked in this
-change, so the item stands in `signoff/pending`. Control mutants score 90%.
+The partition's mutant score is 83.3% against the 85% bar (25 of 30, the
+same five survivors on the mended RTL); two of them came with the register
+gates (`u_pclk_mux`'s select stuck at 0, which shows only in scan mode, and
+`u_credit.core_limit_data_q[0]` stuck at 0). No test written so far kills
+any of the five, so the item stands in `signoff/pending`. Control mutants
+score 90%.
 
 At the top, which counts each partition at its own run's power, the
-partitions' saving is 4 x 30.9 = 124 mW, so the top is estimated at
-350.0 - 124 = 226 mW against the target of 262 mW. No top run with the gated
-partition has reached sign-off yet: top run T40 on P21 was in its first
-detailed route at the end of this work, after a global route of -0.312 ns
-(TNS -0.654 ns) with no overflow. Its die is 7,360.32 by 1,379.70 um
-(10,155,033 um2, against 10,777,296 um2 at release 1.0), and `make
-check-outline` on its placement passed (channels 39.84 um, partition
-utilization 55.9%).
+partitions' saving is 4 x 30.5 = 122 mW against release 1.0, so the top is
+estimated at 350.0 - 122 = 228 mW against the target of 262 mW. This is an
+estimate; no top with the gated partition has reached sign-off. Top run
+T41 (bc541fe, on P23) placed at -1.389 ns and global-routed at -1.367 ns
+with no overflow; its ECO on the first route's extraction sized the worst
+paths (`u_route.lookup_*` to `u_route.route_rsp_*`) from -1.642 ns to an
+estimated -0.377 ns, and its whole reroute was in detailed routing when
+this work ended, after a global route that left 424 edges of overflow. Its
+die is 7,385.28 by 1,383.48 um (10,217,387 um2, against 10,777,296 um2 at
+release 1.0). The switch-over run with its reversal sweep, on P23's final
+netlist and T41's ECO netlist, passed: 8,000 reversals, the two gates never
+open together, shortest phase 3.636 ns (record r20).
 
-![Top T40 placed on the gated partition P21](runs/t40_psw_top_place.png)
+![Partition P23, final layout of the mended RTL](runs/p23_psw_port_final.png)
+
+![Top T41 placed on P23](runs/t41_psw_top_place.png)
 
 ## Open items
 
 For release 1.0, none of these is a failing check; each is a margin or a
-target of the closure work that a run measured short of its aim. The
-register-gate work adds the first two.
+target of the closure work that a run measured short of its aim. The later
+work adds the first three.
 
-- The top has not been built to sign-off on the gated partition (T40 was in
-  detailed routing at the end of this work), so the top's power, die area,
-  clock insertion and skew, flat timing and the project's netlist checks of
-  both levels are not measured for it. Release 1.1 needs one uninterrupted
-  `make signoff` from an empty build, then `signoff run --release` at both
-  levels.
-- The partition's mutant score on the changed RTL is 83.3% against 85%
-  (`signoff/pending`); the testbench is locked in this change.
+- The top has not been built to sign-off on the mended, gated partition
+  (T41 was in its reroute at the end of this work), so the top's timing,
+  power, clock insertion and skew, flat timing, IR sum, the hand-off and the
+  top's scan flush and four-state reset on a final netlist are not measured
+  for it. Its ECO estimate after sizing is -0.377 ns in `gen2` at slow, so
+  the sizing rounds and the last ECO must recover more than they did for
+  T38. Release 1.1 needs one uninterrupted `make signoff` from an empty
+  build, then `signoff run --release` at both levels.
+- The partition's mutant score is 83.3% against 85% (`signoff/pending`).
+- Release 1.0, the last signed-off layout, carries the three defects
+  listed above: on it a non-posted TLP that wraps its region can be
+  corrupted, `clk_sel_ref` must not change again before a switch has
+  completed, and `ERR_MALFORMED` can miss TLPs that arrive during a switch.
 - The top's setup margin is 19 ps in `gen2` at slow (S30), and the
   partition's hold margin 36 ps at fast (S29). Both come from the last ECO
   stages, which stop once the worst slack is met.
 - The top's reroute after its ECO ended its global route with 54 edges of
   overflow, at most 3 tracks over (T38, log `5_3_reroute`), and left them to
   the detailed router, which reached no violation. The first global route
-  had none. The cause was in the flow: the reroute, and the last ECO's whole
-  global route, ran 10 congestion rounds where the first route runs 40; both
-  now take the first route's rounds. No top run has reached the reroute
-  since.
+  had none. Raising the reroute's congestion rounds from 10 to the first
+  route's 40 did not cure it: T41's reroute left 424 edges after 40 rounds
+  (record r20), so the cause lies in the ECO's changes to the placement and
+  is not yet found.
 - The core clock skew across both levels is 0.522 ns with sign-off's
   parasitics and 0.504 ns with the flow's (limit 0.6 ns), a little above the
   0.5 ns that the clock balance aims at.
-- The top's control mutants score exactly the 70% bar (S30).
+- The top's control mutants scored exactly the 70% bar in S30; on the mended
+  RTL they score 75% (15 of 20, `make mutants` on 2d9f081).
 - Partition and top rebuilds do not repeat exactly at different thread
   counts (P13, P14 and P15 share one netlist and differ in placement). The
   flow's thread count is now fixed at 13 in `mk/flow.mk`.
