@@ -826,11 +826,11 @@ Hold, setup                 hold +0.052 ns at fast, setup 0 ns (S37)        +0.0
 ==========================  ==============================================  ======================================
 
 Inside the partition the flow balances each clock's branches within 0.30 ns
-of its latest, and at the slow corner its core registers sat at 1.76 to
-2.01 ns and its PCLK registers at 1.95 to 2.28 ns behind the partition's
-pins with placement estimates (record r19). No top has been built to sign-off on this partition yet, so
-the insertion and skew from the top's pins (section 3.2), the top's outline
-(section 1.1) and the block's power are not measured for it. The top's
-power is estimated at 226 mW, release 1.0's 350.0 mW less four times the
-partition's saving of 30.9 mW.
+of its latest. In S37 the partition's registers sat 1.84 ns behind its core
+clock pin and 1.73 ns behind its PCLK pin (mean arrival at slow), with
+0.46 ns of skew inside the partition. No top has been built to sign-off on
+this partition yet, so the insertion and skew from the top's pins (section
+3.2), the top's outline (section 1.1) and the block's power are not
+measured for it. The top's power is estimated at 228 mW, release 1.0's
+350.0 mW less four times the partition's saving of 30.5 mW.
 
