@@ -827,7 +827,7 @@ Hold, setup                 hold +0.052 ns at fast, setup 0 ns (S37)        +0.0
 
 Inside the partition the flow balances each clock's branches within 0.30 ns
 of its latest. In S37 the partition's registers sat 1.84 ns behind its core
-clock pin and 1.73 ns behind its PCLK pin (mean arrival at slow), with
+clock pin and 1.73 ns behind its PCLK pin (sign-off's clock arrival at slow), with
 0.46 ns of skew inside the partition. No top has been built to sign-off on
 this partition yet, so the insertion and skew from the top's pins (section
 3.2), the top's outline (section 1.1) and the block's power are not
