@@ -140,6 +140,9 @@ with ``--top-netlist`` set to that file and 3 threads.
   passed.
 - Four-state reset, ``--level psw_port`` on P23: 19 control outputs known,
   passed.
+- Scan flush, ``--level psw_top`` on P23 and T41's ECO netlist: 8 chains
+  (4,604 or 4,605 and 2,161 flops) shifted, passed.
+- Four-state reset, ``--level psw_top``: 88 control outputs known, passed.
 - Switch-over on P23 and T41's ECO netlist: 18 passed, 0 failed (build 325 s,
   ``switchover`` 17 s, ``reversal`` 973 s).
 

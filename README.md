@@ -150,9 +150,10 @@ paths (`u_route.lookup_*` to `u_route.route_rsp_*`) from -1.642 ns to an
 estimated -0.377 ns, and its whole reroute was in detailed routing when
 this work ended, after a global route that left 424 edges of overflow. Its
 die is 7,385.28 by 1,383.48 um (10,217,387 um2, against 10,777,296 um2 at
-release 1.0). The switch-over run with its reversal sweep, on P23's final
-netlist and T41's ECO netlist, passed: 8,000 reversals, the two gates never
-open together, shortest phase 3.636 ns (record r20).
+release 1.0). On P23's final netlist and T41's ECO netlist the switch-over
+run with its reversal sweep passed (8,000 reversals, the two gates never
+open together, shortest phase 3.636 ns), and so did the scan flush of all
+eight chains and the four-state reset (record r20).
 
 ![Partition P23, final layout of the mended RTL](runs/p23_psw_port_final.png)
 
@@ -166,9 +167,9 @@ work adds the first three.
 
 - The top has not been built to sign-off on the mended, gated partition
   (T41 was in its reroute at the end of this work), so the top's timing,
-  power, clock insertion and skew, flat timing, IR sum, the hand-off and the
-  top's scan flush and four-state reset on a final netlist are not measured
-  for it. Its ECO estimate after sizing is -0.377 ns in `gen2` at slow, so
+  power, clock insertion and skew, flat timing, IR sum and the hand-off are
+  not measured for it. Scan flush, four-state reset and switch-over passed
+  on its ECO netlist, before the sizing rounds (record r20). Its ECO estimate after sizing is -0.377 ns in `gen2` at slow, so
   the sizing rounds and the last ECO must recover more than they did for
   T38. Release 1.1 needs one uninterrupted `make signoff` from an empty
   build, then `signoff run --release` at both levels.
