@@ -70,6 +70,18 @@ from the select change and not from the enable.
 
 The fault target was not run on 2d9f081.
 
+Other crossings from PCLK to the core
+=====================================
+
+The partition's other crossings from PCLK to the core were read in the RTL
+for the cause of the malformed-count loss. They are the Gray pointers of
+the descriptor, release and egress FIFOs, which the core samples whenever
+its clock runs, and request and acknowledge handshakes (``port_handoff``, the
+port reset in ``port_reset``), whose request moves again only after the
+other side has acknowledged the last one. None of them can lose an event
+while the core clock pauses. The commit message of d59f04e calls the
+handshakes four-phase; ``port_handoff`` is a two-phase toggle handshake.
+
 Layouts of the mended RTL
 =========================
 
