@@ -137,7 +137,13 @@ Reroute             --         --          global route 424 edges over (40 round
 The reroute's global route ran the first route's 40 congestion rounds and
 still left 424 edges of overflow, at most 4 tracks over on one layer, in
 22 minutes, where the first route had none in 3. The round
-count was therefore not the cause of T38's 54 edges.
+count was therefore not the cause of T38's 54 edges. The 318 congestion
+regions of the reroute's report (``5_3_congestion.rpt``) lie at x 2,412 to
+3,000 um (one at 4,450) and y 886 to 1,080 um, in the spine's bottom 150 um
+over ``u_port1``'s pins, where the buses leave the partition and where the
+worst timing paths' cells sit (``u_route`` at x 2,770 to 2,985 um, y 979 to
+1,134 um). The ECO's 832 new or resized cells and 379 repeaters added about
+5% of routing demand, most of it in that band.
 
 Netlist checks on T41's ECO netlist
 ===================================
