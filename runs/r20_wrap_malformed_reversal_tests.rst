@@ -142,8 +142,9 @@ regions of the reroute's report (``5_3_congestion.rpt``) lie at x 2,412 to
 3,000 um (one at 4,450) and y 886 to 1,080 um, in the spine's bottom 150 um
 over ``u_port1``'s pins, where the buses leave the partition and where the
 worst timing paths' cells sit (``u_route`` at x 2,770 to 2,985 um, y 979 to
-1,134 um). The ECO's 832 new or resized cells and 379 repeaters added about
-5% of routing demand, most of it in that band.
+1,134 um). Total routing demand rose 5% from the first global route (847,022 to
+892,691) with the ECO's 832 new or resized cells and 379 repeaters; where
+those cells lie was not measured.
 
 Netlist checks on T41's ECO netlist
 ===================================
