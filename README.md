@@ -91,7 +91,7 @@ RTL (record r20).
 | Defect | Effect on release 1.0 | Mend | Test, result on e15302d / now |
 |---|---|---|---|
 | `line_advance` subtracted a region's size once, so the line after a two-line non-posted TLP's UR line (4 lines on, in a 3-line region) fell in the next region | a non-posted TLP that wraps region NP0 or NP1 leaves with the previous TLP's header and data, and a completion waiting in C0 or C1 is overwritten | every wrap that a 4-bit count can reach is compared (d59f04e, 2d9f081) | `port_reset` cases from port 1 through NP0 and NP1: fails / passes (F32, F34) |
-| each side of the glitch-free mux asked for its clock while the other side's request could still sit in its first synchroniser stage | a reversal of `clk_sel_ref` during a switch opened both gates; a 4 ps low phase in the sweep | `clk_sel_ref` passes a REFCLK synchroniser into a select in force that changes only once the last switch has completed (d59f04e) | `make switch-over` reversal sweep, 8,000 trials: 259 trials fail, shortest phase 0.004 ns / none fails, 3.636 ns (synthesized netlists, r20) |
+| each side of the glitch-free mux asked for its clock while the other side's request could still sit in its first synchroniser stage | a reversal of `clk_sel_ref` during a switch opened both gates; a 4 ps low phase in the sweep | `clk_sel_ref` passes a REFCLK synchroniser into a select in force that changes only once the last switch has completed (d59f04e) | `make switch-over` reversal sweep, 8,000 trials: 259 trials fail, shortest phase 0.004 ns / none fails, 3.636 ns (synthesized netlists, and on P23 with T41's ECO netlist, r20) |
 | malformed TLPs were reported to the core with a toggle | two moves of the toggle cancel while the core clock pauses for a switch, so `ERR_MALFORMED` lost counts | a 4-bit Gray count that the core follows one TLP a cycle (d59f04e) | `switchover` bursts around 32 switches: 11 reads short / all exact (F32, F34) |
 
 The mended RTL moves a switch's start to the third REFCLK edge after
