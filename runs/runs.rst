@@ -83,7 +83,7 @@ P19   psw_port   3577bcf+    GDS       0.000      0.000       -0.016    0       
 P20   psw_port   3577bcf+    GDS       0.000      0.000       -0.019    0         0      --            ECO delay cells by setup room; u_egress.tx_data left at -0.02 ns after routing (r19)
 P21   psw_port   6ceccb7     GDS       0.000      0.000       +0.049    0         0      671,290       ECO run twice, the second on the first's extraction; S34, S35 (r19)
 T40   psw_top    6ceccb7     droute    -0.312     -0.654      +0.051    0         --     --            first top on the gated partition P21: placement -0.280, tree -0.322, global route as given; die 7,360.32 x 1,379.70; first detailed route at 233 violations after 11 iterations, still running at the end of the session (r19)
-T41   psw_top    bc541fe     reroute   -1.642     -57.473     +0.051    0 / 424   --     --            first top on P23 (mended RTL): placement -1.389, tree -0.841, global route -1.367 (TNS -53.3); first route 5 iterations; ECO sized to -0.377 placed (estimate); reroute global route 424 edges after 40 rounds, in detailed routing at the end of the session; die 7,385.28 x 1,383.48 (r20)
+T41   psw_top    bc541fe     reroute   -1.642     -57.473     +0.051    0 / 424   --     --            first top on P23 (mended RTL): placement -1.389, tree -0.841, global route -1.367 (TNS -53.3); first route 5 iterations; ECO sized to -0.377 placed (estimate); reroute global route 424 edges after 40 rounds; detailed reroute at 3,639 violations after 6 iterations (36,592, 15,063, 14,140, 5,136 in the first four), still running at the end of the session; die 7,385.28 x 1,383.48 (r20)
 P22   psw_port   2d9f081     GDS       -0.236     -0.626      +0.052    0         0      --            the three mended defects, rebuilt from an empty build; die 1,806.24 x 918.54; setup 0 before the ECO's second pass, -0.236 after it at ``tx_ready`` to ``u_egress.tx_data`` (r20)
 P23   psw_port   bc541fe     GDS       0.000      0.000       +0.052    0         0      686,510       P22 with a third ECO pass on the second one's extraction (21 long-wire buffers); S36, S37 (r20)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================

@@ -148,7 +148,8 @@ T41 (bc541fe, on P23) placed at -1.389 ns and global-routed at -1.367 ns
 with no overflow; its ECO on the first route's extraction sized the worst
 paths (`u_route.lookup_*` to `u_route.route_rsp_*`) from -1.642 ns to an
 estimated -0.377 ns, and its whole reroute was in detailed routing when
-this work ended, after a global route that left 424 edges of overflow. Its
+this work ended (3,639 violations after 6 iterations), after a global route
+that left 424 edges of overflow. Its
 die is 7,385.28 by 1,383.48 um (10,217,387 um2, against 10,777,296 um2 at
 release 1.0). On P23's final netlist and T41's ECO netlist the switch-over
 run with its reversal sweep passed (8,000 reversals, the two gates never
