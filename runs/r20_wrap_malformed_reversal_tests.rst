@@ -131,7 +131,7 @@ Placement           -1.389     -27.352     ideal clocks
 Clock tree          -0.841     -24.328     gating check -0.221 ns at ``_33634_``
 Global route        -1.367     -53.258     no overflow
 First route, ECO    -1.642     -57.473     extracted; sized -0.425 (estimate), placed -0.377
-Reroute             --         --          424 edges over (40 rounds); 3,639 violations after 6 iterations
+Reroute             --         --          424 edges over; 3,639 DRC after 6 passes
 ==================  =========  ==========  ===========================================
 
 The reroute's global route ran the first route's 40 congestion rounds and
