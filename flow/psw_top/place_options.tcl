@@ -14,33 +14,35 @@
 set modes -timing_driven
 set density 0.50
 
-# Route lookup and configuration registers
+# Route lookup registers
 # The lookup's 18-level compare of lookup_addr_q against the bridges'
 # windows (u_cfg) ends in route_rsp_*. Left free, the placer put u_route's
-# registers in the spine's bottom 100 um over u_port1's pins and u_cfg's up
-# to 300 um above, so the compare cone ran up and down the spine (-1.389 ns
-# at placement, run T41), and the ECO's buffers there left the reroute 424
-# edges of overflow. Both register sets share one box above that band.
+# registers in the spine's bottom 100 um over u_port1's pins, below u_cfg's,
+# so the compare cone ran up and down the spine (-1.389 ns at placement, run
+# T41), and the ECO's buffers there left the reroute 424 edges of overflow.
+# They are held in a box above that band, beside u_cfg. Holding u_cfg's
+# 1,219 registers in a 700 x 270 um box as well pushed their logic out of it
+# (u_cfg writes at -1.279 ns, TNS -251 at placement, run T42).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set pins_west [expr {[[[$block findInst u_port1] getBBox] xMin] / double($dbu) + 580.0}]
+set pins_west [expr {[[[$block findInst u_port1] getBBox] xMin] / double($dbu) + 780.0}]
 set band_top  [expr {[[[$block findInst u_port1] getBBox] yMax] / double($dbu) + 135.0}]
 set region [odb::dbRegion_create $block route_lookup]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round($pins_west * $dbu)}] [expr {round($band_top * $dbu)}] \
-  [expr {round(($pins_west + 700.0) * $dbu)}] [expr {round(($band_top + 270.0) * $dbu)}]
+  [expr {round(($pins_west + 500.0) * $dbu)}] [expr {round(($band_top + 200.0) * $dbu)}]
 set group [odb::dbGroup_create $region route_lookup]
 set members 0
 foreach inst [$block getInsts] {
-  if {[string match u_route.* [$inst getName]] || [string match u_cfg.* [$inst getName]]} {
+  if {[string match u_route.* [$inst getName]]} {
     $group addInst $inst
     incr members
   }
 }
-if {$members < 1000} {
-  error "place_options: only $members route lookup and configuration registers found"
+if {$members < 100} {
+  error "place_options: only $members route lookup registers found"
 }
-puts "place_options: $members registers of u_route and u_cfg held to route_lookup"
+puts "place_options: $members registers of u_route held to route_lookup"
 
 # The timing-driven placer's own buffering stopped at the driver of the top's
 # reset net, top_rst_n with 3,455 loads (RSZ-2008, wire step options empty,
