@@ -272,8 +272,8 @@ class Case:
         self.record(OP_CLOCK_REVERSAL, 0, [start] + list(phases_ps) + list(reversals_ps) + [settle_ns])
         self.switch.clock_ref_active = start
 
-    def scan_clock(self):
-        self.record(OP_SCAN_CLOCK, 0)
+    def scan_clock(self, pclk_held=False):
+        self.record(OP_SCAN_CLOCK, 0, [int(pclk_held)])
 
     def mark(self, end, figure=0):
         self.record(OP_MARK, 0, [int(end), figure])
@@ -982,13 +982,15 @@ def case_reversal():
     return case
 
 
-def scan_clocked_traffic(case):
+def scan_clocked_traffic(case, pclk_held=False):
     """Traffic through every port with scan_mode = 1 and scan_en = 0.
 
     Every tree then carries SCAN_CLK (40 ns) and the resets stay released, so
-    the switch runs as a slow switch on one clock.
+    the switch runs as a slow switch on one clock. With pclk_held the bench
+    holds the pN_pclk pins low, and each PCLK tree gets SCAN_CLK only through
+    its partition's scan clock mux.
     """
-    case.scan_clock()
+    case.scan_clock(pclk_held)
     case.delay(2000)
     case.reg_read(0x204)
     for count in range(2):
@@ -1000,6 +1002,20 @@ def scan_clocked_traffic(case):
     case.wait(timeout_ns=40000)
     case.credits_idle()
     case.check_counters()
+
+
+def case_scan_clocked():
+    case = Case("scan_clocked")
+    case.setup_registers()
+    case.wait_up()
+    for count in range(4):
+        for source in range(4):
+            case.write(source, PERMUTATION[source], 32 if count % 2 else 12)
+        case.reply(1 + count % 3, 0x0000, 8)
+    case.wait()
+    case.credits_idle()
+    scan_clocked_traffic(case, pclk_held=True)
+    return case
 
 
 def reset_traffic(case, count, exclude=()):
@@ -1565,6 +1581,7 @@ CASES = {
     "regport": case_regport,
     "gen1": case_gen1,
     "switchover": case_switchover,
+    "scan_clocked": case_scan_clocked,
     "reversal": case_reversal,
     "port_reset": case_port_reset,
     "core_reset": case_core_reset,
