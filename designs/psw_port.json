@@ -18,7 +18,7 @@
     "instance": "dut.u_port0",
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=routing", "+test=malformed", "+test=port_reset",
-                 "+test=core_reset", "+test=credit_bound", "+test=scan_clocked"]
+                 "+test=core_reset", "+test=credit_bound", "+test=odd_limits", "+test=scan_clocked"]
   },
   "spec": "doc/spec.rst",
   "model": "model/psw_model.py",
