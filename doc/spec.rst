@@ -1492,12 +1492,13 @@ port from the tables in ``tests/cases/``, which ``model/gen_cases.py`` writes
 from the reference model ``model/psw_model.py``. It checks every TLP against
 the model's routing, the ordering rules and a link-partner credit model. After
 a ``TCVC_MAP`` write the tables wait 300 ns, which covers the settling time
-given in ``doc/interface.rst``, section 5.4. The tables of ``credit_bound``
-and ``broadcast_vc`` are written by ``tests/cases/gen_link_cases.py`` with
-the same model. The link-partner model stops a run as a bench configuration
-error if it would advertise more than 127 unused header or 2047 unused data
-credits of a class (``doc/interface.rst``, section 3.2). The fourteen runs
-and what each covers are listed below.
+given in ``doc/interface.rst``, section 5.4. The tables of ``credit_bound``,
+``odd_limits`` and ``broadcast_vc`` are written by
+``tests/cases/gen_link_cases.py`` with the same model. The link-partner model
+stops a run as a bench configuration error if it would advertise more than
+127 unused header or 2047 unused data credits of a class
+(``doc/interface.rst``, section 3.2). The sixteen runs and what each covers
+are listed below.
 
 ========================  ===============================================================
 Run                       Covers
@@ -1564,6 +1565,15 @@ Run                       Covers
                           class on both VCs, and 128 one-line TLPs of each class for port 3
                           and, after a core reset, for port 0 with their returns held, of
                           which exactly 127 must arrive before the returns resume (F5)
+``odd_limits``            each port in turn advertises 9 data credits in P0, C0, P1 and
+                          C1 and keeps them through many credit snapshots, then holds its
+                          returns while a 32 DW and a 1 DW TLP of each class use the 9
+                          credits, and a second 1 DW TLP of each class must wait for the
+                          returns
+``scan_clocked``          traffic through every port, then ``scan_mode`` = 1,
+                          ``scan_en`` = 0 and SCAN_CLK at 40 ns with the ``pN_pclk`` pins
+                          held low, so each PCLK tree runs only through its partition's
+                          scan clock mux
 ``broadcast_vc``          broadcasts at TC3 with port 1 mapping TC3 to VC0 and ports 2 and 3
                           to VC1, then the reverse. With 2 posted headers per VC and their
                           returns held, ports 2 and 3 must take the message on their own
@@ -1582,8 +1592,9 @@ one clock passes while the other gate is open, or if the core clock has a
 phase shorter than 3.636 ns.
 
 The top's sign-off runs the first twelve, the most that it accepts.
-``credit_bound`` runs in the partition's sign-off with ``workload``,
-``routing``, ``malformed``, ``port_reset`` and ``core_reset``. The broadcast
+``credit_bound``, ``odd_limits`` and ``scan_clocked`` run in the partition's
+sign-off with ``workload``, ``routing``, ``malformed``, ``port_reset`` and
+``core_reset``. The broadcast
 VC sequence runs in both sign-offs as the second table of ``routing``, with
 the same checks as the run ``broadcast_vc``, which can still be selected
 alone.
@@ -1640,3 +1651,27 @@ Mutant  Effect
 At c7b8eb4 the survivors were a fairness delay and a mutant that needs 2048
 or more available data credits, which ``doc/interface.rst``, section 3.2,
 forbids.
+
+The partition's own draw, with the register gates, left five survivors to
+the six runs of its sign-off. ``odd_limits`` catches 28 (bit 0 of a copied
+data limit stuck at 0, which adds one credit at each snapshot while the
+limit is odd) and ``scan_clocked`` catches 17 (the select of the PCLK scan
+clock mux stuck at 0). The sign-off's mutant run on the eight runs then
+catches 27 of 30 over all modules and 18 of 20 in control logic (working
+tree of commit dc6b3ac). The three survivors over all modules cannot be reached from the
+ports, for the reasons listed below, which come from reading the RTL.
+
+======  ========================================================================
+Mutant  Why no test at the ports can catch it
+======  ========================================================================
+1       ``u_egress.in_valid_q`` loses its reset. It reloads ``bus_in_valid`` at
+        every core clock edge, and the core clock runs on REFCLK during a core
+        reset, while its lines are written only once the port is up again.
+2       ``u_reset.core_request_q`` rises while the cack synchroniser still
+        holds its reset value of 1. The synchronised core reset has already
+        cleared the PCLK follower, so cack is 0 and creq rises at most two
+        core cycles early. No earliest bring-up time is specified.
+11      ``u_config.completer_id_q`` loses its reset. It reloads
+        ``cfg_completer_id`` at every core clock edge during the reset, and its
+        handoff copies it again and again long before the PCLK side is live.
+======  ========================================================================

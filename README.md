@@ -14,10 +14,10 @@ port, and the glitch-free core clock mux. One layout is timed in three modes:
 
 **Release 1.0 (commit 8473168) is signed off at both levels, but its RTL
 carries three defects on legal input, listed below and mended since. The
-mended design is laid out again at the partition (P23, SIGNOFF OPEN with
-the mutant row of `signoff/pending`); its top (T41) has not reached
-sign-off.** Release 1.0's partition P15 and top T38 ended SIGNOFF PASS in
-S29 and S30 (`make signoff THREADS=13` at c4386f1 in a clean clone), and
+mended design is laid out again at the partition (P23, SIGNOFF OPEN in S37
+on its mutant score alone, which two later bench runs bring to 90%); its
+top (T41) has not reached sign-off.** Release 1.0's partition P15 and top
+T38 ended SIGNOFF PASS in S29 and S30 (`make signoff THREADS=13` at c4386f1 in a clean clone), and
 every one of the project's own checks passed (record r18). The tables below
 give release 1.0's figures; the register gates and the mended defects have
 their own sections.
@@ -133,12 +133,19 @@ defects above).
 | Scan flush and four-state reset, partition netlist | pass | pass on P23 (2 chains of 3,745 and 2,161 flops through the open gates; 19 outputs known), run directly with `--level psw_port` |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN in S37 (`--record`): 28 passed, mutants open (below) |
 
-The partition's mutant score is 83.3% against the 85% bar (25 of 30, the
-same five survivors on the mended RTL); two of them came with the register
-gates (`u_pclk_mux`'s select stuck at 0, which shows only in scan mode, and
-`u_credit.core_limit_data_q[0]` stuck at 0). No test written so far kills
-any of the five, so the item stands in `signoff/pending`. Control mutants
-score 90%.
+In S37 the partition's mutant score was 83.3% against the 85% bar (25 of
+30, the same five survivors on the mended RTL); two of them came with the
+register gates (`u_pclk_mux`'s select stuck at 0, which shows only in scan
+mode, and `u_credit.core_limit_data_q[0]` stuck at 0). Two bench runs added
+to the partition's sign-off catch those two. `scan_clocked` holds the
+`pN_pclk` pins low in scan mode, and `odd_limits` holds odd data limits at
+each port with its returns held. The score is now 90% over all modules
+(27 of 30) and 90% in control logic (18 of 20), from `signoff run
+signoff/psw_port.toml --only mutants` (run F37, record r21), so the row in
+`signoff/pending` is removed. The three survivors cannot be reached from the
+ports (`doc/spec.rst`, section 15.2). The whole sign-off of P23 has not been
+run again with the new runs, so their netlist simulations (`gatesim`) and
+coverage are not yet measured.
 
 At the top, which counts each partition at its own run's power, the
 partitions' saving is 4 x 30.5 = 122 mW against release 1.0, so the top is
@@ -174,7 +181,9 @@ work adds the first three.
   the sizing rounds and the last ECO must recover more than they did for
   T38. Release 1.1 needs one uninterrupted `make signoff` from an empty
   build, then `signoff run --release` at both levels.
-- The partition's mutant score is 83.3% against 85% (`signoff/pending`).
+- P23's whole sign-off has not been repeated since the two bench runs that
+  raise its mutant score to 90% were added, so it stands at SIGNOFF OPEN
+  (S37), and the new runs have not been simulated on its netlists.
 - Release 1.0, the last signed-off layout, carries the three defects
   listed above: on it a non-posted TLP that wraps its region can be
   corrupted, `clk_sel_ref` must not change again before a switch has
