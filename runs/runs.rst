@@ -349,6 +349,12 @@ F34    f4572fb     lock, design, bench of both levels     21 of 21 and 10 of 10 
 F35    60cb77e     CI (.ci/run on a clean clone)          the same twelve checks on the mended RTL with the new tests and
                                                           P23's pin positions: 12 passed in about 33 minutes, nice 19
                                                           beside the top's reroute, HOME empty
+F36    830bbd7     lock, design, bench of both levels;    21 of 21 and 10 of 10 items passed; partition mutants 83.3%
+                   partition mutants (export)             (25 of 30) and 90% (18 of 20), survivors 1, 2, 11, 17, 28 (r21)
+F37    dc6b3ac     partition mutants (working tree)       90% (27 of 30) and 90% (18 of 20) with ``odd_limits`` and
+                                                          ``scan_clocked``, which catch 28 and 17 (r21)
+F38    dc6b3ac     lock, design, bench of both levels     21 of 21 and 12 of 12 items passed, mixed 361.5 MB/s (r21)
+                   (working tree)
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and
