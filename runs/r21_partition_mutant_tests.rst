@@ -89,8 +89,22 @@ Partition, sum of simulations   13.9 s              9.7 s
 
 The top's bench is unchanged, since its twelve runs are the most it accepts.
 
+Netlists
+========
+
+``gatesim`` was run on the two new runs alone (F39), from a scratch copy of
+the partition's configuration whose bench lists only them, on the
+synthesized and final netlists in ``build/psw_port``. By their file dates
+these are the synthesis of the mended RTL and the final netlist of P23. All
+four items passed from three random starts and from all ones, in 200 s::
+
+  synth/test=odd_limits pass passes from seed1, seed2, seed3, ones
+  synth/test=scan_clocked pass passes from seed1, seed2, seed3, ones
+  final/test=odd_limits pass passes from seed1, seed2, seed3, ones
+  final/test=scan_clocked pass passes from seed1, seed2, seed3, ones
+
 Not run
 =======
 
-The whole sign-off of P23 was not repeated. ``gatesim`` and ``coverage``
-with the two new runs are therefore not measured in a sign-off run.
+The whole sign-off of P23 was not repeated, so ``coverage`` and ``gatesim``
+of all eight runs together are not measured in a sign-off run.

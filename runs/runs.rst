@@ -355,6 +355,8 @@ F37    dc6b3ac     partition mutants (working tree)       90% (27 of 30) and 90%
                                                           ``scan_clocked``, which catch 28 and 17 (r21)
 F38    dc6b3ac     lock, design, bench of both levels     21 of 21 and 12 of 12 items passed, mixed 361.5 MB/s (r21)
                    (working tree)
+F39    a6be689     partition gatesim, ``odd_limits`` and  4 of 4 items passed on the synthesized and final netlists of
+                   ``scan_clocked`` alone                 ``build/psw_port``, each from three random starts and all ones (r21)
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and

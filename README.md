@@ -17,8 +17,9 @@ carries three defects on legal input, listed below and mended since. The
 mended design is laid out again at the partition (P23, SIGNOFF OPEN in S37
 on its mutant score alone, which two later bench runs bring to 90%); its
 top (T41) has not reached sign-off.** Release 1.0's partition P15 and top
-T38 ended SIGNOFF PASS in S29 and S30 (`make signoff THREADS=13` at c4386f1 in a clean clone), and
-every one of the project's own checks passed (record r18). The tables below
+T38 ended SIGNOFF PASS in S29 and S30 (`make signoff THREADS=13` at c4386f1
+in a clean clone), and every one of the project's own checks passed (record
+r18). The tables below
 give release 1.0's figures; the register gates and the mended defects have
 their own sections.
 
@@ -143,9 +144,10 @@ each port with its returns held. The score is now 90% over all modules
 (27 of 30) and 90% in control logic (18 of 20), from `signoff run
 signoff/psw_port.toml --only mutants` (run F37, record r21), so the row in
 `signoff/pending` is removed. The three survivors cannot be reached from the
-ports (`doc/spec.rst`, section 15.2). The whole sign-off of P23 has not been
-run again with the new runs, so their netlist simulations (`gatesim`) and
-coverage are not yet measured.
+ports (`doc/spec.rst`, section 15.2). The two runs also pass on P23's
+synthesized and final netlists (`gatesim` of those two runs alone, F39).
+The whole sign-off of P23 has not been run again with them, so coverage and
+`gatesim` of all eight runs together are not yet measured.
 
 At the top, which counts each partition at its own run's power, the
 partitions' saving is 4 x 30.5 = 122 mW against release 1.0, so the top is
@@ -183,7 +185,7 @@ work adds the first three.
   build, then `signoff run --release` at both levels.
 - P23's whole sign-off has not been repeated since the two bench runs that
   raise its mutant score to 90% were added, so it stands at SIGNOFF OPEN
-  (S37), and the new runs have not been simulated on its netlists.
+  (S37).
 - Release 1.0, the last signed-off layout, carries the three defects
   listed above: on it a non-posted TLP that wraps its region can be
   corrupted, `clk_sel_ref` must not change again before a switch has
