@@ -807,7 +807,7 @@ header or 2047 unused data credits of a class.
 From commit 25049c0 on, 3,987 flops of each partition in 47 register groups
 take their clock through instances of the kit's ``sg13g2_slgcp_1``, one copy
 for each placement cluster of a group. The top's own clock gates are
-unchanged. The partition of commit f124ab4 (layout P23, sign-off run S37),
+unchanged. The partition of commit f124ab4 (layout P23, sign-off runs S37 and S38),
 which also carries the mended non-posted region wrap and malformed-report
 crossing, differs from release 1.0's as listed below.
 

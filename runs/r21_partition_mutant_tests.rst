@@ -103,8 +103,17 @@ four items passed from three random starts and from all ones, in 200 s::
   final/test=odd_limits pass passes from seed1, seed2, seed3, ones
   final/test=scan_clocked pass passes from seed1, seed2, seed3, ones
 
-Not run
-=======
+Sign-off
+========
 
-The whole sign-off of P23 was not repeated, so ``coverage`` and ``gatesim``
-of all eight runs together are not measured in a sign-off run.
+S38 ran the whole sign-off of P23 with the eight runs (``signoff run
+signoff/psw_port.toml -j 2 --record`` at efe50e4, 7,100 s, most of it in
+``drc``)::
+
+  PASS  coverage     3 of 3 items passed
+  PASS  gatesim      16 of 16 items passed
+  PASS  mutants      2 of 2 items passed
+  SIGNOFF PASS psw_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are those of S37 (setup 0 ns, hold +0.052 ns at fast, power
+41.021 mW), so ``runs/signoff.csv`` is unchanged.

@@ -244,6 +244,10 @@ S36    psw_port   bc541fe     SIGNOFF FAIL on P23 by ``signoff run signoff/psw_p
 S37    psw_port   f124ab4     SIGNOFF OPEN on P23 by ``signoff run signoff/psw_port.toml --record``: 28
                               passed, mutants open as listed in ``signoff/pending``; figures as S36;
                               ``runs/signoff.csv`` holds its figures for ``psw_port`` (record r20)
+S38    psw_port   efe50e4     SIGNOFF PASS on P23 by ``signoff run signoff/psw_port.toml -j 2 --record``:
+                              29 passed, with the bench runs ``odd_limits`` and ``scan_clocked``; mutants
+                              90% (27 of 30) and 90% (18 of 20); figures as S37, which
+                              ``runs/signoff.csv`` keeps for ``psw_port`` (record r21)
 =====  =========  ==========  ==============================================================================
 
 S07 was a partial run (``--only``) of the top's routed database of T10,

@@ -14,9 +14,8 @@ port, and the glitch-free core clock mux. One layout is timed in three modes:
 
 **Release 1.0 (commit 8473168) is signed off at both levels, but its RTL
 carries three defects on legal input, listed below and mended since. The
-mended design is laid out again at the partition (P23, SIGNOFF OPEN in S37
-on its mutant score alone, which two later bench runs bring to 90%); its
-top (T41) has not reached sign-off.** Release 1.0's partition P15 and top
+mended design is laid out again at the partition (P23, SIGNOFF PASS in
+S38 at efe50e4); its top has not reached sign-off.** Release 1.0's partition P15 and top
 T38 ended SIGNOFF PASS in S29 and S30 (`make signoff THREADS=13` at c4386f1
 in a clean clone), and every one of the project's own checks passed (record
 r18). The tables below
@@ -132,7 +131,7 @@ defects above).
 | Hold, fast | +0.036 ns | +0.052 ns |
 | IR drop | 0.102% | 0.124% |
 | Scan flush and four-state reset, partition netlist | pass | pass on P23 (2 chains of 3,745 and 2,161 flops through the open gates; 19 outputs known), run directly with `--level psw_port` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN in S37 (`--record`): 28 passed, mutants open (below) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in S38 (`--record` at efe50e4): 29 passed, mutants 90% / 90% (below) |
 
 In S37 the partition's mutant score was 83.3% against the 85% bar (25 of
 30, the same five survivors on the mended RTL); two of them came with the
@@ -146,8 +145,10 @@ signoff/psw_port.toml --only mutants` (run F37, record r21), so the row in
 `signoff/pending` is removed. The three survivors cannot be reached from the
 ports (`doc/spec.rst`, section 15.2). The two runs also pass on P23's
 synthesized and final netlists (`gatesim` of those two runs alone, F39).
-The whole sign-off of P23 has not been run again with them, so coverage and
-`gatesim` of all eight runs together are not yet measured.
+The whole sign-off of P23 with all eight runs, S38 (`signoff run
+signoff/psw_port.toml -j 2 --record` at efe50e4), ended SIGNOFF PASS
+psw_port with 29 checks passed, mutants 90% over all modules and 90% in
+control logic, and the figures of S37.
 
 At the top, which counts each partition at its own run's power, the
 partitions' saving is 4 x 30.5 = 122 mW against release 1.0, so the top is
@@ -183,9 +184,6 @@ work adds the first three.
   the sizing rounds and the last ECO must recover more than they did for
   T38. Release 1.1 needs one uninterrupted `make signoff` from an empty
   build, then `signoff run --release` at both levels.
-- P23's whole sign-off has not been repeated since the two bench runs that
-  raise its mutant score to 90% were added, so it stands at SIGNOFF OPEN
-  (S37).
 - Release 1.0, the last signed-off layout, carries the three defects
   listed above: on it a non-posted TLP that wraps its region can be
   corrupted, `clk_sel_ref` must not change again before a switch has
