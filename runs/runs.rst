@@ -84,6 +84,8 @@ P20   psw_port   3577bcf+    GDS       0.000      0.000       -0.019    0       
 P21   psw_port   6ceccb7     GDS       0.000      0.000       +0.049    0         0      671,290       ECO run twice, the second on the first's extraction; S34, S35 (r19)
 T40   psw_top    6ceccb7     droute    -0.312     -0.654      +0.051    0         --     --            first top on the gated partition P21: placement -0.280, tree -0.322, global route as given; die 7,360.32 x 1,379.70; first detailed route at 233 violations after 11 iterations, still running at the end of the session (r19)
 T41   psw_top    bc541fe     reroute   -1.642     -57.473     +0.051    0 / 424   --     --            first top on P23 (mended RTL): placement -1.389, tree -0.841, global route -1.367 (TNS -53.3); first route 5 iterations; ECO sized to -0.377 placed (estimate); reroute global route 424 edges after 40 rounds; detailed reroute at 3,639 violations after 6 iterations (36,592, 15,063, 14,140, 5,136 in the first four), still running at the end of the session; die 7,385.28 x 1,383.48 (r20)
+T42   psw_top    9887386     place     -1.279     -251.474    +0.231    --        --     --            u_route's and u_cfg's registers held in one 700 x 270 um box above u_port1's pin band: lookup +0.037, u_cfg's writes -1.279 (logic pushed out of the full box); stopped in the tree (r22)
+T43   psw_top    2fd9d54     reroute   -0.609     -27.678     +0.044    0 / 267   --     --            only u_route's registers held, 500 x 200 um above the band: placement -0.786 (TNS -127.6), tree -0.887, global route -0.570 (TNS -115.7, no overflow); first route 326 violations after 5 iterations; ECO sized to -0.582 placed (estimate); reroute global route 267 edges after 40 rounds, in the same band; detailed reroute 24,659, 13,060 ... 1,359 violations (r22)
 P22   psw_port   2d9f081     GDS       -0.236     -0.626      +0.052    0         0      --            the three mended defects, rebuilt from an empty build; die 1,806.24 x 918.54; setup 0 before the ECO's second pass, -0.236 after it at ``tx_ready`` to ``u_egress.tx_data`` (r20)
 P23   psw_port   bc541fe     GDS       0.000      0.000       +0.052    0         0      686,510       P22 with a third ECO pass on the second one's extraction (21 long-wire buffers); S36, S37 (r20)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
@@ -361,6 +363,8 @@ F38    dc6b3ac     lock, design, bench of both levels     21 of 21 and 12 of 12 
                    (working tree)
 F39    a6be689     partition gatesim, ``odd_limits`` and  4 of 4 items passed on the synthesized and final netlists of
                    ``scan_clocked`` alone                 ``build/psw_port``, each from three random starts and all ones (r21)
+F40    5776baa     CI (.ci/run on a clean clone)          12 passed with the two new partition runs, HOME empty, nice 19
+                                                          beside the top's reroute
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and
