@@ -19,18 +19,43 @@ set density 0.50
 # windows (u_cfg) ends in route_rsp_*. Left free, the placer put u_route's
 # registers in the spine's bottom 100 um over u_port1's pins, below u_cfg's,
 # so the compare cone ran up and down the spine (-1.389 ns at placement, run
-# T41), and the ECO's buffers there left the reroute 424 edges of overflow.
-# They are held in a box above that band, beside u_cfg. Holding u_cfg's
+# T41). Held above that band but still over u_port1's pins (run T43), they
+# kept the four ports' route requests and u_cfg's settings converging on the
+# spine over u_port1, where the reroute after the ECO overflowed (267 edges,
+# among them route_req_addr, port_completer_id and acs_control nets beside
+# u_port1's own bus and the ECO's buffers). They are held in a box above the
+# band, midway between the north pins of u_port1 and u_port2, where no
+# partition pins leave. Holding u_cfg's
 # 1,219 registers in a 700 x 270 um box as well pushed their logic out of it
 # (u_cfg writes at -1.279 ns, TNS -251 at placement, run T42).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set pins_west [expr {[[[$block findInst u_port1] getBBox] xMin] / double($dbu) + 780.0}]
-set band_top  [expr {[[[$block findInst u_port1] getBBox] yMax] / double($dbu) + 135.0}]
+set pins_east 0
+set pins_west 1e9
+set partition [[ord::get_db] findMaster psw_port]
+foreach mterm [$partition getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[$shape yMax] == [$partition getHeight]} {
+        set pins_east [expr {max($pins_east, [$shape xMax])}]
+        set pins_west [expr {min($pins_west, [$shape xMin])}]
+      }
+    }
+  }
+}
+set middle [expr {([[[$block findInst u_port1] getBBox] xMin] + $pins_east + \
+  [[[$block findInst u_port2] getBBox] xMin] + $pins_west) / 2.0 / $dbu}]
+set lookup_west [expr {$middle - 250.0}]
+set band_top [expr {[[[$block findInst u_port1] getBBox] yMax] / double($dbu) + 135.0}]
+puts [format "place_options: north pins of a partition from %.2f to %.2f um, lookup box from x %.2f um" \
+  [expr {$pins_west / double($dbu)}] [expr {$pins_east / double($dbu)}] $lookup_west]
 set region [odb::dbRegion_create $block route_lookup]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($pins_west * $dbu)}] [expr {round($band_top * $dbu)}] \
-  [expr {round(($pins_west + 500.0) * $dbu)}] [expr {round(($band_top + 200.0) * $dbu)}]
+odb::dbBox_create $region [expr {round($lookup_west * $dbu)}] [expr {round($band_top * $dbu)}] \
+  [expr {round(($lookup_west + 500.0) * $dbu)}] [expr {round(($band_top + 200.0) * $dbu)}]
 set group [odb::dbGroup_create $region route_lookup]
 set members 0
 foreach inst [$block getInsts] {
