@@ -66,5 +66,41 @@ are mostly ``bus_out_data``, ``bus_in_data``, ``credit_*`` and ``head_*``,
 the escapes of ``u_port1``'s 568 north pins, which stand in a 378 um
 window. The first global route had no overflow, so the cells that the ECO
 adds or enlarges there tip the band over. Keeping ``u_route`` out of the
-band removed a third of the overflow but not its cause, which is the pin
-density at the partition's north edge.
+band removed a third of the overflow but not its cause. T43's detailed
+reroute fell to 24,659, 13,060, 12,473, 2,429, 1,519, 1,359, 1,201 and
+1,013 violations in its first 8 iterations, about 12 minutes each at the
+end, and was stopped, since it could not end within the session.
+
+A scratch run on T43's ``5_3_eco_placed.odb`` put a hard placement
+blockage over the bottom 60 um of the spine above each partition's north
+pins, which moved 2,167 cells out (759 over ``u_port1``, 781 over
+``u_port2``), legalized them and ran the reroute's global route with the
+same options. The overflow rose to 439 edges (Metal2 58, Metal3 86, Metal4
+124, Metal5 171) and moved up to y 1,050 to 1,100 um, just above the
+blockage, and to ``u_port2``'s window. The band's demand is wiring that
+passes through it, not its cells, so a blockage is no cure.
+
+T44
+===
+
+T44 (1c8be4e) holds ``u_route``'s registers midway
+between the north pins of ``u_port1`` and ``u_port2`` (x 3,442 to 3,942
+um), where no partition pins leave. At placement the lookup read -0.032 ns
+and ``u_cfg`` -0.022 ns, but ``u_sched`` was displaced from the middle of
+the spine (x 3,421 to 5,040 um at the 10th and 90th percentiles) and its
+credit arithmetic (``take_base_select_q`` to ``data_at_least_q``, single
+strength gates on up to 0.08 pF) read -1.580 ns, TNS -82.9 ns.
+
+After the clock tree T44 read -1.089 ns (TNS -91.3 ns) and after global
+routing -1.528 ns with a TNS of only -15.6 ns and no overflow. Its worst
+path there passes an ``sg13g2_a22oi_1`` in ``u_sched`` that takes 2.66 ns
+to drive a long wire, the kind of gate that the ECO's weak-driver step
+buffers::
+
+  u_sched.capture_select_q[0]_reg/Q    0.77    5.07
+  _29934_/Y (sg13g2_a22oi_1)           2.66    8.86
+  place19330/X (sg13g2_buf_4)          1.39   10.25
+  u_sched.source_lines_onehot_q[64]    slack  -1.53
+
+Its first detailed route was running when this work ended, so whether the
+reroute after its ECO still overflows over ``u_port1`` is not known.

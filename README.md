@@ -154,12 +154,19 @@ At the top, which counts each partition at its own run's power, the
 partitions' saving is 4 x 30.5 = 122 mW against release 1.0, so the top is
 estimated at 350.0 - 122 = 228 mW against the target of 262 mW. This is an
 estimate; no top with the gated partition has reached sign-off. Top run
-T41 (bc541fe, on P23) placed at -1.389 ns and global-routed at -1.367 ns
-with no overflow; its ECO on the first route's extraction sized the worst
-paths (`u_route.lookup_*` to `u_route.route_rsp_*`) from -1.642 ns to an
-estimated -0.377 ns, and its whole reroute was in detailed routing when
-this work ended (3,639 violations after 6 iterations), after a global route
-that left 424 edges of overflow. Its
+T41 (bc541fe, on P23) placed at -1.389 ns, with its worst paths in the
+route lookup (`u_route.lookup_*` to `u_route.route_rsp_*`), whose registers
+the placer had put in the spine's bottom band over `u_port1`'s north pins.
+Its reroute after the ECO overflowed 424 edges in the same band. T43
+(2fd9d54) held those registers in a box above the band: it placed at
+-0.786 ns and global-routed at -0.570 ns without overflow, but its reroute
+still overflowed 267 edges over `u_port1`, and the detailed reroute fell
+only to 1,013 violations in 8 iterations and was stopped. T44 (1c8be4e)
+holds them midway between the north pins of `u_port1` and `u_port2`; the
+lookup read -0.032 ns at placement, but the scheduler, pushed aside, read
+-1.580 ns there, -1.089 ns after the clock tree and -1.528 ns after global
+routing (TNS -15.6 ns, no overflow), its worst path behind a single
+strength gate on a long wire (record r22). The top's
 die is 7,385.28 by 1,383.48 um (10,217,387 um2, against 10,777,296 um2 at
 release 1.0). On P23's final netlist and T41's ECO netlist the switch-over
 run with its reversal sweep passed (8,000 reversals, the two gates never
@@ -168,22 +175,21 @@ eight chains and the four-state reset (record r20).
 
 ![Partition P23, final layout of the mended RTL](runs/p23_psw_port_final.png)
 
-![Top T41 placed on P23](runs/t41_psw_top_place.png)
+![Top T44 placed on P23, the route lookup midway between the second and third partitions](runs/t44_psw_top_place.png)
 
 ## Open items
 
 For release 1.0, none of these is a failing check; each is a margin or a
 target of the closure work that a run measured short of its aim. The later
-work adds the first three.
+work adds the first two.
 
-- The top has not been built to sign-off on the mended, gated partition
-  (T41 was in its reroute at the end of this work), so the top's timing,
-  power, clock insertion and skew, flat timing, IR sum and the hand-off are
-  not measured for it. Scan flush, four-state reset and switch-over passed
-  on its ECO netlist, before the sizing rounds (record r20). Its ECO estimate after sizing is -0.377 ns in `gen2` at slow, so
-  the sizing rounds and the last ECO must recover more than they did for
-  T38. Release 1.1 needs one uninterrupted `make signoff` from an empty
-  build, then `signoff run --release` at both levels.
+- The top has not been built to sign-off on the mended, gated partition,
+  so the top's timing, power, clock insertion and skew, flat timing, IR
+  sum and the hand-off are not measured for it. Scan flush, four-state
+  reset and switch-over passed on T41's ECO netlist, before the sizing
+  rounds (record r20). T44 was in its first detailed route when this work ended.
+  Release 1.1 needs one uninterrupted `make signoff` from an empty build,
+  then `signoff run --release` at both levels.
 - Release 1.0, the last signed-off layout, carries the three defects
   listed above: on it a non-posted TLP that wraps its region can be
   corrupted, `clk_sel_ref` must not change again before a switch has
@@ -191,13 +197,19 @@ work adds the first three.
 - The top's setup margin is 19 ps in `gen2` at slow (S30), and the
   partition's hold margin 36 ps at fast (S29). Both come from the last ECO
   stages, which stop once the worst slack is met.
-- The top's reroute after its ECO ended its global route with 54 edges of
-  overflow, at most 3 tracks over (T38, log `5_3_reroute`), and left them to
-  the detailed router, which reached no violation. The first global route
-  had none. Raising the reroute's congestion rounds from 10 to the first
-  route's 40 did not cure it: T41's reroute left 424 edges after 40 rounds
-  (record r20), so the cause lies in the ECO's changes to the placement and
-  is not yet found.
+- The top's reroute after its ECO overflows in the spine's bottom band over
+  `u_port1`'s north pins, where the first global route has none: 54 edges
+  in T38 (which the detailed router still cleared), 424 in T41 and 267 in
+  T43, whose detailed reroute was still at 1,013 violations after 8
+  iterations when it was stopped. The congested nets are
+  mostly `u_port1`'s own bus, credit and head nets, route request and
+  configuration nets of the other ports, and the ECO's buffers. A hard
+  blockage over the band's bottom 60 um raised the overflow to 439 edges
+  and moved it just above the blockage (scratch run, record r22), so the
+  band's demand is wiring that passes through it. The partition's 568
+  north pins stand in a 378 um window. Spreading them along more of its
+  north edge would lower that demand; it needs a new partition layout and
+  was not tried.
 - The core clock skew across both levels is 0.522 ns with sign-off's
   parasitics and 0.504 ns with the flow's (limit 0.6 ns), a little above the
   0.5 ns that the clock balance aims at.
