@@ -102,5 +102,21 @@ buffers::
   place19330/X (sg13g2_buf_4)          1.39   10.25
   u_sched.source_lines_onehot_q[64]    slack  -1.53
 
-Its first detailed route was running when this work ended, so whether the
-reroute after its ECO still overflows over ``u_port1`` is not known.
+Its first detailed route ended at 557 violations after its 5 iterations
+(23,719, 12,172, 11,841, 1,325, 897, 557). The ECO on its extraction
+sized the worst slack from -2.180 ns to an estimated -0.902 ns and, with the
+new cells placed, -0.283 ns, against -0.582 ns in T43 and -0.377 ns in T41.
+The reroute's global route then left 2 edges of overflow, one track each
+on Metal3 and Metal5 at x 2,750 and 2,563 um, y 986 and 965 um, against
+267 in T43 and 424 in T41 with the same options and rounds. Moving the
+lookup away from ``u_port1``'s pins thus removed nearly all of the band's
+overflow. T44's detailed reroute was running when this work ended.
+
+==============================  ===========  ===========  ===========
+T44 against T43 and T41         T41          T43          T44
+==============================  ===========  ===========  ===========
+Global route, WNS / TNS (ns)    -1.367/-53   -0.570/-116  -1.528/-16
+ECO input, extracted (ns)       -1.642       -0.609       -2.180
+ECO, placed estimate (ns)       -0.377       -0.582       -0.283
+Reroute overflow (edges)        424          267          2
+==============================  ===========  ===========  ===========

@@ -166,7 +166,10 @@ holds them midway between the north pins of `u_port1` and `u_port2`; the
 lookup read -0.032 ns at placement, but the scheduler, pushed aside, read
 -1.580 ns there, -1.089 ns after the clock tree and -1.528 ns after global
 routing (TNS -15.6 ns, no overflow), its worst path behind a single
-strength gate on a long wire (record r22). The top's
+strength gate on a long wire. Its ECO sized the first route's -2.180 ns to
+an estimated -0.283 ns, and its reroute's global route left 2 edges of
+overflow against T43's 267, so the band's overflow came from the lookup's
+place (record r22). The top's
 die is 7,385.28 by 1,383.48 um (10,217,387 um2, against 10,777,296 um2 at
 release 1.0). On P23's final netlist and T41's ECO netlist the switch-over
 run with its reversal sweep passed (8,000 reversals, the two gates never
@@ -187,7 +190,8 @@ work adds the first two.
   so the top's timing, power, clock insertion and skew, flat timing, IR
   sum and the hand-off are not measured for it. Scan flush, four-state
   reset and switch-over passed on T41's ECO netlist, before the sizing
-  rounds (record r20). T44 was in its first detailed route when this work ended.
+  rounds (record r20). T44 was in its detailed reroute when this work
+  ended, after the ECO.
   Release 1.1 needs one uninterrupted `make signoff` from an empty build,
   then `signoff run --release` at both levels.
 - Release 1.0, the last signed-off layout, carries the three defects
@@ -197,19 +201,15 @@ work adds the first two.
 - The top's setup margin is 19 ps in `gen2` at slow (S30), and the
   partition's hold margin 36 ps at fast (S29). Both come from the last ECO
   stages, which stop once the worst slack is met.
-- The top's reroute after its ECO overflows in the spine's bottom band over
-  `u_port1`'s north pins, where the first global route has none: 54 edges
+- The top's reroute after its ECO overflowed in the spine's bottom band over
+  `u_port1`'s north pins, where the first global route had none: 54 edges
   in T38 (which the detailed router still cleared), 424 in T41 and 267 in
   T43, whose detailed reroute was still at 1,013 violations after 8
-  iterations when it was stopped. The congested nets are
-  mostly `u_port1`'s own bus, credit and head nets, route request and
-  configuration nets of the other ports, and the ECO's buffers. A hard
-  blockage over the band's bottom 60 um raised the overflow to 439 edges
-  and moved it just above the blockage (scratch run, record r22), so the
-  band's demand is wiring that passes through it. The partition's 568
-  north pins stand in a 378 um window. Spreading them along more of its
-  north edge would lower that demand; it needs a new partition layout and
-  was not tried.
+  iterations when it was stopped. A hard blockage over the band's bottom
+  60 um raised T43's overflow to 439 edges (scratch run), so the demand
+  was passing wiring, not the band's cells. With the route lookup held
+  midway between the middle partitions, T44's reroute left 2 edges (record
+  r22). Whether its detailed reroute converges is not yet known.
 - The core clock skew across both levels is 0.522 ns with sign-off's
   parasitics and 0.504 ns with the flow's (limit 0.6 ns), a little above the
   0.5 ns that the clock balance aims at.
