@@ -246,7 +246,21 @@ $$(BUILD_DIR)/psw_top/$(2).odb: $$(BUILD_DIR)/psw_top/stamps/$(3)
 	  $$(OPENROAD) -log $$(BUILD_DIR)/psw_top/logs/$(3).log flow/psw_top/eco_fix.tcl
 endef
 $(eval $(call fix_round,5_3_sized4,5_3_fixed5,fix5))
-$(eval $(call fix_round,5_3_fixed5,5_3_eco,fix6))
+$(eval $(call fix_round,5_3_fixed5,5_3_fixed6,fix6))
+
+# Shift-mode ECO (psw_top/eco_shift.tcl): the scan inputs' wire buffers,
+# which no stage before reads in shift, are thinned out on the chains to
+# the partitions' PCLK lockup latches that have less than 0.3 ns of setup
+$(BUILD_DIR)/psw_top/stamps/shift7: $(BUILD_DIR)/psw_top/5_3_fixed6.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/psw_top/5_3_fixed6.odb flow/extract.tcl flow/psw_top/eco_shift.tcl \
+	  flow/psw_top/groute_options.tcl $(LAYOUT_SCRIPTS) constraints/psw_top.shift.sdc
+
+$(BUILD_DIR)/psw_top/5_3_eco.odb: $(BUILD_DIR)/psw_top/stamps/shift7
+	$(call FLOW_ENV,psw_top) STAGE=5_3_fixed6 BLOCK_VIEWS=$(psw_top_VIEWS) \
+	  $(OPENROAD) -log $(BUILD_DIR)/psw_top/logs/shift7_extract.log flow/extract.tcl
+	$(call FLOW_ENV,psw_top) SIZE_IN=5_3_fixed6 SIZE_OUT=5_3_eco SIZE_LABEL=shift7 \
+	  BLOCK_VIEWS=$(psw_top_VIEWS) \
+	  $(OPENROAD) -log $(BUILD_DIR)/psw_top/logs/shift7.log flow/psw_top/eco_shift.tcl
 
 # The partition's ECO runs three times, each pass on the last one's
 # extraction, since the routes of a pass's changes move some paths by up to
