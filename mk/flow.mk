@@ -232,7 +232,9 @@ $(eval $(call size_round,5_3_sized3,5_3_sized4,weak_size4,1))
 # setup, and a stronger driver or a buffer beside it on a net over the slew
 # or capacitance limit. Only those cells move and are routed again. It runs
 # twice, so that the second pass (fix6) decides on the first one's (fix5)
-# extraction; a pass that finds nothing writes its input unchanged.
+# extraction; a pass that finds nothing writes its input unchanged. Tcl's
+# file copy keeps the input's date on such an output, which left it older
+# than its stamp, so a later make ran the pass again: the output is touched.
 define fix_round
 $$(BUILD_DIR)/psw_top/stamps/$(3): $$(BUILD_DIR)/psw_top/$(1).odb FORCE
 	@$$(STAMP) $$@ $$(BUILD_DIR)/psw_top/$(1).odb flow/extract.tcl flow/psw_top/eco_fix.tcl \
@@ -244,6 +246,7 @@ $$(BUILD_DIR)/psw_top/$(2).odb: $$(BUILD_DIR)/psw_top/stamps/$(3)
 	$$(call FLOW_ENV,psw_top) SDC_FILE=$$(psw_top_SDC) SIZE_IN=$(1) SIZE_OUT=$(2) SIZE_LABEL=$(3) \
 	  BLOCK_VIEWS=$$(psw_top_VIEWS) \
 	  $$(OPENROAD) -log $$(BUILD_DIR)/psw_top/logs/$(3).log flow/psw_top/eco_fix.tcl
+	@touch $$@
 endef
 $(eval $(call fix_round,5_3_sized4,5_3_fixed5,fix5))
 $(eval $(call fix_round,5_3_fixed5,5_3_fixed6,fix6))
@@ -261,6 +264,7 @@ $(BUILD_DIR)/psw_top/5_3_eco.odb: $(BUILD_DIR)/psw_top/stamps/shift7
 	$(call FLOW_ENV,psw_top) SIZE_IN=5_3_fixed6 SIZE_OUT=5_3_eco SIZE_LABEL=shift7 \
 	  BLOCK_VIEWS=$(psw_top_VIEWS) \
 	  $(OPENROAD) -log $(BUILD_DIR)/psw_top/logs/shift7.log flow/psw_top/eco_shift.tcl
+	@touch $@
 
 # The partition's ECO runs three times, each pass on the last one's
 # extraction, since the routes of a pass's changes move some paths by up to
