@@ -86,7 +86,7 @@ T40   psw_top    6ceccb7     droute    -0.312     -0.654      +0.051    0       
 T41   psw_top    bc541fe     reroute   -1.642     -57.473     +0.051    0 / 424   --     --            first top on P23 (mended RTL): placement -1.389, tree -0.841, global route -1.367 (TNS -53.3); first route 5 iterations; ECO sized to -0.377 placed (estimate); reroute global route 424 edges after 40 rounds; detailed reroute at 3,639 violations after 6 iterations (36,592, 15,063, 14,140, 5,136 in the first four), still running at the end of the session; die 7,385.28 x 1,383.48 (r20)
 T42   psw_top    9887386     place     -1.279     -251.474    +0.231    --        --     --            u_route's and u_cfg's registers held in one 700 x 270 um box above u_port1's pin band: lookup +0.037, u_cfg's writes -1.279 (logic pushed out of the full box); stopped in the tree (r22)
 T43   psw_top    2fd9d54     reroute   -0.609     -27.678     +0.044    0 / 267   --     --            only u_route's registers held, 500 x 200 um above the band: placement -0.786 (TNS -127.6), tree -0.887, global route -0.570 (TNS -115.7, no overflow); first route 326 violations after 5 iterations; ECO sized to -0.582 placed (estimate); reroute global route 267 edges after 40 rounds, in the same band; detailed reroute 24,659, 13,060 ... 1,359 violations (r22)
-T44   psw_top    1c8be4e     reroute   -2.180     -25.764     +0.033    0 / 2     --     --            u_route's registers held midway between u_port1's and u_port2's north pins: placement -1.580 (TNS -82.9, u_sched's credit arithmetic, u_route -0.032, u_cfg -0.022), tree -1.089 (TNS -91.3), global route -1.528 (TNS -15.6, an a22oi_1 of 2.66 ns on a long u_sched wire); first route 557 violations after 5 iterations; ECO sized to -0.283 placed (estimate); reroute global route 2 edges; detailed reroute running when this work ended (r22)
+T44   psw_top    1c8be4e     final     -0.086     -0.511      +0.036    0 / 2     0      --            u_route's registers held midway between u_port1's and u_port2's north pins: placement -1.580 (TNS -82.9), tree -1.089, global route -1.528 (TNS -15.6); first route 557 violations after 5 iterations; ECO -2.180 extracted, -0.283 placed estimate; reroute global route 2 edges, detailed reroute 0 violations in 17 iterations; reroute extracted -3.071 (TNS -90.4, detoured nets in u_port1's pin band behind single-strength gates); four sizing rounds to -0.086 (TNS -0.511); last ECO pass discarded (-3.419 on its own extraction), second pass stopped; shift ECO (1a3e4a2) shift -0.098 to +0.615; stages after the reroute run at 7484f4c; S39 (r22, r23)
 P22   psw_port   2d9f081     GDS       -0.236     -0.626      +0.052    0         0      --            the three mended defects, rebuilt from an empty build; die 1,806.24 x 918.54; setup 0 before the ECO's second pass, -0.236 after it at ``tx_ready`` to ``u_egress.tx_data`` (r20)
 P23   psw_port   bc541fe     GDS       0.000      0.000       +0.052    0         0      686,510       P22 with a third ECO pass on the second one's extraction (21 long-wire buffers); S36, S37 (r20)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
@@ -251,6 +251,13 @@ S38    psw_port   efe50e4     SIGNOFF PASS on P23 by ``signoff run signoff/psw_p
                               29 passed, with the bench runs ``odd_limits`` and ``scan_clocked``; mutants
                               90% (27 of 30) and 90% (18 of 20); figures as S37, which
                               ``runs/signoff.csv`` keeps for ``psw_port`` (record r21)
+S39    psw_top    7484f4c     SIGNOFF FAIL on T44 with P23 by ``signoff run signoff/psw_top.toml -j 11``
+                              (no ``--record``): 26 passed; failed ``gatesim`` (0 of 24, every run from
+                              the second random start), ``crossings`` (the clock root's select in force),
+                              ``slack`` (gen2 setup -0.086 ns, 18 endpoints, 0.511 ns in all),
+                              ``electrical`` (2 slew pins, 2.642 ns against 2.507) and ``record``
+                              (release 1.0's figures); hold +0.036 ns, DRC 0, LVS, IR 0.156%, power
+                              231.3 mW, mutants 86.7% / 75% (record r23)
 =====  =========  ==========  ==============================================================================
 
 S07 was a partial run (``--only``) of the top's routed database of T10,
@@ -367,6 +374,9 @@ F39    a6be689     partition gatesim, ``odd_limits`` and  4 of 4 items passed on
 F40    5776baa     CI (.ci/run on a clean clone)          12 passed with the two new partition runs, HOME empty, nice 19
                                                           beside the top's reroute
 F41    b6f3155     CI (.ci/run on a clean clone)          12 passed, HOME empty, nice 19 beside T44's first detailed route
+F42    7484f4c     RTL bench from random starts (scratch  own Verilator build of the RTL and bench with ``--x-initial
+                   build outside the project)             unique``, ``workload`` with ``+verilator+rand+reset+2``: seeds 1
+                                                          and 2 pass, seed 3 fails (port 3 egress 0 MB/s) (r23)
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and
