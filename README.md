@@ -15,7 +15,9 @@ port, and the glitch-free core clock mux. One layout is timed in three modes:
 **Release 1.0 (commit 8473168) is signed off at both levels, but its RTL
 carries three defects on legal input, listed below and mended since. The
 mended design is laid out again at the partition (P23, SIGNOFF PASS in
-S38 at efe50e4); its top has not reached sign-off.** Release 1.0's partition P15 and top
+S38 at efe50e4). Its first complete top, T44, ended SIGNOFF FAIL in S39
+(7484f4c): two-state gate-level runs from random starts, the clock root's
+reset crossing, 0.086 ns of setup and two slew pins (record r23).** Release 1.0's partition P15 and top
 T38 ended SIGNOFF PASS in S29 and S30 (`make signoff THREADS=13` at c4386f1
 in a clean clone), and every one of the project's own checks passed (record
 r18). The tables below
@@ -169,7 +171,17 @@ routing (TNS -15.6 ns, no overflow), its worst path behind a single
 strength gate on a long wire. Its ECO sized the first route's -2.180 ns to
 an estimated -0.283 ns, and its reroute's global route left 2 edges of
 overflow against T43's 267, so the band's overflow came from the lookup's
-place (record r22). The top's
+place (record r22). T44's detailed reroute then reached no violation in 17
+iterations, but its extraction read -3.071 ns, since the reroute's global
+route had sent nets round the full band, some behind single-strength gates.
+The four sizing rounds took it to -0.086 ns (TNS -0.511 ns). The last ECO's
+pass read -3.419 ns on its own extraction, because the nets that it routed
+again were sent round the full spine too, and was discarded. A new stage
+(`flow/psw_top/eco_shift.tcl`) thins the wire buffers of the scan inputs
+that feed the partitions' PCLK lockup latches, which took shift from
+-0.098 to +0.615 ns. S39 on T44's final layout passed 26 checks, among
+them DRC, LVS, IR (0.156%) and power, at 231.3 mW against the 262 mW
+target, and failed four, as listed under open items (record r23). The top's
 die is 7,385.28 by 1,383.48 um (10,217,387 um2, against 10,777,296 um2 at
 release 1.0). On P23's final netlist and T41's ECO netlist the switch-over
 run with its reversal sweep passed (8,000 reversals, the two gates never
@@ -178,22 +190,35 @@ eight chains and the four-state reset (record r20).
 
 ![Partition P23, final layout of the mended RTL](runs/p23_psw_port_final.png)
 
-![Top T44 placed on P23, the route lookup midway between the second and third partitions](runs/t44_psw_top_place.png)
+![Top T44 on P23, final layout](runs/t44_psw_top_final.png)
 
 ## Open items
 
 For release 1.0, none of these is a failing check; each is a margin or a
 target of the closure work that a run measured short of its aim. The later
-work adds the first two.
+work adds the first two, and the first lists the checks that the new top
+fails.
 
-- The top has not been built to sign-off on the mended, gated partition,
-  so the top's timing, power, clock insertion and skew, flat timing, IR
-  sum and the hand-off are not measured for it. Scan flush, four-state
-  reset and switch-over passed on T41's ECO netlist, before the sizing
-  rounds (record r20). T44 was in its detailed reroute when this work
-  ended, after the ECO.
-  Release 1.1 needs one uninterrupted `make signoff` from an empty build,
-  then `signoff run --release` at both levels.
+- The top on the mended, gated partition (T44) is not signed off. S39
+  failed four checks (record r23):
+  - `gatesim`: from some random starts a partition's flops behind register
+    gates keep their starting values through reset, since their reset is
+    low from time zero without a falling edge and their gates stay closed.
+    In one such start port 3's consumed-credit counters started at 210, the
+    scheduler counted 62 headers for port 3 and sent it nothing. The same
+    failure shows on the RTL from a random start (run F42). Every register
+    gate must pass its clock while its domain's reset is asserted, and both
+    levels must then be laid out again.
+  - `crossings`: the mended clock root resets its select in force on
+    REFCLK straight from `core_rst_n`; it needs a reset synchroniser on
+    REFCLK, and the crossing entry its names changed.
+  - `slack`: gen2 setup -0.086 ns at 18 endpoints in `u_sched`.
+  - `electrical`: two slew pins behind an `sg13g2_a22oi_1`, 2.642 ns
+    against 2.507 ns.
+  Flat timing, clock insertion and skew, the IR sum, the netlist checks
+  and the hand-off were not run on T44. Release 1.1 needs one
+  uninterrupted `make signoff` from an empty build, then `signoff run
+  --release` at both levels.
 - Release 1.0, the last signed-off layout, carries the three defects
   listed above: on it a non-posted TLP that wraps its region can be
   corrupted, `clk_sel_ref` must not change again before a switch has
@@ -209,7 +234,10 @@ work adds the first two.
   60 um raised T43's overflow to 439 edges (scratch run), so the demand
   was passing wiring, not the band's cells. With the route lookup held
   midway between the middle partitions, T44's reroute left 2 edges (record
-  r22). Whether its detailed reroute converges is not yet known.
+  r22) and its detailed reroute reached no violation, but the reroute and
+  the last ECO sent nets round the full band and the full spine about
+  `u_sched`, up to 569 um of guides for 95 um of cells (record r23). The
+  next top needs more routing room there.
 - The core clock skew across both levels is 0.522 ns with sign-off's
   parasitics and 0.504 ns with the flow's (limit 0.6 ns), a little above the
   0.5 ns that the clock balance aims at.
@@ -288,7 +316,7 @@ takes several hours and runs outside CI. Other targets are listed below.
 | Target | What it does |
 |---|---|
 | `make place`, `cts`, `route`, `final`, `gds` | the flow of both levels up to that stage |
-| `make eco-LEVEL` | timing, slew and capacitance repair on the routed database; the partition routes only the touched nets again, while the top is routed again from scratch (`reroute-psw_top`) and then gets its antenna diodes |
+| `make eco-LEVEL` | timing, slew and capacitance repair on the routed database; the partition routes only the touched nets again, while the top is routed again from scratch (`reroute-psw_top`), gets its antenna diodes, four sizing rounds, two fix passes and a shift-mode pass on the scan inputs' wire buffers |
 | `make abstract-psw_port` | the partition's LEF and Liberty views, one corner per session |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF by corner, standalone constraints by mode and pin order of both levels in `build/handoff/` |
 | `make handoff-sdc-check` | each hand-off SDC read into a plain `sta` session against sign-off's slack (and its `-fault` target) |
