@@ -198,12 +198,41 @@ Release 1.0 had no register gates, so every flop saw clock edges during
 reset. The partition's own sign-off (S38) passed its gatesim from its three
 random starts; why those starts escaped was not looked into.
 
+The remedy was tried on a scratch copy of the RTL, outside the project
+(run F44). Each register gate in front of flops with an asynchronous reset
+was given its domain's reset as a test enable, so that it passes the clock
+while that reset is asserted::
+
+  port_credit     u_limit_gate, u_consumed_gate (PCLK)   test_enable || !port_rst_n
+  port_credit     u_limit_gate (core)                   test_enable || !core_crossing_rst_n
+  port_handoff    u_source_gate                         test_enable || !source_rst_n
+  port_handoff    u_target_gate                         test_enable || !target_rst_n
+  port_desc_queue u_route_gate                          test_enable || !core_rst_n
+
+The other register gates feed only flops without a reset, whose contents
+are qualified by reset pointers. Every bench run of ``design.json`` was run
+from three random starts and from all ones (48 runs) on both builds:
+
+=======================  ===============  ===============
+Build                    Runs passed      Runs failed
+=======================  ===============  ===============
+RTL as committed         35               13
+Scratch copy, remedy     47               1
+=======================  ===============  ===============
+
+The one run that still fails, ``gen1`` from seed 2, fails on both builds
+with ``register port: no reg_ack`` from the first write. Its cause was not
+found; the RTL has no register gate in the top, so it is another state that
+a random start leaves behind. The remedy is not committed, since it needs
+that cause, the crossing change and a new layout of both levels.
+
 Work left on issue 27
 =====================
 
-- RTL: every register gate must let its clock through while its domain's
-  reset is asserted, so that the flops behind it are cleared in a
-  two-state run from any start; the clock root's select in force needs a
+- RTL: every register gate in front of flops with a reset must let its
+  clock through while its domain's reset is asserted (the remedy above),
+  the cause of ``gen1``'s failure from seed 2 must be found, and the clock
+  root's select in force needs a
   reset released on REFCLK by a reset synchroniser, and the crossing entry
   its names changed. Both levels are then laid out again.
 - Layout: after T44's reroute the spine is full around ``u_sched`` and over
