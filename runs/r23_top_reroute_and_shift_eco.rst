@@ -221,18 +221,42 @@ Scratch copy, remedy     47               1
 =======================  ===============  ===============
 
 The one run that still fails, ``gen1`` from seed 2, fails on both builds
-with ``register port: no reg_ack`` from the first write. Its cause was not
-found; the RTL has no register gate in the top, so it is another state that
-a random start leaves behind. The remedy is not committed, since it needs
-that cause, the crossing change and a new layout of both levels.
+with ``register port: no reg_ack`` from the first write. In that start
+``u_clock_root.u_sync_pll`` began with ``pll_enable`` at 1. Its flops run
+on ``core_pll_clk``, which the ``gen1`` run holds still, and
+``core_rst_n`` was low from time zero, so nothing cleared them. With the
+PLL gate taken as enabled, the REFCLK side never asked for its clock and
+the core clock stayed off. No RTL change can give those flops a clock, so
+the bench must assert its resets with a falling edge.
+
+A scratch copy of the bench that drives ``core_rst_n`` and ``pN_rst_n``
+high at time zero and low 1 ps later was tried with both builds (run F45),
+on ``workload``, ``ordering_credits`` and ``gen1`` from random seeds 4 to
+40:
+
+==============================  ===============  ===============
+Build, with the reset edge      Runs passed      Runs failed
+==============================  ===============  ===============
+RTL as committed                64               47
+Scratch copy, remedy            108              3
+==============================  ===============  ===============
+
+All 36 runs of ``design.json`` from seeds 1 to 3 passed on the remedy with
+the reset edge. The three failures left (seed 15) and the twelve runs from
+all ones fail at 0.0 ns, where the bench's credit and ``rx_fc_type``
+monitors see the outputs of the random start during the picosecond before
+reset. The bench change therefore also needs those monitors held off
+until the reset has been asserted. Neither change is committed: both need
+a new layout of both levels, and the bench change its own review of which
+checks run before reset.
 
 Work left on issue 27
 =====================
 
 - RTL: every register gate in front of flops with a reset must let its
   clock through while its domain's reset is asserted (the remedy above),
-  the cause of ``gen1``'s failure from seed 2 must be found, and the clock
-  root's select in force needs a
+  the bench must assert its resets with a falling edge, its monitors held
+  off until then, and the clock root's select in force needs a
   reset released on REFCLK by a reset synchroniser, and the crossing entry
   its names changed. Both levels are then laid out again.
 - Layout: after T44's reroute the spine is full around ``u_sched`` and over

@@ -380,6 +380,9 @@ F42    7484f4c     RTL bench from random starts (scratch  own Verilator build of
 F44    56256c8     RTL bench from random starts, every    48 runs: 35 passed and 13 failed on the RTL as committed, 47
                    run (scratch builds)                   and 1 (``gen1``, seed 2) on a scratch copy whose register gates
                                                           pass the clock during reset (r23)
+F45    de6cf0b     RTL bench from random seeds 4 to 40,   111 runs each: 64 passed on the RTL as committed, 108 on the
+                   resets asserted with an edge (scratch  remedy; the 3 left fail at 0.0 ns, in the picosecond before
+                   builds)                                reset (r23)
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and

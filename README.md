@@ -207,7 +207,12 @@ fails.
     In one such start port 3's consumed-credit counters started at 210, the
     scheduler counted 62 headers for port 3 and sent it nothing. The same
     failure shows on the RTL from a random start (run F42). Every register
-    gate must pass its clock while its domain's reset is asserted, and both
+    gate in front of flops with a reset must pass its clock while that
+    reset is asserted, and the bench must assert its resets with a falling
+    edge, since in `gen1` the PLL clock is still and nothing else clears the
+    clock root's PLL-side synchroniser. Tried together on scratch copies
+    (runs F44, F45), they cleared every random-start failure except three
+    runs that a bench monitor fails in the picosecond before reset. Both
     levels must then be laid out again.
   - `crossings`: the mended clock root resets its select in force on
     REFCLK straight from `core_rst_n`; it needs a reset synchroniser on
