@@ -377,6 +377,8 @@ F41    b6f3155     CI (.ci/run on a clean clone)          12 passed, HOME empty,
 F42    7484f4c     RTL bench from random starts (scratch  own Verilator build of the RTL and bench with ``--x-initial
                    build outside the project)             unique``, ``workload`` with ``+verilator+rand+reset+2``: seeds 1
                                                           and 2 pass, seed 3 fails (port 3 egress 0 MB/s) (r23)
+F43    31f66f4     CI (.ci/run on a clean clone)          12 passed, HOME empty, nice 19, with the shift ECO stage in
+                                                          ``mk/flow.mk`` (r23)
 F44    56256c8     RTL bench from random starts, every    48 runs: 35 passed and 13 failed on the RTL as committed, 47
                    run (scratch builds)                   and 1 (``gen1``, seed 2) on a scratch copy whose register gates
                                                           pass the clock during reset (r23)
