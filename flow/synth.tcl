@@ -73,17 +73,26 @@ opt -purge
 # scheduler's enables missed the period by 2.9 ns after placement, so there
 # each enable of four flops or more takes a clock gate.
 if {$level eq "psw_top"} {
-  clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size 4
+  read_verilog $::env(FLOW_DIR)/psw_top/register_gate.v
+  clockgate -pos psw_top_register_gate GATE:CLK:GCLK -min_net_size 4
 
-  # The gates' test enables take scan_en, which keeps them open in shift
-  set gates [tee -q -s result.string select -list t:sg13g2_slgcp_1]
+  # The gates' test enables take scan_en, which keeps them open in shift.
+  # Each gate also opens while top_rst_n is asserted: a reset that is low
+  # from power-up has no falling edge in an event-driven simulation, and a
+  # gated register with an asynchronous reset kept its start value.
+  set gates [tee -q -s result.string select -list t:psw_top_register_gate]
   yosys cd $level
   foreach line [split $gates "\n"] {
     if {[regexp {^[^/]+/(\S+)$} [string trim $line] match cell]} {
       connect -port $cell SCE scan_en
+      connect -port $cell RST_N top_rst_n
     }
   }
   yosys cd ..
+  flatten
+  hierarchy -top $level
+  techmap
+  opt
 }
 
 dfflibmap -liberty $cell_lib {*}$dont_use_args

@@ -43,6 +43,8 @@ psw_port_RTL   ?= $(shell $(PYTHON) scripts/design_files.py designs/psw_port.jso
 psw_top_RTL    ?= $(shell $(PYTHON) scripts/design_files.py design.json)
 psw_port_SDC   := constraints/psw_port.gen2.sdc
 psw_top_SDC    := constraints/psw_top.gen2.sdc
+psw_port_SYNTH_SCRIPTS :=
+psw_top_SYNTH_SCRIPTS  := flow/psw_top/register_gate.v
 psw_port_TOP_SCRIPTS :=
 psw_top_TOP_SCRIPTS  := flow/psw_top/antenna_cells.tcl flow/psw_top/groute_options.tcl
 psw_port_PLACE_SCRIPTS :=
@@ -80,7 +82,7 @@ pdn-$(1):       $(BUILD_DIR)/$(1)/2_2_pdn.odb
 place-$(1):     $(BUILD_DIR)/$(1)/3_place.odb
 
 $(BUILD_DIR)/$(1)/stamps/synth: FORCE
-	@$$(STAMP) $$@ $$($(1)_RTL) $$(SYNTH_SCRIPTS)
+	@$$(STAMP) $$@ $$($(1)_RTL) $$(SYNTH_SCRIPTS) $$($(1)_SYNTH_SCRIPTS)
 
 $(BUILD_DIR)/$(1)/1_synth.v: $(BUILD_DIR)/$(1)/stamps/synth
 	@mkdir -p $(BUILD_DIR)/$(1)/reports $(BUILD_DIR)/$(1)/logs

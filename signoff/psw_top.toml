@@ -78,9 +78,8 @@ reason = "lockup latch where an even chain passes from a partition's core segmen
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["clk_sel_ref", "u_clock_root.select_q_reg", "u_clock_root.u_sync_pll.stage2_q_reg",
-          "u_clock_root.u_sync_ref.stage2_q_reg"]
-reason = "the clock select into its REFCLK synchroniser, the select in force and each gate's enable into the other clock's two-flop synchronisers of the glitch-free mux, and the REFCLK side's enable into the core clock's two-flop copy of clk_ref_active"
+from   = ["clk_sel_ref", "u_clock_root.select_q_reg", "u_clock_root.u_sync_*.stage2_q_reg"]
+reason = "the clock select into its REFCLK synchroniser, the select in force and each gate's enable into the other clock's two-flop synchronisers of the glitch-free mux, and the REFCLK side's enable into the core clock's two-flop copy of clk_ref_active. The CORE_PLL enable is named by the wildcard, because where it drives its gate's GATE pin with no buffer the mode's case analysis makes its whole net constant and it crosses nowhere (run S39)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -100,7 +99,7 @@ reason = "bits 0, 2, 3 and 5 of each partition's head_np are tied low inside the
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-reason = "asserts asynchronously and is released by the reset synchroniser at the clock root; it also resets the select synchronisers of the mux"
+reason = "asserts asynchronously and is released by the clock root's reset synchronisers on the core clock and on REFCLK; it also clears the two-flop synchronisers of the mux directly, whose second stage settles the release"
 
 [[crossing]]
 scheme = "qualified"

@@ -88,17 +88,20 @@ module port_credit
     assign limit_load    = fc_valid_q && fc_type_q != 2'd3 && {fc_vc_q, fc_type_q} == {1'(q / 3), 2'(q % 3)};
     assign consumed_load = consumed_valid && consumed_class == 3'(q);
 
+    // Each gate opens while its registers' reset is asserted, so a clock edge
+    // also clears them. A reset that is low from power-up has no falling edge in
+    // an event-driven simulation, and gated registers kept their start values.
     psw_register_gate u_limit_gate (
       .clk         (port_clk),
       .enable      (limit_load),
-      .test_enable (test_enable),
+      .test_enable (test_enable || !port_rst_n),
       .gated_clk   (limit_gated_clk)
     );
 
     psw_register_gate u_consumed_gate (
       .clk         (port_clk),
       .enable      (consumed_load),
-      .test_enable (test_enable),
+      .test_enable (test_enable || !port_rst_n),
       .gated_clk   (consumed_gated_clk)
     );
 
@@ -159,7 +162,7 @@ module port_credit
   psw_register_gate u_limit_gate (
     .clk         (core_clk),
     .enable      (snapshot_update),
-    .test_enable (test_enable),
+    .test_enable (test_enable || !core_crossing_rst_n),
     .gated_clk   (core_limit_gated_clk)
   );
 

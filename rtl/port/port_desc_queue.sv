@@ -146,10 +146,13 @@ module port_desc_queue
     end
   end
 
+  // Each gate opens while its registers' reset is asserted, so a clock edge
+  // also clears them. A reset that is low from power-up has no falling edge in
+  // an event-driven simulation, and gated registers kept their start values.
   psw_register_gate u_route_gate (
     .clk         (core_clk),
     .enable      (fifo_pop),
-    .test_enable (test_enable),
+    .test_enable (test_enable || !core_rst_n),
     .gated_clk   (route_gated_clk)
   );
 

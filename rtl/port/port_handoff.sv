@@ -29,10 +29,13 @@ module port_handoff #(
   // Source captures a new word each time the last one is acknowledged
   assign source_load = ack_sync == request_q;
 
+  // Each gate opens while its registers' reset is asserted, so a clock edge
+  // also clears them. A reset that is low from power-up has no falling edge in
+  // an event-driven simulation, and gated registers kept their start values.
   psw_register_gate u_source_gate (
     .clk         (source_clk),
     .enable      (source_load),
-    .test_enable (test_enable),
+    .test_enable (test_enable || !source_rst_n),
     .gated_clk   (source_gated_clk)
   );
 
@@ -76,7 +79,7 @@ module port_handoff #(
   psw_register_gate u_target_gate (
     .clk         (target_clk),
     .enable      (target_load),
-    .test_enable (test_enable),
+    .test_enable (test_enable || !target_rst_n),
     .gated_clk   (target_gated_clk)
   );
 

@@ -24,6 +24,7 @@ module psw_clock_root (
   logic pll_enable_ref;
   logic switch_settled;
   logic select_q;
+  logic ref_rst_sync_n;
   logic pll_gated_clk;
   logic ref_gated_clk;
   logic muxed_clk;
@@ -60,8 +61,17 @@ module psw_clock_root (
   assign switch_settled = select_q ? (ref_enable && !pll_enable_ref)
                                    : (pll_enable_ref && !ref_enable);
 
-  always_ff @(posedge refclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // The select in force is a plain REFCLK register, so its reset is
+  // released through a synchroniser of its own
+  psw_reset_sync u_ref_reset_sync (
+    .clk        (refclk),
+    .rst_n      (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (ref_rst_sync_n)
+  );
+
+  always_ff @(posedge refclk or negedge ref_rst_sync_n) begin
+    if (!ref_rst_sync_n) begin
       select_q <= 1'b1;
     end else if (switch_settled) begin
       select_q <= select_sync;
