@@ -385,6 +385,11 @@ F44    56256c8     RTL bench from random starts, every    48 runs: 35 passed and
 F45    de6cf0b     RTL bench from random seeds 4 to 40,   111 runs each: 64 passed on the RTL as committed, 108 on the
                    resets asserted with an edge (scratch  remedy; the 3 left fail at 0.0 ns, in the picosecond before
                    builds)                                reset (r23)
+F46    4930d04     Top synthesis with RTL partitions,     own Verilator build of the new top netlist and bench: 12 tests
+                   random starts (scratch build)          from seeds 1 to 3 and all ones, 48 of 48 passed; ``workload``,
+                                                          ``ordering_credits`` and ``gen1`` from seeds 4 to 40, 111 of 111 (r24)
+F47    4930d04     As F46, with the top's gates on        89 of 111 passed; 22 failed from seeds 8, 12, 14, 17, 18, 22, 34
+                   ``scan_en`` alone (scratch build)      and 35 (r24)
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and

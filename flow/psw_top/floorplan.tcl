@@ -22,11 +22,11 @@ set_dont_touch $plain
 scan_replace
 unset_dont_touch $plain
 
-# Clock gates open in shift, so their test enables take scan_en
-set scan_en_net [[$block findBTerm scan_en] getNet]
+# Synthesis gives each clock gate's test enable scan_en or a reset,
+# which keeps it open in shift and in reset
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    [$inst findITerm SCE] connect $scan_en_net
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[$inst findITerm SCE] getNet] eq "NULL"} {
+    error "floorplan: [$inst getName] has no test enable"
   }
 }
 
