@@ -1444,35 +1444,37 @@ def case_core_reset():
 
 
 def credits_across_core_reset(case):
-    """Ports 0 and 1 hold their returns with credits partly used at a core reset.
+    """Every port holds its returns with credits partly used at a core reset.
 
     The core must load the consumed counts of the PCLK side, so after the reset
-    only one more 32 DW write fits each port until the returns start.
+    only one more 32 DW write fits each port until the returns start. The
+    posted header limit binds at ports 0 and 2 and the posted data limit at
+    ports 1 and 3. Each port takes its writes from the port two along.
     """
-    limits = [(3, 24), (2, 2), (2, 8), (3, 24), (2, 2), (2, 8)]
-    for port in (0, 1):
-        case.credit_limits(port, limits)
+    for port in range(4):
+        posted = (3, 64) if port % 2 == 0 else (8, 24)
+        case.credit_limits(port, [posted, (2, 2), (2, 8), posted, (2, 2), (2, 8)])
         case.port_reset(port, 200)
     case.wait_up()
-    for port in (0, 1):
+    for port in range(4):
         case.stable(port)
         case.credit(port, CREDIT_HOLD)
     case.delay(200)
     for count in range(2):
-        case.write(2, 0, 32)
-        case.write(3, 1, 32)
+        for port in range(4):
+            case.write((port + 2) % 4, port, 32)
     case.delay(1500)
     case.core_reset(100)
     case.wait_up()
     case.setup_registers()
     for count in range(3):
-        case.write(2, 0, 32)
-        case.write(3, 1, 32)
+        for port in range(4):
+            case.write((port + 2) % 4, port, 32)
     case.delay(2000)
-    for port in (0, 1):
+    for port in range(4):
         case.credit(port, CREDIT_RETURN, 100)
     case.wait()
-    for port in (0, 1):
+    for port in range(4):
         case.credit_limits(port, [(16, 128)] * 6)
 
 
