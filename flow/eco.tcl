@@ -152,7 +152,9 @@ puts "eco: $count buffers on long wires of near-critical paths"
 
 # An SRAM read output allows 64 fF, which sign-off's extraction exceeded on
 # wires of about 300 um, so an output whose farthest load lies over 200 um
-# away gets a buffer at the pin
+# away gets a buffer at the pin. The SRAM's own pin is not a load: counted
+# by the macro's corner, it gave most outputs a buffer in every pass, three
+# in series after the third (run P24).
 set count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_name} {
@@ -167,6 +169,9 @@ foreach inst [$block getInsts] {
     set y [$box yMin]
     set farthest 0
     foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] eq $inst} {
+        continue
+      }
       set load_box [[$load getInst] getBBox]
       set distance [expr {abs([$load_box xMin] - $x) + abs([$load_box yMin] - $y)}]
       set farthest [expr {max($farthest, $distance)}]
