@@ -89,6 +89,8 @@ T43   psw_top    2fd9d54     reroute   -0.609     -27.678     +0.044    0 / 267 
 T44   psw_top    1c8be4e     final     -0.086     -0.511      +0.036    0 / 2     0      --            u_route's registers held midway between u_port1's and u_port2's north pins: placement -1.580 (TNS -82.9), tree -1.089, global route -1.528 (TNS -15.6); first route 557 violations after 5 iterations; ECO -2.180 extracted, -0.283 placed estimate; reroute global route 2 edges, detailed reroute 0 violations in 17 iterations; reroute extracted -3.071 (TNS -90.4, detoured nets in u_port1's pin band behind single-strength gates); four sizing rounds to -0.086 (TNS -0.511); last ECO pass discarded (-3.419 on its own extraction), second pass stopped; shift ECO (1a3e4a2) shift -0.098 to +0.615; stages after the reroute run at 7484f4c; S39 (r22, r23)
 P22   psw_port   2d9f081     GDS       -0.236     -0.626      +0.052    0         0      --            the three mended defects, rebuilt from an empty build; die 1,806.24 x 918.54; setup 0 before the ECO's second pass, -0.236 after it at ``tx_ready`` to ``u_egress.tx_data`` (r20)
 P23   psw_port   bc541fe     GDS       0.000      0.000       +0.052    0         0      686,510       P22 with a third ECO pass on the second one's extraction (21 long-wire buffers); S36, S37 (r20)
+P24   psw_port   4930d04     GDS       -0.131     -0.131      +0.001    0         0      --            register gates open in reset; die 1,807.20 x 918.54; third ECO pass's changes left tx_ready to u_egress.tx_data[22] at -0.131; 96 SRAM outputs behind three buffers (r25)
+P25   psw_port   1074bc4     GDS       0.000      0.000       +0.002    0         0      --            P24 from its ECO with the SRAM output check mended: 20, 0 and 0 SRAM buffers; S40 (r25)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
 P18 to P20 ran on working trees between 3577bcf and 6ceccb7, with the flow

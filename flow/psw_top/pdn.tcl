@@ -23,10 +23,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # TopMetal2 runs over the whole die, the partitions included, and carries
-# the top's supply pins
+# the top's supply pins. With the partitions 1,807.20 um wide (run T45) the
+# TopMetal1 stripes at a 13.60 um offset left VSS unrepaired in the rows
+# below the partitions (PDN-0179), so VSS and VDD take each other's places.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 51.40
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.00 -pitch 60.00 -offset 20.00 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
