@@ -1444,37 +1444,57 @@ def case_core_reset():
 
 
 def credits_across_core_reset(case):
-    """Every port holds its returns with credits partly used at a core reset.
+    """Every port holds its returns with credits of every class partly used at a core reset.
 
-    The core must load the consumed counts of the PCLK side, so after the reset
-    only one more 32 DW write fits each port until the returns start. The
-    posted header limit binds at ports 0 and 2 and the posted data limit at
-    ports 1 and 3. Each port takes its writes from the port two along.
+    The core must load the consumed counts of the PCLK side, so after the
+    reset only one more TLP of each class fits each port until the returns
+    start. The header limits bind at ports 0 and 2 and the data limits at
+    ports 1 and 3 (non-posted headers at all four). TC7 is on VC1 at every
+    port, so each class of both VCs carries TLPs. Port d takes its writes
+    from port d + 2, its reads from d + 1 and its completions from d + 3.
+    Completions and reads go first, since none may pass a write that waits.
     """
     for port in range(4):
-        posted = (3, 64) if port % 2 == 0 else (8, 24)
-        case.credit_limits(port, [posted, (2, 2), (2, 8), posted, (2, 2), (2, 8)])
+        if port % 2 == 0:
+            limits = [(3, 64), (2, 2), (2, 64)]
+        else:
+            limits = [(8, 24), (2, 2), (8, 8)]
+        case.tcvc_map(port, 0x80)
+        case.credit_limits(port, limits * 2)
         case.port_reset(port, 200)
     case.wait_up()
     for port in range(4):
         case.stable(port)
         case.credit(port, CREDIT_HOLD)
     case.delay(200)
-    for count in range(2):
+    for tc in (0, 7):
         for port in range(4):
-            case.write((port + 2) % 4, port, 32)
-    case.delay(1500)
+            case.reply((port + 3) % 4, REQUESTER[port], 16, tc=tc)
+            case.read((port + 1) % 4, port, 1, tc=tc)
+            for count in range(2):
+                case.write((port + 2) % 4, port, 32, tc=tc)
+    case.wait_sent(0xF)
+    case.delay(2000)
     case.core_reset(100)
     case.wait_up()
     case.setup_registers()
-    for count in range(3):
+    for port in range(4):
+        case.tcvc_map(port, 0x80)
+    for tc in (0, 7):
         for port in range(4):
-            case.write((port + 2) % 4, port, 32)
-    case.delay(2000)
+            for count in range(2):
+                case.reply((port + 3) % 4, REQUESTER[port], 16, tc=tc)
+                case.read((port + 1) % 4, port, 1, tc=tc)
+    for tc in (0, 7):
+        for port in range(4):
+            for count in range(3):
+                case.write((port + 2) % 4, port, 32, tc=tc)
+    case.delay(8000)
     for port in range(4):
         case.credit(port, CREDIT_RETURN, 100)
     case.wait()
     for port in range(4):
+        case.tcvc_map(port, 0x00)
         case.credit_limits(port, [(16, 128)] * 6)
 
 

@@ -114,13 +114,12 @@ scheme = "synchroniser"
 from   = ["u_config.u_handoff.ack_q_reg", "u_config.u_handoff.request_q_reg",
           "u_credit.u_snapshot.ack_q_reg", "u_credit.u_snapshot.request_q_reg",
           "u_desc_queue.u_desc_fifo.read_gray_q[*]_reg", "u_desc_queue.u_desc_fifo.write_gray_q[*]_reg",
-          "u_egress.read_gray_q[*]_reg", "u_egress.write_gray_q[*]_reg", "u_egress.write_pointer_q[4]_reg",
+          "u_egress.read_gray_q[*]_reg", "u_egress.write_*_q[*]_reg",
           "u_ingress_write.malformed_gray[*]_reg",
-          "u_release_fifo.read_gray_q[*]_reg", "u_release_fifo.read_pointer_q[2]_reg",
-          "u_release_fifo.write_gray_q[*]_reg", "u_release_fifo.write_pointer_q[2]_reg",
+          "u_release_fifo.read_*_q[*]_reg", "u_release_fifo.write_*_q[*]_reg",
           "u_reset.core_ack_q_reg", "u_reset.core_request_q_reg", "u_reset.port_ack_q_reg",
           "u_reset.port_request_q_reg"]
-reason = "Gray pointers of the descriptor, release and egress FIFOs (synthesis merges each pointer's top bit with its Gray copy), request and acknowledge toggles of the handshakes, and the Gray count of malformed reports, each into a two-flop synchroniser"
+reason = "Gray pointers of the descriptor, release and egress FIFOs (synthesis merges each pointer's top bit with its Gray copy and keeps either name: P23 the binary pointer's, P25 the Gray copy's), request and acknowledge toggles of the handshakes, and the Gray count of malformed reports, each into a two-flop synchroniser"
 
 [[crossing]]
 scheme = "reset"
