@@ -72,3 +72,40 @@ example::
 The partition netlists and the final top netlist were not simulated in
 these runs. Sign-off's gatesim check on both levels waits for their new
 layouts.
+
+Mutants
+=======
+
+The new RTL moves the top's mutant draw. ``make mutants`` on 4930d04 (F48)
+caught 25 of 30 over all modules (83.3% against the 85% bar) and 15 of 20
+in control logic. Survivor 4 holds ``!snapshot_loaded`` at 0 in
+``u_port3.u_credit`` for class 5 (completions on VC1), so the first snapshot
+after a core reset owes the whole data limit counter instead of the limit
+less the consumed count. The mutated netlist's six copies of that condition
+showed which class it was.
+
+``core_reset``'s case with credits partly used across a core reset covered
+only posted writes at ports 0 and 1, with both limits binding. It now
+covers every class of both VCs at all four ports (``model/gen_cases.py``,
+5ca130c). The header limits bind at ports 0 and 2 and the data limits at
+ports 1 and 3. Completions and reads are sent before the writes, since a
+write that waits for its credits holds back every later read and
+completion from its source. The first version (0b413ee), which sent them
+after the writes, still let the mutant survive. With the new case, the
+mutant's own repeat command fails::
+
+  BENCH ERROR 52338.4 ns: port 3 tx: credit overflow in class 5 (header 3 of 8, data 12 of 8)
+
+The unmutated bench passes at both levels (``lock``, ``design`` and
+``bench``).
+
+Trial placement
+===============
+
+A scratch build of the top on this RTL with P23's views (``make
+BUILD_DIR=... grt-psw_top``, stopped in global routing once P25's views
+were written) placed at -0.649 ns (TNS -35.0 ns) and read -0.757 ns (TNS
+-78.7 ns) after the clock tree, against T44's -1.580 and -1.089 ns. The
+nand2b that opens the top's gates in reset drove the test enables of the
+107 gates and their 40 cluster copies through the placer's buffers; those
+paths were not read on their own.

@@ -260,6 +260,10 @@ S39    psw_top    7484f4c     SIGNOFF FAIL on T44 with P23 by ``signoff run sign
                               ``electrical`` (2 slew pins, 2.642 ns against 2.507) and ``record``
                               (release 1.0's figures); hold +0.036 ns, DRC 0, LVS, IR 0.156%, power
                               231.3 mW, mutants 86.7% / 75% (record r23)
+S40    psw_port   1074bc4     stopped on P25 by hand after ``crossings`` failed: ``u_egress.write_pointer_q[4]``
+                              and ``u_release_fifo.write_pointer_q[2]`` matched no crossing, since synthesis
+                              kept the Gray copies' names for the merged bits; 12 checks had passed
+                              (``signoff run signoff/psw_port.toml --record -j 3``, r25)
 =====  =========  ==========  ==============================================================================
 
 S07 was a partial run (``--only``) of the top's routed database of T10,
@@ -392,6 +396,13 @@ F46    4930d04     Top synthesis with RTL partitions,     own Verilator build of
                                                           ``ordering_credits`` and ``gen1`` from seeds 4 to 40, 111 of 111 (r24)
 F47    4930d04     As F46, with the top's gates on        89 of 111 passed; 22 failed from seeds 8, 12, 14, 17, 18, 22, 34
                    ``scan_en`` alone (scratch build)      and 35 (r24)
+F48    4930d04     top mutants (``make mutants``)         83.3% (25 of 30) over all modules, 75% in control logic, on
+                   before 5ca130c's core reset case       4930d04 and again with the first core reset case (0b413ee);
+                                                          survivor 4 (u_port3's class 5 data after a core
+                                                          reset) fails 5ca130c's case by its repeat command (r24)
+F49    5ca130c     top mutants (``make mutants``)         PASS: 86.7% (26 of 30) over all modules, 75% (15 of 20) in
+                                                          control logic; survivors 14, 21, 27, 30 and 91, 93, 102, 107,
+                                                          110 (r24)
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and

@@ -14,10 +14,13 @@ port, and the glitch-free core clock mux. One layout is timed in three modes:
 
 **Release 1.0 (commit 8473168) is signed off at both levels, but its RTL
 carries three defects on legal input, listed below and mended since. The
-mended design is laid out again at the partition (P23, SIGNOFF PASS in
-S38 at efe50e4). Its first complete top, T44, ended SIGNOFF FAIL in S39
-(7484f4c): two-state gate-level runs from random starts, the clock root's
-reset crossing, 0.086 ns of setup and two slew pins (record r23).** Release 1.0's partition P15 and top
+first complete top on the mended RTL, T44, ended SIGNOFF FAIL in S39
+(7484f4c), chiefly because gated registers with an asynchronous reset kept
+their random start values in gate-level runs (record r23). The register
+gates now also open while their reset is asserted, and the clock root's
+select has its own REFCLK reset synchroniser (4930d04, record r24). Both
+levels are being laid out again on that RTL: partition P25 (record r25) and
+top T45.** Release 1.0's partition P15 and top
 T38 ended SIGNOFF PASS in S29 and S30 (`make signoff THREADS=13` at c4386f1
 in a clean clone), and every one of the project's own checks passed (record
 r18). The tables below
@@ -108,12 +111,17 @@ Under the workload bench, 3,987 of them in 47 groups load in at most a
 quarter of their cycles (`scripts/power/register_activity.py`, record
 r19). Each such group now takes its clock through `psw_register_gate`,
 an instance of the kit's `sg13g2_slgcp_1` whose test enable is
-`scan_en`, so every flop shifts. The flow clusters each gate's registers
+`scan_en`, so every flop shifts. The six gates in front of registers with
+an asynchronous reset also open while that reset is asserted, since a
+gate-level run from a random start otherwise left those registers at their
+start values (record r24). The flow clusters each gate's registers
 after global placement and gives each cluster its own copy of the gate
 (194 gates), balances every branch of each partition clock within 0.30 ns,
 and takes the tree builder's delay chain off the PCLK scan mux's core input
 before any repair. The top keeps the clock gates that synthesis infers for
-its own enables, as in release 1.0.
+its own enables, as in release 1.0. Synthesis builds them as
+`psw_top_register_gate` (`flow/psw_top/register_gate.v`), whose test
+enable is `scan_en | !top_rst_n` for the same reason.
 
 Figures of the partition before and after are listed below (release 1.0:
 S29 on P15; now: S37 on P23, commit f124ab4, which also carries the mended
