@@ -116,8 +116,9 @@ synchroniser, and the two gates are never open at once. The scan clock mux (``ps
 ``clk_sel_ref`` = 1 selects REFCLK. ``clk_ref_active`` is the REFCLK gate
 enable, taken from its synchroniser flop. ``core_rst_n`` resets both
 synchronisers asynchronously, to REFCLK enabled and CORE_PLL disabled, so the
-core leaves reset on REFCLK, which every part has. The sequence of a switch is
-given in section 11.
+core leaves reset on REFCLK, which every part has. The select in force resets
+to REFCLK through a reset synchroniser of its own on REFCLK. The sequence of
+a switch is given in section 11.
 
 Each functional mode holds the mux by case analysis on the two gate enables,
 so that the core tree carries one clock and no generated clock is created at
@@ -137,6 +138,12 @@ therefore leaves reset in the same cycle.
 ``pN_rst_n`` resets the PCLK domain of port N and is synchronised inside its
 partition by two flops on PCLK. The port controller holds ``pN_rst_n`` low
 while its link is down.
+
+Every clock gate in front of registers with an asynchronous reset also opens
+while that reset is asserted, so those registers see clock edges during
+reset. A gate-level simulation from random start values otherwise leaves a
+register behind a closed gate at its start value when its reset is low from
+power-up with no falling edge.
 
 In ``shift`` (``scan_mode`` = 1) every reset is held inactive.
 
@@ -230,7 +237,8 @@ sinks, the kit's fanout limit. The SRAM clock pins are taken off before the
 tree is built and hung on the nearest leaf net of their own clock, so that
 they are clocked with the flops around them. The top keeps a clock gate
 for every enable of four flops or more, because its gated registers sit
-together in the spine. Each PCLK enters its partition's south edge and
+together in the spine. Their test enable is ``scan_en | !top_rst_n``
+(section 2.4). Each PCLK enters its partition's south edge and
 passes the scan clock mux there before its tree. In ``shift`` that mux
 selects the partition's ``core_clk``, which then carries SCAN_CLK, because
 the partition has no other scan clock pin.
@@ -238,7 +246,8 @@ the partition has no other scan clock pin.
 In the partition, 47 register groups (28 on the core clock and 19 on PCLK)
 take their clock through register gates (``psw_register_gate``, cell
 ``sg13g2_slgcp_1``). The enable of each gate is the load condition of its
-group. Its test enable is ``scan_en``, which clocks every flop in ``shift``.
+group. Its test enable is ``scan_en``, which clocks every flop in ``shift``,
+or with it the inverted reset of its registers (section 2.4).
 After global placement the registers of each gate are split into the fewest
 clusters that keep every register within 200 um of its cluster's centre, with
 at most one cluster per 16 registers, and each cluster gets its own copy of
