@@ -48,3 +48,38 @@ Final hold, slow/fast  +0.060 / +0.001    +0.062 / +0.002
 Setup is in ``gen2`` at slow and hold in ns, both on the flow's extraction
 (``6_final.figures``, ``5_3_eco*.figures``). Release 1.0's partition and
 P23 carry the same buffer chains; both were signed off with them.
+
+Sign-off
+========
+
+S40 (``signoff run signoff/psw_port.toml --record -j 3`` at 1074bc4) failed
+``crossings``: the entry for the FIFO pointers named
+``u_egress.write_pointer_q[4]`` and ``u_release_fifo.write_pointer_q[2]``,
+which synthesis merges with their Gray copies, and in P25 it kept the Gray
+copies' names. The entry now names each FIFO's pointers by wildcard
+(5ca130c), and the run was stopped after 12 checks had passed.
+
+S41 (``signoff run signoff/psw_port.toml --record -j 4`` at 5ca130c, with the
+new ``core_reset`` case of record r24) ended SIGNOFF PASS psw_port with 29
+checks passed. Its figures, now in ``runs/signoff.csv``, are listed below
+against S38 (P23).
+
+=======================  ==================  ==================
+Figure                   S38 (P23)           S41 (P25)
+=======================  ==================  ==================
+Setup, every mode        0 ns                0 ns
+Hold, fast               +0.052 ns           +0.002 ns
+Setup, ``shift``         +1.688 ns           +2.315 ns
+Workload power           41.02 mW            41.42 mW
+Cell area                686,515 um2         683,885 um2
+Die area                 1,659,104 um2       1,659,990 um2
+IR drop (VSS)            0.124%              0.111%
+Gatesim                  16 of 16            16 of 16
+Mutants, all / control   90% / 90%           90% / 90%
+=======================  ==================  ==================
+
+The worst setup and hold are both at ``scan_in[1]`` to ``scan_lockup_1``,
+whose scan input reaches it at its bound. The 2 ps of hold at fast is the
+smallest margin of the partition. The scan flush through both chains (3,745
+and 2,161 flops) and the four-state reset (19 outputs known) also pass on
+P25's final netlist, run directly with ``--level psw_port``.

@@ -264,6 +264,11 @@ S40    psw_port   1074bc4     stopped on P25 by hand after ``crossings`` failed:
                               and ``u_release_fifo.write_pointer_q[2]`` matched no crossing, since synthesis
                               kept the Gray copies' names for the merged bits; 12 checks had passed
                               (``signoff run signoff/psw_port.toml --record -j 3``, r25)
+S41    psw_port   5ca130c     SIGNOFF PASS on P25 by ``signoff run signoff/psw_port.toml --record -j 4``:
+                              29 passed; setup 0 ns (``scan_lockup_1``, at its bound), hold +0.002 ns
+                              (fast, ``scan_in[1]``), shift +2.315 ns; gatesim 16 of 16, mutants 90%
+                              (27 of 30) and 90% (18 of 20), IR 0.111%, power 41.42 mW, DRC 0, LVS;
+                              figures in ``runs/signoff.csv`` (r25)
 =====  =========  ==========  ==============================================================================
 
 S07 was a partial run (``--only``) of the top's routed database of T10,

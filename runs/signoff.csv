@@ -4,19 +4,19 @@ psw_port,bench_cycles,2296
 psw_port,bench_sustained_mbps,499.3
 psw_port,bench_window_end_ns,10061
 psw_port,bench_window_start_ns,4061
-psw_port,cell_area_um2,686515
-psw_port,core_area_um2,1.60008e+06
-psw_port,die_area_um2,1.6591e+06
+psw_port,cell_area_um2,683885
+psw_port,core_area_um2,1.60094e+06
+psw_port,die_area_um2,1.65999e+06
 psw_port,excepted_endpoints,2596
 psw_port,exceptions,21
-psw_port,hold_slack_ns,0.052325
+psw_port,hold_slack_ns,0.002023
 psw_port,max_delays_ns,7.272
 psw_port,period_ns,7.272
-psw_port,power_mw,41.0206
+psw_port,power_mw,41.4209
 psw_port,setup_slack_ns,0
-psw_port,synth_cells,20347
-psw_port,timed_endpoints,42820
-psw_port,wire_length_um,2.19313e+06
+psw_port,synth_cells,20509
+psw_port,timed_endpoints,42902
+psw_port,wire_length_um,2.18173e+06
 psw_top,bench_cycles,2296
 psw_top,bench_gen1_mbps,248
 psw_top,bench_mixed_mbps,362.7

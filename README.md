@@ -160,6 +160,15 @@ signoff/psw_port.toml -j 2 --record` at efe50e4), ended SIGNOFF PASS
 psw_port with 29 checks passed, mutants 90% over all modules and 90% in
 control logic, and the figures of S37.
 
+P25 is the partition on the RTL whose gates also open in reset (records r24
+and r25). Its sign-off, S41 (`signoff run signoff/psw_port.toml --record -j
+4` at 5ca130c), ended SIGNOFF PASS psw_port with 29 checks passed: setup 0 ns
+in `gen2` and `gen1` at `scan_lockup_1` (its scan input's bound), hold
++0.002 ns at fast, `shift` +2.315 ns, workload power 41.42 mW, cell area
+683,885 um2, die 1,807.20 by 918.54 um, IR drop 0.111%, `gatesim` 16 of 16
+from three random starts and all ones, mutants 90% / 90%. `runs/signoff.csv`
+now holds these figures for `psw_port`.
+
 At the top, which counts each partition at its own run's power, the
 partitions' saving is 4 x 30.5 = 122 mW against release 1.0, so the top is
 estimated at 350.0 - 122 = 228 mW against the target of 262 mW. This is an
