@@ -205,7 +205,7 @@ run with its reversal sweep passed (8,000 reversals, the two gates never
 open together, shortest phase 3.636 ns), and so did the scan flush of all
 eight chains and the four-state reset (record r20).
 
-![Partition P23, final layout of the mended RTL](runs/p23_psw_port_final.png)
+![Partition P25, final layout of the mended RTL with the gates opening in reset](runs/p25_psw_port_final.png)
 
 ![Top T44 on P23, final layout](runs/t44_psw_top_final.png)
 
