@@ -408,6 +408,11 @@ F48    4930d04     top mutants (``make mutants``)         83.3% (25 of 30) over 
 F49    5ca130c     top mutants (``make mutants``)         PASS: 86.7% (26 of 30) over all modules, 75% (15 of 20) in
                                                           control logic; survivors 14, 21, 27, 30 and 91, 93, 102, 107,
                                                           110 (r24)
+F50    de9e04f     CI (.ci/run on a clean clone)          FAILED at ``check-floorplan``: pin order, 517 pins of P25's wider
+                                                          outline away from ``constraints/psw_port.pins``; the eleven
+                                                          checks before it passed (HOME empty, nice 19)
+F51    9d9912b     CI (.ci/run on a clean clone)          12 passed with the pin order written again from P25, HOME empty,
+                                                          nice 19 beside T45's first detailed route
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and
