@@ -409,8 +409,8 @@ F49    5ca130c     top mutants (``make mutants``)         PASS: 86.7% (26 of 30)
                                                           control logic; survivors 14, 21, 27, 30 and 91, 93, 102, 107,
                                                           110 (r24)
 F50    de9e04f     CI (.ci/run on a clean clone)          FAILED at ``check-floorplan``: pin order, 517 pins of P25's wider
-                                                          outline away from ``constraints/psw_port.pins``; the eleven
-                                                          checks before it passed (HOME empty, nice 19)
+                                                          outline away from ``constraints/psw_port.pins``; every
+                                                          check before it passed (HOME empty, nice 19)
 F51    9d9912b     CI (.ci/run on a clean clone)          12 passed with the pin order written again from P25, HOME empty,
                                                           nice 19 beside T45's first detailed route
 =====  ==========  =====================================  ==============================================================
