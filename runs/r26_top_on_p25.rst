@@ -1,0 +1,60 @@
+=====================
+r26 Top T45 on P25
+=====================
+
+T45 is the top on the RTL of record r24 with partition P25's views, built
+by ``make gds-psw_top`` from synthesis (started at 5bdb132, flow files
+unchanged since). The synthesized top has 107 gates that open on
+``scan_en | !top_rst_n``, and the clock root's select in force has its own
+REFCLK reset synchroniser.
+
+Grid
+====
+
+P25 is 0.96 um wider than P23, so each partition stands up to 2.88 um
+further east and the die is 7,389.60 um wide. With the TopMetal1 stripes at
+their old 13.60 um offset the grid stopped::
+
+  [WARNING PDN-0178] Remaining channel (20.1600, 11.1200) - (7368.0600, 26.9600) on TopMetal1 for nets: VSS
+  [ERROR PDN-0179] Unable to repair all channels.
+
+The channel is the strip of port-buffer rows below the partitions. In
+scratch runs on T45's floorplan, ``pdngen -skip_trim`` failed the same way,
+and the two nets' places swapped (offset 51.40 um) built the grid with both
+nets connected (PSM-0040). The offset was changed in
+``flow/psw_top/pdn.tcl`` (5bdb132). That run and the flow's
+own left 16 vias between TopMetal1 and TopMetal2 out on the VDD stripe in
+the channel between ``u_port1`` and ``u_port2`` (PDN-0110), where the rows
+hold only fixed fillers.
+
+Stages
+======
+
+The figures are listed below against T44 (``gen2`` at slow, the flow's own
+reports).
+
+=====================  ==================  ==================
+Stage                  T44                 T45
+=====================  ==================  ==================
+Placement, WNS / TNS   -1.580 / -82.9      -0.593 / -25.9
+Clock tree             -1.089 / -91.3      -0.515 / -60.2
+Global route           -1.528 / -15.6      -2.252 / -45.1
+Global route overflow  0                   0
+=====================  ==================  ==================
+
+The global route's repair reached -0.319 ns on its own estimate, and the
+report after legalization and the incremental route read -2.252 ns. The
+worst path is T44's: ``u_sched.capture_select_q[0]`` through an
+``sg13g2_a22oi_1`` that takes 3.32 ns to drive a long wire::
+
+  u_sched.capture_select_q[0]_reg/Q (sg13g2_sdfrbpq_2)    0.41    4.67
+  _30792_/Y (sg13g2_a22oi_1)                               3.32    9.58
+  place19164/X (sg13g2_buf_8)                              1.22   10.80
+  u_sched.source_lines_onehot_q[16]_reg/D                         12.90
+  slack                                                          -2.25
+
+The ECO after the first detailed route buffers such gates
+(``flow/psw_top/weak_drivers.tcl``). The congestion picture of the global
+route (``runs/t45_psw_top_congestion.png``, x 1,500 to 4,300 um, y 900 to
+1,413 um) shows the same full band as T44 in the spine's lower 250 um,
+densest from x 2,600 to 3,500 um.
