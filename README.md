@@ -213,34 +213,31 @@ eight chains and the four-state reset (record r20).
 
 For release 1.0, none of these is a failing check; each is a margin or a
 target of the closure work that a run measured short of its aim. The later
-work adds the first two, and the first lists the checks that the new top
-fails.
+work adds the first three, and the first lists the checks that the new top
+failed or has not yet run.
 
-- The top on the mended, gated partition (T44) is not signed off. S39
-  failed four checks (record r23):
-  - `gatesim`: from some random starts a partition's flops behind register
-    gates keep their starting values through reset, since their reset is
-    low from time zero without a falling edge and their gates stay closed.
-    In one such start port 3's consumed-credit counters started at 210, the
-    scheduler counted 62 headers for port 3 and sent it nothing. The same
-    failure shows on the RTL from a random start (run F42). Every register
-    gate in front of flops with a reset must pass its clock while that
-    reset is asserted, and the bench must assert its resets with a falling
-    edge, since in `gen1` the PLL clock is still and nothing else clears the
-    clock root's PLL-side synchroniser. Tried together on scratch copies
-    (runs F44, F45), they cleared every random-start failure except three
-    runs that a bench monitor fails in the picosecond before reset. Both
-    levels must then be laid out again.
-  - `crossings`: the mended clock root resets its select in force on
-    REFCLK straight from `core_rst_n`; it needs a reset synchroniser on
-    REFCLK, and the crossing entry its names changed.
-  - `slack`: gen2 setup -0.086 ns at 18 endpoints in `u_sched`.
-  - `electrical`: two slew pins behind an `sg13g2_a22oi_1`, 2.642 ns
-    against 2.507 ns.
-  Flat timing, clock insertion and skew, the IR sum, the netlist checks
-  and the hand-off were not run on T44. Release 1.1 needs one
-  uninterrupted `make signoff` from an empty build, then `signoff run
-  --release` at both levels.
+- The top on the mended, gated partition is not signed off. S39 on T44
+  failed four checks (record r23), and T45 on P25 is still in its flow:
+  - `gatesim`: from some random starts the registers behind register gates
+    kept their start values through reset. The gates now open while their
+    registers' reset is asserted and the bench's resets fall after time
+    zero (4930d04). The new top's synthesis with RTL partitions passed 48
+    of 48 runs from three random starts and all ones, and 111 of 111 from
+    37 more seeds, in scratch builds (F46, record r24), and P25's sign-off
+    passed `gatesim` 16 of 16 (S41). The top's own `gatesim` has not run.
+  - `crossings`: the select in force now has a REFCLK reset synchroniser,
+    and the mux entry names the enables by wildcard. Not yet judged on a
+    top netlist.
+  - `slack` and `electrical`: T44 ended at -0.086 ns in `gen2` with two
+    slew pins behind an `sg13g2_a22oi_1`. T45's global route read
+    -2.252 ns behind the same kind of gate, and its ECO estimated -0.250 ns
+    after buffering 34 such gates (record r26).
+  Flat timing, clock insertion and skew, the IR sum, the netlist checks,
+  the hand-off and `constraints/psw_top.pins` wait for T45's final layout.
+  Release 1.1 needs one uninterrupted `make signoff` from an empty build,
+  then `signoff run --release` at both levels.
+- The partition's hold margin is 2 ps at fast (S41), at `scan_in[1]` to
+  `scan_lockup_1`.
 - Release 1.0, the last signed-off layout, carries the three defects
   listed above: on it a non-posted TLP that wraps its region can be
   corrupted, `clk_sel_ref` must not change again before a switch has
