@@ -58,3 +58,25 @@ The ECO after the first detailed route buffers such gates
 route (``runs/t45_psw_top_congestion.png``, x 1,500 to 4,300 um, y 900 to
 1,413 um) shows the same full band as T44 in the spine's lower 250 um,
 densest from x 2,600 to 3,500 um.
+
+ECO
+===
+
+The first detailed route stopped after its 5 iterations with 199
+violations, as the top's flow provides, and fed the ECO's extraction. The
+ECO (``flow/psw_top/eco.tcl``) then read, sized and buffered as listed below
+(``5_3_eco.figures``, ``gen2``).
+
+==========================  ==================  ==================
+ECO step                    T44                 T45
+==========================  ==================  ==================
+Extracted input, slow       -2.180              -2.547 / -48.4
+Sized, slow                 --                  -1.902 / -23.5
+Placed estimate, slow       -0.283              -0.250
+Weak gates buffered         --                  34
+==========================  ==================  ==================
+
+WNS and TNS are in ns. The ECO also repaired 262 nets over their slew,
+capacitance or fanout limits with 303 repeaters, and its placed estimate
+still counted 246 pins over the tightened 0.25 pF limit, 176 of them partition
+outputs. The reroute from scratch follows.
