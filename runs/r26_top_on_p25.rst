@@ -80,3 +80,9 @@ WNS and TNS are in ns. The ECO also repaired 262 nets over their slew,
 capacitance or fanout limits with 303 repeaters, and its placed estimate
 still counted 246 pins over the tightened 0.25 pF limit, 176 of them partition
 outputs. The reroute from scratch follows.
+
+T45's synthesized netlist is the one of record r24's F46 runs (the same
+file, byte for byte). With 5ca130c's bench, whose ``core_reset`` case now
+holds every class across a core reset, the 12 bench tests from three random
+starts and all ones passed 48 of 48 on it (F52, scratch Verilator build with
+RTL partitions, as F46).

@@ -414,6 +414,9 @@ F50    de9e04f     CI (.ci/run on a clean clone)          FAILED at ``check-floo
                                                           check before it passed (HOME empty, nice 19)
 F51    9d9912b     CI (.ci/run on a clean clone)          12 passed with the pin order written again from P25, HOME empty,
                                                           nice 19 beside T45's first detailed route
+F52    572f8fb     T45's top synthesis with RTL           own Verilator build as F46, with 5ca130c's bench: 12 tests from
+                   partitions, random starts (scratch     seeds 1 to 3 and all ones, 48 of 48 passed (r26)
+                   build)
 =====  ==========  =====================================  ==============================================================
 
 F04 ran on the working tree at 17:48, between commits fbaa84b and 98ee8b0, and
