@@ -86,3 +86,23 @@ file, byte for byte). With 5ca130c's bench, whose ``core_reset`` case now
 holds every class across a core reset, the 12 bench tests from three random
 starts and all ones passed 48 of 48 on it (F52, scratch Verilator build with
 RTL partitions, as F46).
+
+Reroute
+=======
+
+The reroute's global route (``flow/psw_top/reroute.tcl``) left 34 edges of
+overflow (Metal3 10, Metal5 23, Metal2 1), against T44's 2. Its congestion
+report lists 30 gcells over capacity, 29 of them at x 2,448 to 2,981 um and
+y 943 to 1,044 um, the band just above ``u_port1``'s north edge (y
+948.78 um) and its pin window, and one over ``u_port2``'s pins. The nets
+named there are mostly buffer and logic nets, and among the partition
+outputs mostly ``u_port1``'s own ``bus_out_data`` (94 of 118 mentions),
+then ``port_completer_id``, ``head_*``, ``credit_*`` and ``route_req_*``.
+The loads of ``u_port1``'s 128 ``bus_out_data`` bits stand at x 2,401 to
+2,998 um (ECO database), over the window of its north pins, so that band
+holds both the bus's first registers and the wiring that passes them.
+
+The detailed reroute fell from 33,143 violations to 565 after 5
+iterations (T44: 288): 416 shorts and 149 spacing faults, 554 of them at x
+2,400 to 3,000 um and y 900 to 1,100 um and 11 over ``u_port2``'s pins. It
+then fell to 443 and 406, where the eighth iteration left it.
