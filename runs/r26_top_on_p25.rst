@@ -105,4 +105,12 @@ holds both the bus's first registers and the wiring that passes them.
 The detailed reroute fell from 33,143 violations to 565 after 5
 iterations (T44: 288): 416 shorts and 149 spacing faults, 554 of them at x
 2,400 to 3,000 um and y 900 to 1,100 um and 11 over ``u_port2``'s pins. It
-then fell to 443 and 406, where the eighth iteration left it.
+then went on to its cap of 20 iterations in 1 h 57 min::
+
+  iteration   5    6    7    8    9    10   11   12  13  14  15  16  17  18  19  20
+  violations  565  443  406  406  379  202  102  74  27  27  27  5   4   4   4   4
+
+The 4 left are one Metal2 short (``_11533_`` and ``net24482``) and three
+Metal2 spacing faults, all at x 2,806 to 2,833 um and y 1,036 to 1,049 um,
+inside the same band. The antenna stage, which routes its diodes next, found
+152 nets with antenna violations on the reroute.
