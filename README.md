@@ -232,6 +232,13 @@ failed or has not yet run.
     slew pins behind an `sg13g2_a22oi_1`. T45's global route read
     -2.252 ns behind the same kind of gate, and its ECO estimated -0.250 ns
     after buffering 34 such gates (record r26).
+  - T45's reroute after the ECO left 34 edges of global-route overflow and
+    4 Metal2 violations after its 20 detailed iterations, all in the band
+    above `u_port1`'s north pins, where that port's `bus_out_data` loads
+    stand. Its antenna stage, sizing rounds, last ECO and shift pass had not
+    run when this was written. The band is the top's recurring congestion
+    (T38, T41, T43, T44), and the next top needs a placement that leaves it
+    routing room.
   Flat timing, clock insertion and skew, the IR sum, the netlist checks,
   the hand-off and `constraints/psw_top.pins` wait for T45's final layout.
   Release 1.1 needs one uninterrupted `make signoff` from an empty build,
