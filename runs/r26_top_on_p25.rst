@@ -112,5 +112,8 @@ then went on to its cap of 20 iterations in 1 h 57 min::
 
 The 4 left are one Metal2 short (``_11533_`` and ``net24482``) and three
 Metal2 spacing faults, all at x 2,806 to 2,833 um and y 1,036 to 1,049 um,
-inside the same band. The antenna stage, which routes its diodes next, found
-152 nets with antenna violations on the reroute.
+inside the same band. The antenna stage (``flow/psw_top/antennas.tcl``) found 152 nets with
+antenna violations on the reroute, put 185 diodes and routed again in 14
+iterations (3,929 violations after the first, 1 after the twelfth, 0 after
+the fourteenth), which also cleared the 4 Metal2 faults. Its check then found
+no antenna violation.
