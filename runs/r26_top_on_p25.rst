@@ -117,3 +117,14 @@ antenna violations on the reroute, put 185 diodes and routed again in 14
 iterations (3,929 violations after the first, 1 after the twelfth, 0 after
 the fourteenth), which also cleared the 4 Metal2 faults. Its check then found
 no antenna violation.
+
+Sizing
+======
+
+The first sizing round (``5_3_size1``) read the antenna stage's extraction
+at -2.914 ns in ``gen2`` at slow (TNS -48.9 ns, 90 endpoints, worst at
+``u_sched.source_kind_q[0]``), against T44's -3.071 ns (TNS -90.4 ns), and
+sized 89 cells to an estimate of -2.656 ns (TNS -32.9 ns, 28 endpoints).
+The later rounds, the last ECO, the shift pass and the final stage had not
+run when this session ended; make resumes T45 from the last database that
+a stage wrote.
