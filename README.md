@@ -235,9 +235,10 @@ failed or has not yet run.
   - T45's reroute after the ECO left 34 edges of global-route overflow and
     4 Metal2 violations after its 20 detailed iterations, all in the band
     above `u_port1`'s north pins, where that port's `bus_out_data` loads
-    stand. Its antenna stage (185 diodes) routed them clean. Its sizing
-    rounds, last ECO and shift pass had not finished when this was
-    written. The band is the top's recurring congestion
+    stand. Its antenna stage (185 diodes) routed them clean. The first
+    sizing round read -2.914 ns on that route's extraction (T44: -3.071 ns);
+    the later rounds, last ECO and shift pass had not finished when this
+    was written. The band is the top's recurring congestion
     (T38, T41, T43, T44), and the next top needs a placement that leaves it
     routing room.
   Flat timing, clock insertion and skew, the IR sum, the netlist checks,
