@@ -79,7 +79,8 @@ reason = "lockup latch where an even chain passes from a partition's core segmen
 [[crossing]]
 scheme = "synchroniser"
 from   = ["clk_sel_ref", "u_clock_root.select_q_reg", "u_clock_root.u_sync_*.stage2_q_reg"]
-reason = "the clock select into its REFCLK synchroniser, the select in force and each gate's enable into the other clock's two-flop synchronisers of the glitch-free mux, and the REFCLK side's enable into the core clock's two-flop copy of clk_ref_active. The CORE_PLL enable is named by the wildcard, because where it drives its gate's GATE pin with no buffer the mode's case analysis makes its whole net constant and it crosses nowhere (run S39)"
+gated_by = ["u_clock_root.select_q_reg"]
+reason = "the clock select into its REFCLK synchroniser, the select in force and each gate's enable into the other clock's two-flop synchronisers of the glitch-free mux, and the REFCLK side's enable into the core clock's two-flop copy of clk_ref_active. The CORE_PLL enable is named by the wildcard, because where it drives its gate's GATE pin with no buffer the mode's case analysis makes its whole net constant and it crosses nowhere (run S39). The CORE_PLL request is the AND of the select in force and the inverted REFCLK enable, two REFCLK registers, so the select is listed as the mux select that gates it. The AND cannot glitch: the select falls only on a REFCLK edge at which that enable is high and stays high, and rises only on one at which it is low and stays low, so the two inputs never change on the same edge"
 
 [[crossing]]
 scheme = "synchroniser"
