@@ -92,6 +92,7 @@ P23   psw_port   bc541fe     GDS       0.000      0.000       +0.052    0       
 P24   psw_port   4930d04     GDS       -0.131     -0.131      +0.001    0         0      --            register gates open in reset; die 1,807.20 x 918.54; third ECO pass's changes left tx_ready to u_egress.tx_data[22] at -0.131; 96 SRAM outputs behind three buffers (r25)
 P25   psw_port   1074bc4     GDS       0.000      0.000       +0.002    0         0      --            P24 from its ECO with the SRAM output check mended: 20, 0 and 0 SRAM buffers; S40 (r25)
 T45   psw_top    5bdb132     antennas  -2.252     -45.114     +0.051    0 / 34    0      --            on P25 with the gates opening in reset: placement -0.593 (TNS -25.9), tree -0.515 (TNS -60.2), global route -2.252 (a22oi_1 behind capture_select_q[0] at 3.32 ns), figures of that stage; ECO -2.547 extracted, -0.250 placed estimate; reroute 34 edges, 4 violations after 20 iterations in u_port1's pin band; antenna stage 185 diodes, 0 violations after 14 iterations; first sizing round's input -2.914 (TNS -48.9) extracted; top grid offset 51.40 (r26)
+P26   psw_port   b7c380d     GDS       0.000      0.000       +0.002    0         0      --            P25's inputs rebuilt from an empty build on a new machine (``make gds-psw_top``, 13 threads): every stage's figures equal P25's; S42 (r27)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
 P18 to P20 ran on working trees between 3577bcf and 6ceccb7, with the flow
@@ -270,6 +271,8 @@ S41    psw_port   5ca130c     SIGNOFF PASS on P25 by ``signoff run signoff/psw_p
                               (fast, ``scan_in[1]``), shift +2.315 ns; gatesim 16 of 16, mutants 90%
                               (27 of 30) and 90% (18 of 20), IR 0.111%, power 41.42 mW, DRC 0, LVS;
                               figures in ``runs/signoff.csv`` (r25)
+S42    psw_port   b7c380d     SIGNOFF PASS on P26 by ``signoff run signoff/psw_port.toml --record -j 4``:
+                              29 passed, every figure written equal to S41's (r27)
 =====  =========  ==========  ==============================================================================
 
 S07 was a partial run (``--only``) of the top's routed database of T10,

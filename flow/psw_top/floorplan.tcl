@@ -181,7 +181,7 @@ set spine_south [expr {[[[$block findInst u_port0] getBBox] yMax] / double($dbu)
 foreach {name west east} {first_merge_a u_port0 u_port1 first_merge_b u_port2 u_port3} {
   set channel [expr {([[[$block findInst $west] getBBox] xMax] + [[[$block findInst $east] getBBox] xMin]) / 2.0 / $dbu}]
   set pattern "u_bus.[string map {first_merge_ first_} $name]_*_reg"
-  guide $name $pattern [expr {$channel - 150.0}] $spine_south [expr {$channel + 150.0}] [expr {$spine_south + 120.0}]
+  guide $name $pattern [expr {$channel - 150.0}] [expr {$spine_south + 150.0}] [expr {$channel + 150.0}] [expr {$spine_south + 270.0}]
 }
 
 # ----------------------------------------------------------------------------
