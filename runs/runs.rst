@@ -93,6 +93,8 @@ P24   psw_port   4930d04     GDS       -0.131     -0.131      +0.001    0       
 P25   psw_port   1074bc4     GDS       0.000      0.000       +0.002    0         0      --            P24 from its ECO with the SRAM output check mended: 20, 0 and 0 SRAM buffers; S40 (r25)
 T45   psw_top    5bdb132     antennas  -2.252     -45.114     +0.051    0 / 34    0      --            on P25 with the gates opening in reset: placement -0.593 (TNS -25.9), tree -0.515 (TNS -60.2), global route -2.252 (a22oi_1 behind capture_select_q[0] at 3.32 ns), figures of that stage; ECO -2.547 extracted, -0.250 placed estimate; reroute 34 edges, 4 violations after 20 iterations in u_port1's pin band; antenna stage 185 diodes, 0 violations after 14 iterations; first sizing round's input -2.914 (TNS -48.9) extracted; top grid offset 51.40 (r26)
 P26   psw_port   b7c380d     GDS       0.000      0.000       +0.002    0         0      --            P25's inputs rebuilt from an empty build on a new machine (``make gds-psw_top``, 13 threads): every stage's figures equal P25's; S42 (r27)
+T46   psw_top    b7c380d     antennas  -2.252     -45.114     +0.051    0 / 34    3      --            T45 rebuilt on P26: every stage's figures equal T45's to the reroute, whose detailed route left 4 violations after 20 iterations; antenna stage 3 violations after 10 iterations when stopped for T47 (r27)
+T47   psw_top    2045c81     size1     -0.511     -25.083     +0.050    0 / 0     0      --            first merge registers 150 to 270 um above the partitions' edge: placement -0.474, tree -0.805, global route -0.511; ECO input -0.144 extracted, 9 weak gates; reroute no overflow, 0 violations after 11 iterations; 141 diodes; first sizing round's input -0.463 (TNS -1.033) extracted (r27)
 ====  =========  ==========  ========  =========  ==========  ========  ========  =====  ============  ================================================
 
 P18 to P20 ran on working trees between 3577bcf and 6ceccb7, with the flow

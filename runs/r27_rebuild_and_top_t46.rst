@@ -1,0 +1,112 @@
+=================================================
+r27 Rebuild, the mux select crossing and top T46
+=================================================
+
+The build folder of records r25 and r26 was lost with its machine, so both
+levels were built again from an empty folder by ``make gds-psw_top`` at
+b7c380d (13 threads, as always). On this machine the partition took 17
+minutes from synthesis to its final database.
+
+Partition P26
+=============
+
+P26 has P25's inputs, and every stage's figures came out equal to P25's:
+final setup 0 ns, hold +0.062 ns at slow and +0.002 ns at fast (flow
+extraction), SRAM output buffers 20, 0 and 0 in the three ECO passes.
+S42 (``signoff run signoff/psw_port.toml --record -j 4`` at b7c380d) ended
+SIGNOFF PASS psw_port with 29 checks passed, and the 18 figures that it
+wrote to ``runs/signoff.csv`` equal S41's.
+
+The crossing at the mux select
+==============================
+
+Before T46's layout was finished, ``crossings`` of the top's sign-off was
+run alone on its global-route database (a copy of ``signoff/psw_top.toml``
+outside the project whose ``odb`` names ``5_1_grt.odb``). It failed::
+
+  FAIL  crossings    9 of 10 items passed, 27 s
+        fail synchroniser/clk_sel_ref: in mode gen1, logic ahead of
+        u_clock_root.u_sync_pll.stage1_q_reg joins u_clock_root.select_q_reg,
+        u_clock_root.u_sync_ref.stage2_q_reg and can glitch (a clock mux's
+        select goes under gated_by)
+
+The CORE_PLL side's request is ``!select_q && !ref_enable``, two REFCLK
+registers. The select in force (``select_q``) changes only when the switch
+in progress has settled: it falls on a REFCLK edge at which ``ref_enable``
+is high and stays high, and it rises on one at which ``ref_enable`` is low
+and stays low. The two inputs therefore never change on the same edge, and
+the AND cannot glitch. The entry now names ``select_q`` under ``gated_by``
+as the mux select that gates the request, and its reason gives this
+argument. With it the same trial passed 10 of 10. The reversal sweep of
+``make switch-over`` exercises the same logic in simulation. S39 (T44) had
+failed ``crossings`` on the older RTL before this point was reached.
+
+On the same database, ``gatesim`` (24 of 24, synthesized and global-route
+netlists from three random starts and all ones), ``structure`` and
+``equiv`` passed, and on the first detailed route's database ``sdc``,
+``constrained``, ``exceptions``, ``clocks`` and ``corners`` passed. These
+trials are no sign-off; they only show the configuration ahead of the
+final run.
+
+Top T46
+=======
+
+T46 is T45 built again on P26. Placement (-0.593 ns, TNS -25.9), clock tree
+(-0.515 ns), global route (-2.252 ns), the first detailed route (199
+violations after 5 iterations), the ECO and the reroute's global route (34
+edges of overflow, Metal3 10, Metal5 23, Metal2 1) gave T45's figures. The
+detailed reroute took a slightly different course from iteration 13 on and
+again ended with 4 violations after its 20 iterations::
+
+  iteration   5    6    7    8    9    10   11   12  13  14  15  16  17  18  19  20
+  violations  565  443  406  406  379  202  102  74  54  30  27  27  27  5   4   4
+
+T46's antenna stage put T45's 185 diodes on 152 nets and had 3 violations
+left after 10 iterations when T46 was stopped for T47 (below).
+
+The pin band and the first merge
+================================
+
+T45's and T46's reroute overflow lay in the band just above ``u_port1``'s
+north edge. Its congestion report names mostly ``u_port1``'s own
+``bus_out_data[128..255]``, next to head, credit, route-request and
+completer-ID nets. Those 128 lines leave ``u_port1``'s pin window (x 2,570
+to 2,950 um) for the first merge registers ``u_bus.first_a_*`` over the
+channel between ports 0 and 1 (x about 1,850 um). The floorplan held those
+registers in the spine's bottom 120 um, so their merge gates (``inv_1``) and
+wire buffers (``buf_8``) stood along the partition's edge at y 956 to 979 um
+(T46's placement), and each line ran up to 500 um west in the band, with
+``first_a_q`` coming back east to the second merge at the centre through the
+same band.
+
+T47 is T46 with both first merge guides 150 to 270 um above the partitions'
+edge (``flow/psw_top/floorplan.tcl``, commit 2045c81), everything else equal
+(P26's views, the same flow). The figures below are ``gen2`` at slow (WNS and
+TNS in ns, the flow's reports).
+
+==============================  ==================  ==================
+Stage                           T46                 T47
+==============================  ==================  ==================
+Placement                       -0.593 / -25.9      -0.474 / -33.9
+Clock tree                      -0.515 / -60.2      -0.805 / -55.0
+Global route                    -2.252 / -45.1      -0.511 / -25.1
+First route, violations after 5  199                 189
+ECO input, extracted            -2.547 / -48.4      -0.144 / -0.617
+ECO, weak gates buffered        34                  9
+Reroute global route overflow   34 edges            0
+==============================  ==================  ==================
+
+T47's detailed reroute reached no violation in 11 iterations (T46: 4 left
+after 20)::
+
+  iteration   0       1       2       3      4    5    6    7   8   9  10  11
+  violations  31,398  10,935  10,433  1,252  630  243  100  58  58  1  1   0
+
+Its antenna stage found 114 nets with violations, put 141 diodes (T46: 152
+nets, 185 diodes) and routed them clean, with a second round that also
+ended with no violation. The first sizing round then read the antenna
+stage's extraction at -0.463 ns (TNS -1.033 ns), against T45's -2.914 ns
+(TNS -48.9 ns), and sized 11 cells to an estimate of -0.056 ns. Four pins
+were over the slew limit there (worst ``wire24633/A``, 3.07 ns against
+2.51 ns); the round found no stronger drive for their drivers, and the last
+ECO buffers such nets.

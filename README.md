@@ -12,15 +12,16 @@ port, and the glitch-free core clock mux. One layout is timed in three modes:
 
 ![Final top, run T38: four partitions along the south edge, the spine above them](runs/t38_psw_top_final.png)
 
-**Release 1.0 (commit 8473168) is signed off at both levels, but its RTL
-carries three defects on legal input, listed below and mended since. The
-first complete top on the mended RTL, T44, ended SIGNOFF FAIL in S39
-(7484f4c), chiefly because gated registers with an asynchronous reset kept
-their random start values in gate-level runs (record r23). The register
-gates now also open while their reset is asserted, and the clock root's
-select has its own REFCLK reset synchroniser (4930d04, record r24). Both
-levels are being laid out again on that RTL: partition P25 (record r25) and
-top T45.** Release 1.0's partition P15 and top
+**Release 1.0 (commit 8473168) is the last layout signed off at both
+levels, and its RTL carries the three defects listed below, each mended
+since. No top on the mended RTL (that of 4930d04, unchanged since) has
+passed sign-off yet, so the defects stay open in every signed-off layout.
+On that RTL the partition, P26, ended SIGNOFF PASS in S42 (b7c380d, record
+r27). The top T47 (2045c81), whose first merge registers stand above the
+partitions' pin band, is in its flow: its reroute after the ECO had no
+global-route overflow and its extraction before the ECO read -0.144 ns,
+against -2.547 ns for the same top with the merge registers in the band
+(T46). The stage it reached is given under open items.** Release 1.0's partition P15 and top
 T38 ended SIGNOFF PASS in S29 and S30 (`make signoff THREADS=13` at c4386f1
 in a clean clone), and every one of the project's own checks passed (record
 r18). The tables below
@@ -216,33 +217,24 @@ target of the closure work that a run measured short of its aim. The later
 work adds the first three, and the first lists the checks that the new top
 failed or has not yet run.
 
-- The top on the mended, gated partition is not signed off. S39 on T44
-  failed four checks (record r23), and T45 on P25 is still in its flow:
-  - `gatesim`: from some random starts the registers behind register gates
-    kept their start values through reset. The gates now open while their
-    registers' reset is asserted and the bench's resets fall after time
-    zero (4930d04). The new top's synthesis with RTL partitions passed 48
-    of 48 runs from three random starts and all ones, and 111 of 111 from
-    37 more seeds, in scratch builds (F46, record r24), and P25's sign-off
-    passed `gatesim` 16 of 16 (S41). The top's own `gatesim` has not run.
-  - `crossings`: the select in force now has a REFCLK reset synchroniser,
-    and the mux entry names the enables by wildcard. Not yet judged on a
-    top netlist.
-  - `slack` and `electrical`: T44 ended at -0.086 ns in `gen2` with two
-    slew pins behind an `sg13g2_a22oi_1`. T45's global route read
-    -2.252 ns behind the same kind of gate, and its ECO estimated -0.250 ns
-    after buffering 34 such gates (record r26).
-  - T45's reroute after the ECO left 34 edges of global-route overflow and
-    4 Metal2 violations after its 20 detailed iterations, all in the band
-    above `u_port1`'s north pins, where that port's `bus_out_data` loads
-    stand. Its antenna stage (185 diodes) routed them clean. The first
-    sizing round read -2.914 ns on that route's extraction (T44: -3.071 ns);
-    the later rounds, last ECO and shift pass had not finished when this
-    was written. The band is the top's recurring congestion
-    (T38, T41, T43, T44), and the next top needs a placement that leaves it
-    routing room.
+- The top on the mended RTL is not signed off. T44 (on P23) failed S39 in
+  `gatesim`, `crossings`, `slack` and `electrical` (record r23). Since then:
+  - `gatesim`: the register gates open while their registers' reset is
+    asserted (4930d04). Trial runs of the top's `gatesim` alone on T46's
+    synthesized and global-route netlists passed 24 of 24 (record r27).
+    These trials are no sign-off.
+  - `crossings`: the CORE_PLL request of the glitch-free mux is the AND of
+    two REFCLK registers, and the check asks for the select among them to
+    be named as the mux select. The entry now lists `select_q` under
+    `gated_by`, with the reason why the AND cannot glitch (6b5babd,
+    record r27); the trial then passed 10 of 10.
+  - `slack` and `electrical`: T45 and T46 read -2.9 ns after their reroute,
+    whose global route overflowed 34 edges in the band above `u_port1`'s
+    north pins. T47 raises the first merge registers out of that band
+    (2045c81): its reroute had no overflow and no detailed violation
+    after 11 iterations. Its later stages are listed in record r27.
   Flat timing, clock insertion and skew, the IR sum, the netlist checks,
-  the hand-off and `constraints/psw_top.pins` wait for T45's final layout.
+  the hand-off and `constraints/psw_top.pins` wait for a final top layout.
   Release 1.1 needs one uninterrupted `make signoff` from an empty build,
   then `signoff run --release` at both levels.
 - The partition's hold margin is 2 ps at fast (S41), at `scan_in[1]` to
@@ -254,18 +246,6 @@ failed or has not yet run.
 - The top's setup margin is 19 ps in `gen2` at slow (S30), and the
   partition's hold margin 36 ps at fast (S29). Both come from the last ECO
   stages, which stop once the worst slack is met.
-- The top's reroute after its ECO overflowed in the spine's bottom band over
-  `u_port1`'s north pins, where the first global route had none: 54 edges
-  in T38 (which the detailed router still cleared), 424 in T41 and 267 in
-  T43, whose detailed reroute was still at 1,013 violations after 8
-  iterations when it was stopped. A hard blockage over the band's bottom
-  60 um raised T43's overflow to 439 edges (scratch run), so the demand
-  was passing wiring, not the band's cells. With the route lookup held
-  midway between the middle partitions, T44's reroute left 2 edges (record
-  r22) and its detailed reroute reached no violation, but the reroute and
-  the last ECO sent nets round the full band and the full spine about
-  `u_sched`, up to 569 um of guides for 95 um of cells (record r23). The
-  next top needs more routing room there.
 - The core clock skew across both levels is 0.522 ns with sign-off's
   parasitics and 0.504 ns with the flow's (limit 0.6 ns), a little above the
   0.5 ns that the clock balance aims at.
