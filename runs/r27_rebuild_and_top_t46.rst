@@ -110,3 +110,81 @@ stage's extraction at -0.463 ns (TNS -1.033 ns), against T45's -2.914 ns
 were over the slew limit there (worst ``wire24633/A``, 3.07 ns against
 2.51 ns); the round found no stronger drive for their drivers, and the last
 ECO buffers such nets.
+
+The later rounds read their own extraction each (``gen2`` at slow, WNS and
+TNS in ns):
+
+=====================  ==================  ==================
+Round                  Input, extracted    Sized, estimate
+=====================  ==================  ==================
+5_3_size1              -0.463 / -1.033     -0.056 / -0.107
+5_3_size2              -0.229 / -0.367     -0.135 / -0.203
+weak_size3             -0.182 / -0.285     -0.359 / -0.428
+weak_size4             -0.071 / -0.071     no change
+=====================  ==================  ==================
+
+The third round buffered 3 slow single-strength gates. From the fourth
+round's input on, one endpoint was left: the output ``scan_out[7]`` at
+-0.071 ns, on ``u_port3``'s PCLK3 scan segment::
+
+  u_port3/pclk (psw_port)                        0.108
+  u_port3/scan_out[1] (psw_port)   0.541 pF      2.713    2.821
+  wire29828/X (sg13g2_buf_16)                    0.412    3.233
+  ... five buf_16 along the spine ...
+  scan_out[7] (out)                                       4.231
+  output external delay                         -3.600    required 4.160
+  slack                                                   -0.071
+
+The partition's output pin drives 1,703 um of wire to its first repeater
+(``wire29828`` stands at x 4,984 um, the pin at x 6,654 um), so the
+partition's own output cell takes 2.71 ns. The first fix pass (``fix5``)
+left that endpoint, since it is no top register, and buffered the two
+nets over the slew limit (``_28515_``, an ``o21ai_1``, and ``_30534_``, an
+``a22oi_1``), which kept the pass. ``fix6`` and the shift pass found
+nothing to change. T47's final stage read -0.071 ns (TNS -0.071 ns) in
+``gen2`` at slow, hold +0.216 ns at slow and +0.055 ns at fast, and
+``shift`` +0.336 ns (flow extraction, ``6_final.figures`` and
+``shift7.figures``).
+
+A scratch copy of ``flow/psw_top/eco_fix.tcl`` that also puts a ``buf_16``
+beside a partition output whose nearest load is over 200 um away, on a
+failing path, was run on T47's ``5_3_sized4`` outside the flow. It found
+``u_port3/scan_out[1]`` (nearest load 1,703 um away) and buffered it, and its
+own extraction read -0.538 ns, so the pass discarded itself. The cause was
+not found before this record was written, and the rule is not in the flow.
+
+Sign-off of T47
+===============
+
+S43 (``signoff run signoff/psw_top.toml -j 11`` at d047039, on T47 with
+P26, without ``--record``) ended::
+
+  FAIL  slack        56 of 57 items passed, 163 s
+        fail output_setup/gen2/slow_1p08V_125C: -0.0711 ns (at least 0),
+        u_port3/scan_out[1] to scan_out[7]; 1 of 286 endpoints miss
+  SIGNOFF FAIL psw_top (not signed off): 29 passed; failed: slack, record
+
+Every other check passed, among them ``crossings`` (10 of 10), ``gatesim``
+(24 of 24, synthesized and final netlists from three random starts and all
+ones), ``electrical`` (28 of 28, the two slew pins of ``fix5`` mended),
+``clocks``, ``routing``, ``antenna``, ``drc``, ``lvs``, ``ir`` (0.211%,
+VDD) and ``mutants``. ``levels`` passed on S42's partition run. ``record``
+failed because the run was not recorded: it compared T47's figures with
+release 1.0's top in ``runs/signoff.csv`` (power 231.45 mW against
+349.95 mW, die 10,223,000 um2 against 10,777,000 um2, and four more).
+Hold was +0.055 ns at fast.
+
+On T47's final netlists and the flow's parasitics, ``make gate-checks``
+passed the scan flush of both partition chains and all eight top chains,
+the four-state reset (19 partition and 88 top outputs known) and the
+switch-over run (shortest phase 3.636 ns, both gate enables high 0 times).
+``make flat-timing``, which times the partitions' own netlists and
+parasitics in place of their Liberty views, read ``gen2`` at slow +0.241 ns
+setup and +0.188 ns hold, ``gen2`` at fast +0.057 ns hold and ``gen1`` at
+slow +2.211 ns setup, so the miss at ``scan_out[7]`` is seen through the
+partition's view only: the view gives 2.713 ns to ``scan_out[1]`` at
+0.541 pF. Sign-off times the views, and its verdict stands.
+
+The next step is a buffer beside ``u_port3``'s ``scan_out[1]`` pin (and
+any such partition output on a failing path) as part of the last ECO, once
+the scratch rule above routes the pin's short net as placed.

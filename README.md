@@ -21,7 +21,8 @@ r27). The top T47 (2045c81), whose first merge registers stand above the
 partitions' pin band, is in its flow: its reroute after the ECO had no
 global-route overflow and its extraction before the ECO read -0.144 ns,
 against -2.547 ns for the same top with the merge registers in the band
-(T46). The stage it reached is given under open items.** Release 1.0's partition P15 and top
+(T46). T47 missed sign-off by 0.071 ns at one scan output (S43), as given
+under open items.** Release 1.0's partition P15 and top
 T38 ended SIGNOFF PASS in S29 and S30 (`make signoff THREADS=13` at c4386f1
 in a clean clone), and every one of the project's own checks passed (record
 r18). The tables below
@@ -217,26 +218,23 @@ target of the closure work that a run measured short of its aim. The later
 work adds the first three, and the first lists the checks that the new top
 failed or has not yet run.
 
-- The top on the mended RTL is not signed off. T44 (on P23) failed S39 in
-  `gatesim`, `crossings`, `slack` and `electrical` (record r23). Since then:
-  - `gatesim`: the register gates open while their registers' reset is
-    asserted (4930d04). Trial runs of the top's `gatesim` alone on T46's
-    synthesized and global-route netlists passed 24 of 24 (record r27).
-    These trials are no sign-off.
-  - `crossings`: the CORE_PLL request of the glitch-free mux is the AND of
-    two REFCLK registers, and the check asks for the select among them to
-    be named as the mux select. The entry now lists `select_q` under
-    `gated_by`, with the reason why the AND cannot glitch (6b5babd,
-    record r27); the trial then passed 10 of 10.
-  - `slack` and `electrical`: T45 and T46 read -2.9 ns after their reroute,
-    whose global route overflowed 34 edges in the band above `u_port1`'s
-    north pins. T47 raises the first merge registers out of that band
-    (2045c81): its reroute had no overflow and no detailed violation
-    after 11 iterations. Its later stages are listed in record r27.
-  Flat timing, clock insertion and skew, the IR sum, the netlist checks,
-  the hand-off and `constraints/psw_top.pins` wait for a final top layout.
-  Release 1.1 needs one uninterrupted `make signoff` from an empty build,
-  then `signoff run --release` at both levels.
+- The top on the mended RTL is not signed off. T47 (2045c81, first merge
+  registers above the partitions' pin band) ended S43 (d047039) with
+  SIGNOFF FAIL psw_top, 29 checks passed, and one setup miss: `scan_out[7]`
+  at -0.0711 ns in `gen2` at slow, from `u_port3`'s `scan_out[1]`, whose
+  pin drives 1,703 um of wire to its first repeater (0.541 pF, 2.713 ns in
+  the partition's Liberty view). `record` failed only because the run was
+  not recorded. `crossings`, `gatesim` (24 of 24), `electrical`, `clocks`,
+  DRC, LVS, IR (0.211%) and the rest passed; power 231.45 mW, hold
+  +0.055 ns at fast (record r27). Flat timing with the partitions' own
+  netlists reads that path as met (`gen2` +0.241 ns), but sign-off's view
+  stands. The fix is a buffer beside that partition pin in the last ECO; a
+  first scratch version of it read -0.538 ns on its own extraction and is
+  not in the flow. `crossings` passes since the mux request's synchroniser
+  names `select_q` under `gated_by` (6b5babd), with the reason why the
+  request cannot glitch. Release 1.1 waits for a top that passes, then one
+  uninterrupted `make signoff` from an empty build and `signoff run
+  --release` at both levels.
 - The partition's hold margin is 2 ps at fast (S41), at `scan_in[1]` to
   `scan_lockup_1`.
 - Release 1.0, the last signed-off layout, carries the three defects
