@@ -174,16 +174,35 @@ release 1.0's top in ``runs/signoff.csv`` (power 231.45 mW against
 349.95 mW, die 10,223,000 um2 against 10,777,000 um2, and four more).
 Hold was +0.055 ns at fast.
 
-On T47's final netlists and the flow's parasitics, ``make gate-checks``
-passed the scan flush of both partition chains and all eight top chains,
-the four-state reset (19 partition and 88 top outputs known) and the
-switch-over run (shortest phase 3.636 ns, both gate enables high 0 times).
-``make flat-timing``, which times the partitions' own netlists and
-parasitics in place of their Liberty views, read ``gen2`` at slow +0.241 ns
-setup and +0.188 ns hold, ``gen2`` at fast +0.057 ns hold and ``gen1`` at
-slow +2.211 ns setup, so the miss at ``scan_out[7]`` is seen through the
-partition's view only: the view gives 2.713 ns to ``scan_out[1]`` at
-0.541 pF. Sign-off times the views, and its verdict stands.
+The project's own checks ran on T47's final netlists with the flow's
+parasitics (``make gate-checks``, ``flat-timing``, ``clock-tree-check`` and
+``check-outline``). The results are listed below.
+
+=====================  ==========================================================
+Check                  T47
+=====================  ==========================================================
+Scan flush             2 partition chains and 8 top chains shift, pass
+Four-state reset       19 partition and 88 top outputs known, pass
+Switch-over            18 passed: shortest phase 3.636 ns, both gate enables
+                       high 0 times; reversal sweep from both clocks, 0 trials
+                       failed
+Flat timing            pass: ``gen2`` slow +0.241 ns setup, +0.188 ns hold;
+                       fast hold +0.057 ns; ``gen1`` slow +2.211 ns;
+                       ``shift`` slow +0.229 ns; credit gating +0.469 ns
+Core clock tree        FAIL: ``gen2`` insertion 5.115 ns (limit 5.1), skew
+                       0.710 ns (limit 0.6); ``gen1`` 5.098 ns and 0.710 ns
+PCLK trees             pass: insertion 2.014 ns, skew 0.238 ns at most
+Outline                pass: channels 39.84 um, utilization 55.8%
+=====================  ==========================================================
+
+Flat timing times the partitions' own netlists and parasitics in place of
+their Liberty views, and reads the ``scan_out[7]`` path as met, so that miss
+is seen through the partition's view only (the view gives 2.713 ns to
+``scan_out[1]`` at 0.541 pF). Sign-off times the views, and its verdict
+stands. The core clock's latest sink is ``u_port1/u_egress.storage_q[1210]``
+and its earliest the top's ``scan_lockup_6/GATE_N``; release 1.0 read
+4.245 ns and 0.504 ns with the flow's parasitics. The top's clock balance was not looked into in this
+session.
 
 The next step is a buffer beside ``u_port3``'s ``scan_out[1]`` pin (and
 any such partition output on a failing path) as part of the last ECO, once

@@ -230,7 +230,12 @@ failed or has not yet run.
   netlists reads that path as met (`gen2` +0.241 ns), but sign-off's view
   stands. The fix is a buffer beside that partition pin in the last ECO; a
   first scratch version of it read -0.538 ns on its own extraction and is
-  not in the flow. `crossings` passes since the mux request's synchroniser
+  not in the flow. The project's own checks on T47 (flow parasitics) pass
+  the scan flush, four-state reset, switch-over with its reversal sweep,
+  flat timing and outline, but `make clock-tree-check` fails: core clock
+  insertion 5.115 ns in `gen2` (limit 5.1 ns) and skew 0.710 ns (limit
+  0.6 ns) in both modes, latest at `u_port1`'s registers and earliest at
+  the top's `scan_lockup_6`. `crossings` passes since the mux request's synchroniser
   names `select_q` under `gated_by` (6b5babd), with the reason why the
   request cannot glitch. Release 1.1 waits for a top that passes, then one
   uninterrupted `make signoff` from an empty build and `signoff run
