@@ -150,8 +150,21 @@ A scratch copy of ``flow/psw_top/eco_fix.tcl`` that also puts a ``buf_16``
 beside a partition output whose nearest load is over 200 um away, on a
 failing path, was run on T47's ``5_3_sized4`` outside the flow. It found
 ``u_port3/scan_out[1]`` (nearest load 1,703 um away) and buffered it, and its
-own extraction read -0.538 ns, so the pass discarded itself. The cause was
-not found before this record was written, and the rule is not in the flow.
+own extraction read -0.538 ns, so the pass discarded itself. A second run
+that kept its database showed why. The partition's view gives
+``scan_out[1]`` 0.25 pF of pin capacitance, and its arc takes 2.676 ns at
+0.264 pF against 2.713 ns at 0.541 pF, so the buffer beside the pin gained
+37 ps, while the 1,703 um wire that it then drove made ``wire29828`` take
+0.730 ns::
+
+  u_port3/scan_out[1] (psw_port)   0.264 pF   2.676    2.784
+  fix5_output_033347/X (buf_16)    0.467 pF   0.176    2.960
+  wire29828/X (sg13g2_buf_16)                 0.730    3.690
+  slack                                               -0.538
+
+The time is to be found in the top's share of the path, about 1.45 ns over
+some 3,000 um with its first 1,703 um unbuffered. The rule is not in the
+flow.
 
 Sign-off of T47
 ===============
