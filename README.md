@@ -21,8 +21,9 @@ r27). The top T47 (2045c81), whose first merge registers stand above the
 partitions' pin band, is in its flow: its reroute after the ECO had no
 global-route overflow and its extraction before the ECO read -0.144 ns,
 against -2.547 ns for the same top with the merge registers in the band
-(T46). T47 missed sign-off by 0.071 ns at one scan output (S43), as given
-under open items.** Release 1.0's partition P15 and top
+(T46). T47 missed sign-off by 0.071 ns at one scan output (S43), and its
+core clock insertion and skew are over their limits, as given under open
+items.** Release 1.0's partition P15 and top
 T38 ended SIGNOFF PASS in S29 and S30 (`make signoff THREADS=13` at c4386f1
 in a clean clone), and every one of the project's own checks passed (record
 r18). The tables below
