@@ -162,9 +162,13 @@ that kept its database showed why. The partition's view gives
   wire29828/X (sg13g2_buf_16)                 0.730    3.690
   slack                                               -0.538
 
-The time is to be found in the top's share of the path, about 1.45 ns over
-some 3,000 um with its first 1,703 um unbuffered. The rule is not in the
-flow.
+A third run put the buffer halfway between the pin and ``wire29828``. Its
+own extraction read -0.362 ns: the pin then drove 0.441 pF (2.710 ns), the
+buffer 0.278 ns and ``wire29828`` 0.428 ns, 0.291 ns more to that point
+than without the buffer. The top's part of the path (about 1.45 ns over
+some 3,000 um to the north-edge scan pins) is therefore not improved by
+another repeater, and the 2.7 ns inside the partition, most of it its PCLK
+insertion, is the larger share. Neither rule is in the flow.
 
 Sign-off of T47
 ===============

@@ -229,11 +229,10 @@ failed or has not yet run.
   DRC, LVS, IR (0.211%) and the rest passed; power 231.45 mW, hold
   +0.055 ns at fast (record r27). Flat timing with the partitions' own
   netlists reads that path as met (`gen2` +0.241 ns), but sign-off's view
-  stands. A buffer beside that pin does not help (a scratch trial read
-  -0.538 ns), since the view gives the pin 0.25 pF of its own and its arc
-  hardly depends on the load; the top's share of the path, about 1.45 ns
-  over some 3,000 um with its first 1,703 um unbuffered, is where the
-  time is. The project's own checks on T47 (flow parasitics) pass
+  stands. A buffer beside that pin or halfway along its wire made the
+  path slower in scratch trials (-0.538 and -0.362 ns), since the view
+  gives the pin 0.25 pF of its own and its arc hardly depends on the load;
+  2.7 ns of the path lie inside the partition, most of it PCLK insertion. The project's own checks on T47 (flow parasitics) pass
   the scan flush, four-state reset, switch-over with its reversal sweep,
   flat timing and outline, but `make clock-tree-check` fails: core clock
   insertion 5.115 ns in `gen2` (limit 5.1 ns) and skew 0.710 ns (limit
