@@ -18,7 +18,7 @@ since. No top on the mended RTL (that of 4930d04, unchanged since) has
 passed sign-off yet, so the defects stay open in every signed-off layout.
 On that RTL the partition, P26, ended SIGNOFF PASS in S42 (b7c380d, record
 r27). The top T47 (2045c81), whose first merge registers stand above the
-partitions' pin band, is in its flow: its reroute after the ECO had no
+partitions' pin band, reached its final layout: its reroute after the ECO had no
 global-route overflow and its extraction before the ECO read -0.144 ns,
 against -2.547 ns for the same top with the merge registers in the band
 (T46). T47 missed sign-off by 0.071 ns at one scan output (S43), and its
