@@ -48,7 +48,8 @@ HANDOFF_CORNERS = slow fast
 # database must equal the committed one, which CI holds the placed partition to.
 handoff: $(BUILD_DIR)/psw_port/6_final.gds $(BUILD_DIR)/psw_top/6_final.gds $(TOP_BLOCK_VIEWS) $(TOP_OWN_VIEWS) \
          $(HANDOFF_SDC)
-	@for level in psw_port psw_top; do \
+	@differs=""; \
+	for level in psw_port psw_top; do \
 	  mkdir -p $(HANDOFF_DIR)/$$level $(HANDOFF_DIR)/logs; \
 	  cp $(BUILD_DIR)/$$level/6_final.gds  $(HANDOFF_DIR)/$$level/$$level.gds; \
 	  cp $(BUILD_DIR)/$$level/6_final.v    $(HANDOFF_DIR)/$$level/$$level.v; \
@@ -60,9 +61,13 @@ handoff: $(BUILD_DIR)/psw_port/6_final.gds $(BUILD_DIR)/psw_top/6_final.gds $(TO
 	  $(OPENROAD) -python scripts/pin_order.py --database $(BUILD_DIR)/$$level/6_final.odb \
 	    --output $(HANDOFF_DIR)/$$level/$$level.pins > $(HANDOFF_DIR)/logs/pins_$$level.log 2>&1 || \
 	    { tail -n 3 $(HANDOFF_DIR)/logs/pins_$$level.log; exit 1; }; \
-	  cmp -s $(HANDOFF_DIR)/$$level/$$level.pins $(PIN_DIR)/$$level.pins || \
-	    { echo "handoff: $(PIN_DIR)/$$level.pins differs from the final database; make pin-order writes it again"; exit 1; }; \
-	done
+	  cmp -s $(HANDOFF_DIR)/$$level/$$level.pins $(PIN_DIR)/$$level.pins || differs="$$differs $$level"; \
+	done; \
+	for level in $$differs; do \
+	  echo "handoff: $(PIN_DIR)/$$level.pins differs from the final database; make pin-order writes it again"; \
+	  diff $(PIN_DIR)/$$level.pins $(HANDOFF_DIR)/$$level/$$level.pins | head -n 8; \
+	done; \
+	test -z "$$differs"
 	@ls -R $(HANDOFF_DIR)
 
 # ----------------------------------------------------------------------------
@@ -160,13 +165,32 @@ pin-order: $(BUILD_DIR)/psw_port/6_final.odb $(BUILD_DIR)/psw_top/6_final.odb
 # Full sign-off
 # ----------------------------------------------------------------------------
 
-# Every level from RTL to GDS, the sign-off command on each, then the
-# project's own checks. Hours long, so it stays out of CI.
+# Every level from RTL to GDS, then the hand-off, the sign-off command on
+# each level and the project's own checks, each step in a make of its own.
+# A step runs even when one before it failed, so that every miss is seen in
+# one run; the last lines give each step's result, and make fails when any
+# step failed. The top's sign-off reads the partition's report (its levels
+# check), so signoff-psw_top needs signoff-psw_port's run first. Hours long,
+# so it stays out of CI.
+SIGNOFF_STEPS = handoff signoff-psw_port signoff-psw_top gate-checks grant-latency flat-timing \
+                clock-tree-check ir-sum check-outline check-floorplan
+
 signoff-psw_port: $(BUILD_DIR)/psw_port/6_final.gds
 	signoff run signoff/psw_port.toml -j $(THREADS) --record
 
-signoff-psw_top: $(BUILD_DIR)/psw_top/6_final.gds $(TOP_BLOCK_VIEWS) signoff-psw_port
+signoff-psw_top: $(BUILD_DIR)/psw_top/6_final.gds $(TOP_BLOCK_VIEWS)
+	@test -f $(PORT_REPORT) || \
+	  { echo "signoff-psw_top: $(PORT_REPORT) is missing; make signoff-psw_port writes it"; exit 1; }
 	signoff run signoff/psw_top.toml -j $(THREADS) --record
 
-signoff: handoff signoff-psw_port signoff-psw_top
-	$(MAKE) gate-checks grant-latency flat-timing clock-tree-check ir-sum check-outline check-floorplan
+signoff: $(BUILD_DIR)/psw_port/6_final.gds $(BUILD_DIR)/psw_top/6_final.gds
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "make signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	for step in $(SIGNOFF_STEPS); do \
+	  case " $$failed " in *" $$step "*) result=FAIL ;; *) result=pass ;; esac; \
+	  printf 'make signoff: %-18s %s\n' $$step $$result; \
+	done; \
+	test -z "$$failed"

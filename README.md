@@ -324,8 +324,10 @@ HOME (runs F26 to F30), and since then on 5776baa, b6f3155 and 31f66f4
 (runs F40, F41 and F43), on 9d9912b (F51) and on e616f26 (F53); F50 on de9e04f failed its pin order before the partition pin file was written again.
 
 `make signoff` rebuilds both levels from RTL to GDS, writes the hand-off
-views, runs `signoff` on each level and then the project's own checks. It
-takes several hours and runs outside CI. Other targets are listed below.
+views, runs `signoff` on each level and then the project's own checks. Each
+of these steps runs even when one before it failed, its last lines give
+each step's result, and it fails when any step failed. It takes several
+hours and runs outside CI. Other targets are listed below.
 
 | Target | What it does |
 |---|---|
