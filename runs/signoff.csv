@@ -4,36 +4,36 @@ psw_port,bench_cycles,2296
 psw_port,bench_sustained_mbps,499.3
 psw_port,bench_window_end_ns,10061
 psw_port,bench_window_start_ns,4061
-psw_port,cell_area_um2,683885
+psw_port,cell_area_um2,683793
 psw_port,core_area_um2,1.60094e+06
 psw_port,die_area_um2,1.65999e+06
 psw_port,excepted_endpoints,2596
 psw_port,exceptions,21
-psw_port,hold_slack_ns,0.002023
+psw_port,hold_slack_ns,0.008811
 psw_port,max_delays_ns,7.272
 psw_port,period_ns,7.272
-psw_port,power_mw,41.4209
+psw_port,power_mw,41.4033
 psw_port,setup_slack_ns,0
 psw_port,synth_cells,20509
 psw_port,timed_endpoints,42902
-psw_port,wire_length_um,2.18173e+06
+psw_port,wire_length_um,2.18181e+06
 psw_top,bench_cycles,2296
 psw_top,bench_gen1_mbps,248
-psw_top,bench_mixed_mbps,362.7
+psw_top,bench_mixed_mbps,361.5
 psw_top,bench_sustained_mbps,499.3
 psw_top,bench_window_end_ns,10061
 psw_top,bench_window_start_ns,4061
-psw_top,cell_area_um2,789181
-psw_top,core_area_um2,1.05483e+07
-psw_top,die_area_um2,1.07773e+07
-psw_top,excepted_endpoints,747
+psw_top,cell_area_um2,825476
+psw_top,core_area_um2,1.00009e+07
+psw_top,die_area_um2,1.02234e+07
+psw_top,excepted_endpoints,735
 psw_top,exceptions,54
-psw_top,hold_slack_ns,0.06032
+psw_top,hold_slack_ns,0.033485
 psw_top,max_delays_ns,10.272
 psw_top,multicycles,3
 psw_top,period_ns,7.272
-psw_top,power_mw,349.95
-psw_top,setup_slack_ns,0.019375
-psw_top,synth_cells,21224
-psw_top,timed_endpoints,31146
-psw_top,wire_length_um,6.42287e+06
+psw_top,power_mw,232.66
+psw_top,setup_slack_ns,0.054748
+psw_top,synth_cells,21195
+psw_top,timed_endpoints,31578
+psw_top,wire_length_um,6.28818e+06

@@ -12,18 +12,20 @@ port, and the glitch-free core clock mux. One layout is timed in three modes:
 
 ![Final top, run T38: four partitions along the south edge, the spine above them](runs/t38_psw_top_final.png)
 
-**Release 1.0 (commit 8473168) is the last layout signed off at both
-levels, and its RTL carries the three defects listed below, each mended
-since. No top on the mended RTL (that of 4930d04, unchanged since) has
-passed sign-off yet, so the defects stay open in every signed-off layout.
-On that RTL the partition, P26, ended SIGNOFF PASS in S42 (b7c380d, record
-r27). The top T47 (2045c81), whose first merge registers stand above the
-partitions' pin band, reached its final layout: its reroute after the ECO had no
-global-route overflow and its extraction before the ECO read -0.144 ns,
-against -2.547 ns for the same top with the merge registers in the band
-(T46). T47 missed sign-off by 0.071 ns at one scan output (S43), and its
-core clock insertion and skew are over their limits, as given under open
-items.** Release 1.0's partition P15 and top
+**Release 1.0 (commit 8473168) is the last release, and its RTL carries
+the three defects listed below, each mended since. On the mended RTL (that
+of 4930d04, unchanged since) both levels were built from an empty build
+by `make gds-psw_top` at 866d21c, and `make signoff THREADS=13` followed on
+that build at 4f567b4, which changes no flow input, so no flow stage ran
+again (run F55, record r28): the partition P27
+ended SIGNOFF PASS in S44 and the top T48 ended SIGNOFF PASS in S45 (30
+checks passed, setup +0.055 ns in `gen2`, hold +0.033 ns at fast, power
+232.66 mW), and every project check passed except `make
+clock-tree-check`: the core clock skew across both levels is 0.728 ns
+against the 0.6 ns limit. So no release has been made on the mended RTL,
+and the defects stay open in release 1.0, as given under open items.**
+
+Release 1.0's partition P15 and top
 T38 ended SIGNOFF PASS in S29 and S30 (`make signoff THREADS=13` at c4386f1
 in a clean clone), and every one of the project's own checks passed (record
 r18). The tables below
@@ -170,12 +172,13 @@ in `gen2` and `gen1` at `scan_lockup_1` (its scan input's bound), hold
 +0.002 ns at fast, `shift` +2.315 ns, workload power 41.42 mW, cell area
 683,885 um2, die 1,807.20 by 918.54 um, IR drop 0.111%, `gatesim` 16 of 16
 from three random starts and all ones, mutants 90% / 90%. `runs/signoff.csv`
-now holds these figures for `psw_port`.
+now holds the figures of S44 (P27) and S45 (T48), written by `make signoff`
+at 4f567b4 (record r28).
 
 At the top, which counts each partition at its own run's power, the
 partitions' saving is 4 x 30.5 = 122 mW against release 1.0, so the top is
-estimated at 350.0 - 122 = 228 mW against the target of 262 mW. This is an
-estimate; no top with the gated partition has reached sign-off. Top run
+estimated at 350.0 - 122 = 228 mW against the target of 262 mW; S45
+measured 232.66 mW on T48 (record r28). Top run
 T41 (bc541fe, on P23) placed at -1.389 ns, with its worst paths in the
 route lookup (`u_route.lookup_*` to `u_route.route_rsp_*`), whose registers
 the placer had put in the spine's bottom band over `u_port1`'s north pins.
@@ -210,48 +213,40 @@ eight chains and the four-state reset (record r20).
 
 ![Partition P25, final layout of the mended RTL with the gates opening in reset](runs/p25_psw_port_final.png)
 
-![Top T44 on P23, final layout](runs/t44_psw_top_final.png)
+![Top T48 on P27, final layout, SIGNOFF PASS in S45](runs/t48_psw_top_final.png)
 
 ## Open items
 
 For release 1.0, none of these is a failing check; each is a margin or a
 target of the closure work that a run measured short of its aim. The later
-work adds the first three, and the first lists the checks that the new top
-failed or has not yet run.
+work adds the first three, and the first is the one project check that the
+layouts on the mended RTL fail.
 
-- The top on the mended RTL is not signed off. T47 (2045c81, first merge
-  registers above the partitions' pin band) ended S43 (d047039) with
-  SIGNOFF FAIL psw_top, 29 checks passed, and one setup miss: `scan_out[7]`
-  at -0.0711 ns in `gen2` at slow, from `u_port3`'s `scan_out[1]`, whose
-  pin drives 1,703 um of wire to its first repeater (0.541 pF, 2.713 ns in
-  the partition's Liberty view). `record` failed only because the run was
-  not recorded. `crossings`, `gatesim` (24 of 24), `electrical`, `clocks`,
-  DRC, LVS, IR (0.211%) and the rest passed; power 231.45 mW, hold
-  +0.055 ns at fast (record r27). Flat timing with the partitions' own
-  netlists reads that path as met (`gen2` +0.241 ns), but sign-off's view
-  stands. A buffer beside that pin or halfway along its wire made the
-  path slower in scratch trials (-0.538 and -0.362 ns), since the view
-  gives the pin 0.25 pF of its own and its arc hardly depends on the load;
-  2.7 ns of the path lie inside the partition, most of it PCLK insertion. The project's own checks on T47 (flow parasitics) pass
-  the scan flush, four-state reset, switch-over with its reversal sweep,
-  flat timing and outline, but `make clock-tree-check` fails: core clock
-  insertion 5.115 ns in `gen2` (limit 5.1 ns) and skew 0.710 ns (limit
-  0.6 ns) in both modes, latest at `u_port1`'s registers and earliest at
-  the top's `scan_lockup_6`. `crossings` passes since the mux request's synchroniser
-  names `select_q` under `gated_by` (6b5babd), with the reason why the
-  request cannot glitch. Release 1.1 waits for a top that passes, then one
-  uninterrupted `make signoff` from an empty build and `signoff run
-  --release` at both levels.
-- The partition's hold margin is 2 ps at fast (S41), at `scan_in[1]` to
+- The core clock skew across both levels misses its limit on the mended
+  RTL. In `make signoff` at 4f567b4 (F55, record r28) `make
+  clock-tree-check` failed with skew 0.728 ns in `gen2` and `gen1`
+  against 0.6 ns (flow parasitics; 0.719 ns with S44's and S45's), latest
+  at `u_port1/u_egress.storage_q[1071]` and earliest at the top's first
+  merge register `u_bus.first_b_q[6]`; insertion is 4.957 ns against
+  5.1 ns (5.042 ns with sign-off's parasitics). Every other step of that
+  run passed: the hand-off, S44 and S45 (SIGNOFF PASS at both levels),
+  scan flush, four-state reset, switch-over with its reversal sweep, grant
+  latency, flat timing (`gen2` +0.327 ns, hold +0.040 ns at fast, credit
+  gating +0.617 ns), IR sum 0.30%, outline and floorplan. Release 1.1
+  waits for a top that also meets the skew limit, then `signoff run
+  --release` at both levels. The layouts are not repeatable across
+  machines: the same inputs gave P26 and T47 on the previous machine,
+  where T47 missed setup by 0.071 ns at `scan_out[7]` (S43, record r27).
+- The partition's hold margin is 9 ps at fast (S44), at `scan_in[1]` to
   `scan_lockup_1`.
 - Release 1.0, the last signed-off layout, carries the three defects
   listed above: on it a non-posted TLP that wraps its region can be
   corrupted, `clk_sel_ref` must not change again before a switch has
   completed, and `ERR_MALFORMED` can miss TLPs that arrive during a switch.
-- The top's setup margin is 19 ps in `gen2` at slow (S30), and the
+- In release 1.0 the top's setup margin is 19 ps in `gen2` at slow (S30), and the
   partition's hold margin 36 ps at fast (S29). Both come from the last ECO
   stages, which stop once the worst slack is met.
-- The core clock skew across both levels is 0.522 ns with sign-off's
+- In release 1.0 the core clock skew across both levels is 0.522 ns with sign-off's
   parasitics and 0.504 ns with the flow's (limit 0.6 ns), a little above the
   0.5 ns that the clock balance aims at.
 - The top's control mutants scored exactly the 70% bar in S30; on the mended
@@ -283,7 +278,7 @@ of commit c4386f1; later commits up to 8473168 change only `runs/`,
 - **Release runs.** `signoff run signoff/psw_port.toml --release` (S31):
   SIGNOFF PASS psw_port, 30 passed. `signoff run signoff/psw_top.toml
   --release` (S32): SIGNOFF PASS psw_top, 31 passed. Both compared
-  their figures with `runs/signoff.csv` (`record`) and ran on the clean
+  their figures with release 1.0's `runs/signoff.csv` (`record`) and ran on the clean
   clone's build at 819d533, after `make signoff`. Both note that the kit's
   extra DRC rules were not run, as the design has over 10,000 cells; the
   main decks' 862 (partition) and 590 (top) rules were.
@@ -321,7 +316,7 @@ latency check and both gates fail on a planted fault, and runs `signoff run
 --early` on both levels. It passed on clean clones of d0ccea4, 0549b4a,
 fd21ab8, c4386f1 and 8473168 with 8 threads at low priority and an empty
 HOME (runs F26 to F30), and since then on 5776baa, b6f3155 and 31f66f4
-(runs F40, F41 and F43), on 9d9912b (F51) and on e616f26 (F53); F50 on de9e04f failed its pin order before the partition pin file was written again.
+(runs F40, F41 and F43), on 9d9912b (F51), on e616f26 (F53) and on 4f567b4 (F54); F50 on de9e04f failed its pin order before the partition pin file was written again.
 
 `make signoff` rebuilds both levels from RTL to GDS, writes the hand-off
 views, runs `signoff` on each level and then the project's own checks. Each
