@@ -205,8 +205,28 @@ $(BUILD_DIR)/psw_top/5_3_antennas.odb: $(BUILD_DIR)/psw_top/stamps/antenna
 	$(call FLOW_ENV,psw_top) BLOCK_VIEWS=$(psw_top_VIEWS) \
 	  $(OPENROAD) -log $(BUILD_DIR)/psw_top/logs/5_3_antennas.log flow/psw_top/antennas.tcl
 
+# Core clock balance across both levels on the routed top
+# (psw_top/eco_clock.tcl), on its input's extraction: 5_3_antennas ->
+# 5_3_clocked, log and reports clock1. It reads the partition's slow view for
+# its clock latency. With nothing to add it writes its input unchanged, and
+# its output is touched as in fix_round.
+define clock_round
+$$(BUILD_DIR)/psw_top/stamps/$(3): $$(BUILD_DIR)/psw_top/$(1).odb $$(psw_top_VIEWS)/psw_port_slow.lib FORCE
+	@$$(STAMP) $$@ $$(BUILD_DIR)/psw_top/$(1).odb $$(psw_top_VIEWS)/psw_port_slow.lib flow/extract.tcl \
+	  flow/psw_top/eco_clock.tcl flow/psw_top/groute_options.tcl $$(LAYOUT_SCRIPTS) $$(psw_top_SDC)
+
+$$(BUILD_DIR)/psw_top/$(2).odb: $$(BUILD_DIR)/psw_top/stamps/$(3)
+	$$(call FLOW_ENV,psw_top) STAGE=$(1) BLOCK_VIEWS=$$(psw_top_VIEWS) \
+	  $$(OPENROAD) -log $$(BUILD_DIR)/psw_top/logs/$(3)_extract.log flow/extract.tcl
+	$$(call FLOW_ENV,psw_top) SDC_FILE=$$(psw_top_SDC) SIZE_IN=$(1) SIZE_OUT=$(2) SIZE_LABEL=$(3) \
+	  BLOCK_VIEWS=$$(psw_top_VIEWS) \
+	  $$(OPENROAD) -log $$(BUILD_DIR)/psw_top/logs/$(3).log flow/psw_top/eco_clock.tcl
+	@touch $$@
+endef
+$(eval $(call clock_round,5_3_antennas,5_3_clocked,clock1))
+
 # Four sizing rounds on the final routes, each on its own extraction:
-# 5_3_antennas -> 5_3_sized -> 5_3_sized2 -> 5_3_sized3 -> 5_3_sized4, logs and
+# 5_3_clocked -> 5_3_sized -> 5_3_sized2 -> 5_3_sized3 -> 5_3_sized4, logs and
 # reports 5_3_size1, 5_3_size2, weak_size3 and weak_size4. The last two also
 # buffer slow single-strength gates, and their labels prefix the new cells'
 # and nets' names, so they begin with a letter: a name such as
@@ -223,7 +243,7 @@ $(BUILD_DIR)/psw_top/$(2).odb: $(BUILD_DIR)/psw_top/stamps/$(3)
 	  SIZE_WEAK=$(4) BLOCK_VIEWS=$$(psw_top_VIEWS) \
 	  $$(OPENROAD) -log $(BUILD_DIR)/psw_top/logs/$(3).log flow/psw_top/eco_size.tcl
 endef
-$(eval $(call size_round,5_3_antennas,5_3_sized,5_3_size1,0))
+$(eval $(call size_round,5_3_clocked,5_3_sized,5_3_size1,0))
 $(eval $(call size_round,5_3_sized,5_3_sized2,5_3_size2,0))
 $(eval $(call size_round,5_3_sized2,5_3_sized3,weak_size3,1))
 $(eval $(call size_round,5_3_sized3,5_3_sized4,weak_size4,1))

@@ -17,7 +17,7 @@
 # Each round is a stage of its own: SIZE_IN names the routed database that
 # it reads, with its extraction beside it, SIZE_OUT the one it writes, and
 # SIZE_LABEL its reports.
-# The first round reads the antenna rounds' 5_3_antennas, and each later
+# The first round reads the clock balance's 5_3_clocked, and each later
 # round the routes of the one before, since each round's incremental route
 # changes the wires that it sized on (run T30: -0.163 ns sized, -0.429 ns
 # routed). SIZE_WEAK set to 1 marks the third and fourth rounds.
