@@ -156,15 +156,17 @@ What a reset of one domain alone does is specified in section 10.
 3.1 Partition
 =============
 
-The partition core is 1,845.60 by 926.10 um (run P06), with a margin of
+The partition core is 1,787.04 by 895.86 um (run P27), with a margin of
 10.08 um east and west and 11.34 um north and south, which gives an outline
-of 1,865.76 by 948.78 um. The core is sized from the cell area after
+of 1,807.20 by 918.54 um. The core is sized from the cell area after
 scan replacement plus the SRAMs at 56% utilization and an aspect ratio of 2,
 and it is never narrower than the two SRAMs of an edge and a pin gap. The
 four SRAMs (702.83 by 136.97 um each) stand in the four corners with their
 pin edges facing a central band of logic. The two northern SRAMs are placed
-in R0 and the two southern ones in MX. The gap between the SRAMs of each
-pair is 1,845.60 - 2 x 702.83 = 440 um and carries the partition's pins: the
+in R0 and the two southern ones in MX. The SRAMs of each pair stand
+381.01 um apart (x = 712.99 to 1,094.00 um in P27), which is the core width
+less two SRAMs (1,787.04 - 2 x 702.83 = 381.38 um) less the 0.37 um by which
+the SRAMs are moved onto the tracks. This gap carries the partition's pins: the
 spine interface, ``core_clk``, ``core_rst_n`` and the scan pins in the north
 gap, and the transaction-layer ports, ``pclk`` and ``rst_n`` in the south
 gap. In the band, PCLK logic lies toward the south and core logic toward the
@@ -189,22 +191,27 @@ South           123    ``rx_`` stream 36, ``rx_fc_`` 24, ``tx_`` stream 37,
                        ``tx_fc_`` 24, ``pclk``, ``rst_n``
 ==============  =====  ======================================================
 
-Over 440 um on two layers, the north pins need a pitch of 1.55 um on each
-layer, which is about 3.2 routing tracks of 0.48 um.
+The 568 north pins stand in 284 pairs over the 381 um gap, each pair with one
+pin on Metal2 and one on Metal4. On each layer they are 1.34 um apart on
+average (0.96 or 1.44 um on the 0.48 um grid in P27), which is about 2.8
+routing tracks.
 
 3.2 Top
 =======
 
 The four partitions lie in a row along the top's south edge, ``u_port0`` in
 the west, with channels of 39.84 um between them (the partition pitch is
-rounded down to the 0.48 um grid). The row is 4 x 1,865.76 + 3 x 39.84 =
-7,582.56 um wide, and the spine above the partitions is 420 um tall (300 um
+rounded down to the 0.48 um grid). The row is 4 x 1,807.20 + 3 x 39.84 =
+7,348.32 um wide, and the spine above the partitions is 420 um tall (300 um
 up to run T10, whose global routes overflowed in the spine's horizontal
 layers; record r09). The partitions stand 18.90 um above the core's south
 edge, over three rows and a 5 um halo, which hold the buffers, boundary
 diodes and delay cells of the transaction-layer ports. The channels' rows
-hold fixed filler cells and no logic. The top core is 7,583.04 by
-1,391.04 um and its outline 7,623.36 by 1,413.72 um (run T11).
+hold fixed filler cells and no logic. The top core is 7,349.28 um wide, which
+leaves 0.96 um east of ``u_port3``, and 1,360.80 um tall, the 18.90 um below
+the partitions, their 918.54 um and the 420 um spine rounded up to whole rows
+of 3.78 um. With margins of 20.16 um east and west and 11.34 um north and
+south, the outline is 7,389.60 by 1,383.48 um (run T48).
 
 The spine carries the slot bus, the scheduler interface and the top's logic:
 ``top_sched``, ``top_route`` and ``top_cfg`` at the centre, the first merge
@@ -230,6 +237,17 @@ registers equals that at the partitions' registers. The partitions' own
 latency comes from the clock tree path arcs of their timing view
 (``flow/psw_top/clock_balance.tcl``). The OR cell and the scan mux of the
 clock root are sized up to drive 2 in the layout.
+
+That balance works on placement estimates, and the routed top's branches
+come out earlier than aimed. Once the top is routed, it is balanced again on
+its own extraction (``flow/psw_top/eco_clock.tcl``), ahead of the sizing
+rounds. A partition whose earliest register lies more than 0.38 ns before
+the latest sink of either level gets ``sg13g2_buf_16`` stages at the head of
+its feed, as long as its latest register stays within 0.05 ns of the latest
+partition's. Each top register before that window gets ``sg13g2_buf_4``
+stages, put as high in its tree as its neighbours allow, as far as the paths
+that it starts keep 0.1 ns of setup slack. Only the new buffers move in
+legalisation, so that no data net is routed again.
 
 Inside the partition the tree is built from ``core_clk`` and from the PCLK
 scan mux with repeaters every 200 um and leaf clusters of at most eight

@@ -23,17 +23,17 @@ psw_top,bench_mixed_mbps,361.5
 psw_top,bench_sustained_mbps,499.3
 psw_top,bench_window_end_ns,10061
 psw_top,bench_window_start_ns,4061
-psw_top,cell_area_um2,825476
+psw_top,cell_area_um2,828243
 psw_top,core_area_um2,1.00009e+07
 psw_top,die_area_um2,1.02234e+07
 psw_top,excepted_endpoints,735
 psw_top,exceptions,54
-psw_top,hold_slack_ns,0.033485
+psw_top,hold_slack_ns,0.028278
 psw_top,max_delays_ns,10.272
 psw_top,multicycles,3
 psw_top,period_ns,7.272
-psw_top,power_mw,232.66
-psw_top,setup_slack_ns,0.054748
+psw_top,power_mw,233.604
+psw_top,setup_slack_ns,0.063039
 psw_top,synth_cells,21195
 psw_top,timed_endpoints,31578
-psw_top,wire_length_um,6.28818e+06
+psw_top,wire_length_um,6.29979e+06
