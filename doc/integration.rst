@@ -3,9 +3,9 @@ Kinross-PSW integration notes
 ==================================================
 
 The switching core ``psw_top`` is handed to chip integration as one hard
-block of 7,623.36 by 1,413.72 um in IHP SG13G2. It contains four hardened
-port partitions (``psw_port``, instances ``u_port0`` to ``u_port3``) in a row
-along its south edge, and the spine logic above them. The four port
+block of 7,389.60 by 1,383.48 um (T48) in IHP SG13G2. It contains four
+hardened port partitions (``psw_port``, instances ``u_port0`` to ``u_port3``)
+in a row along its south edge, and the spine logic above them. The four port
 controllers connect on the south edge. The chip PLL, the PCIe reference
 clock, the management controller and the scan controller connect on the
 north edge at the centre. The ports and registers are specified in
@@ -13,22 +13,20 @@ north edge at the centre. The ports and registers are specified in
 the behaviour in *Kinross-PSW switching core specification* (called the
 specification).
 
-These notes describe release 1.0 (commit 8473168), whose two levels are
-signed off from a clean checkout (README). Its RTL carries three defects on
-legal input that later commits mend: a non-posted TLP that wraps its 3-line
-region is corrupted, a reversal of ``clk_sel_ref`` during a switch can open
-both clock gates, and malformed TLPs reported while the core clock pauses
-are not counted (README). The later commits also clock most of the
-partition's registers through clock gates. Sections 4 and 13 give what
-these changes mean for the chip, as far as runs have measured them.
+These notes describe release 1.1, whose design files are those of commit
+39a6dbf. Its partition layout is P27 and its top layout T49. T49 keeps the
+floorplan, pins and power grid of T48, so section 1 cites T48 for them.
+Against release 1.0, three defects of the RTL are mended (README), and most
+of the partition's registers are clocked through clock gates (section 13).
 
-In a clean clone, ``make signoff`` built the partition's layout P15 and the
-top's layout T38 from an empty build folder, carried across commits (README,
-release section), wrote the hand-off views from them and, at commit
-c4386f1, ended SIGNOFF PASS in S29 (``psw_port``) and S30 (``psw_top``). The project's own checks passed on the same layouts (section
-12), and the release runs S31 and S32 followed. The runs are listed in
-*Kinross-PSW runs*. Each figure below names the run, or the make target and
-the runs it read. Timing figures are at the slow corner (1.08 V, 125 C)
+``make signoff THREADS=13`` at 39a6dbf (run F57, record r29) wrote the
+hand-off views from P27 and T49 and ended SIGNOFF PASS in S46
+(``psw_port``) and S47 (``psw_top``). The project's own checks passed in
+the same run (section 12), and the release runs S48 and S49 followed on the
+same build. The runs are listed in *Kinross-PSW runs*. Each figure below
+names the run, or the make target and the runs it read. ``make
+flat-timing`` and ``make clock-tree-check`` read the flow's own extraction
+of both levels. Timing figures are at the slow corner (1.08 V, 125 C)
 unless stated.
 
 ------------------------------
@@ -44,16 +42,16 @@ The outlines of both levels are listed below.
 Level         Outline (um)           Core (um)              Margin     Margin     Run
                                                             E, W (um)  N, S (um)
 ============  =====================  =====================  =========  =========  ======
-``psw_top``   7,623.36 x 1,413.72    7,583.04 x 1,391.04    20.16      11.34      T38
-``psw_port``  1,865.76 x 948.78      1,845.60 x 926.10      10.08      11.34      P15
+``psw_top``   7,389.60 x 1,383.48    7,349.28 x 1,360.80    20.16      11.34      T48
+``psw_port``  1,807.20 x 918.54      1,787.04 x 895.86      10.08      11.34      P27
 ============  =====================  =====================  =========  =========  ======
 
 The partitions stand in R0 with their lower left corners at y = 30.24 um and
-at x = 20.16, 1,925.76, 3,831.36 and 5,736.96 um (T38). The channels between
+at x = 20.16, 1,867.20, 3,714.24 and 5,561.28 um (T48). The channels between
 them are 39.84 um wide and hold only fixed filler cells. The 18.90 um of rows
 under the partitions hold the buffers, diodes and delay cells of the
 transaction-layer ports. The spine runs from the partitions' north edges at
-y = 979.02 um to the core's north edge and holds the slot bus, the
+y = 948.78 um to the core's north edge and holds the slot bus, the
 scheduler, the routing and configuration units and the core clock root.
 
 Signals are routed on Metal2 to Metal5 at both levels. The top's abstract
@@ -64,8 +62,8 @@ chip can route no signal or supply across the block.
 ==============
 
 Both levels have one supply pair, ``VDD`` and ``VSS``, in one voltage domain.
-Their grids are listed below. Each strap pitch is that of one net, and the
-straps of the other net lie half a pitch away.
+Their grids in P27 and T48 are listed below. Each strap pitch is that of one
+net, and the straps of the other net lie half a pitch away.
 
 ============  ============  ========  ==========  ===============================================
 Level         Layer         Width     Pitch       Use
@@ -80,31 +78,38 @@ Level         Layer         Width     Pitch       Use
                                                   partitions included, which are the supply pins
 ============  ============  ========  ==========  ===============================================
 
+At both levels the first TopMetal1 strap from the west is a ``VSS`` strap. Its
+centre lies 13.60 um inside the core in the partition (x = 23.68 um, P27) and
+51.40 um inside the core at the top (x = 71.56 um, T48).
+
 The top joins each partition's TopMetal1 supply pins to the TopMetal2 straps
-that cross them, and puts no other metal inside a partition
-(``flow/psw_top/pdn.tcl``). A chip that places ``psw_port`` alone can do the
-same, because the partition's abstract leaves TopMetal2 free.
+that cross them, and puts no other metal over a partition's core
+(``flow/psw_top/pdn.tcl``). One ``VDD`` strap of the top's TopMetal1, at
+x = 7,365.86 to 7,368.06 um, runs through the 10.08 um east margin of
+``u_port3``, which the partition's abstract leaves free (T48). A chip that
+places ``psw_port`` alone can join its supply pins in the same way, because
+the partition's abstract leaves TopMetal2 free.
 
 1.3 Supply pins and where the straps land
 =========================================
 
-The top's supply pins are its TopMetal2 straps, listed below from the final
-layout of T38, whose LEF in the hand-off views carries them. Each
-runs the full width of the die and ends in a 2 um pin shape at the
-west edge (x = 0) and at the east edge (x = 7,623.36 um).
+The top's supply pins are its TopMetal2 straps, which its LEF carries. They
+are listed below from T48. Each runs the full width of the die and ends in a
+2 um pin shape at the west edge (x = 0) and at the east edge
+(x = 7,389.60 um).
 
 =======  ======  ====================================  ======  =====================
 Net      Straps  Lower edge y (um)                     Width   x (um)
 =======  ======  ====================================  ======  =====================
-``VSS``  23      29.34 + 60 k, k = 0 to 22             4.00    0 to 7,623.36
-``VDD``  23      59.34 + 60 k, k = 0 to 22             4.00    0 to 7,623.36
-``VDD``  1       17.00                                 2.00    20.16 to 7,603.20
-``VSS``  1       21.00                                 2.00    20.16 to 7,603.20
+``VSS``  23      29.34 + 60 k, k = 0 to 22             4.00    0 to 7,389.60
+``VDD``  22      59.34 + 60 k, k = 0 to 21             4.00    0 to 7,389.60
+``VDD``  1       17.00                                 2.00    20.16 to 7,369.44
+``VSS``  1       21.00                                 2.00    20.16 to 7,369.44
 =======  ======  ====================================  ======  =====================
 
 TopMetal2 is the highest metal of the kit, and the abstract obstructs it
 outside these pins. The chip's grid must therefore land on the ends of the
-46 full-width straps at the west and east edges, on TopMetal2 at the y
+45 full-width straps at the west and east edges, on TopMetal2 at the y
 positions above. The two narrow straps along the south edge do not reach the
 edges and take no connection. The drop along the straps from the chip's feed
 points inward is not part of the block's figures (section 2).
@@ -114,27 +119,29 @@ points inward is not part of the block's figures (section 2).
 
 At the top, the ``pN_`` pins of port N lie on the south edge directly below
 the matching south pins of ``u_portN``, on the same layer and in the same
-order. Their x ranges are listed below (T38).
+order. Their x ranges are listed below (T48).
 
 ======  ======================  =====
 Port    x (um)                  Pins
 ======  ======================  =====
-0       736.80 to 1,168.80      123
-1       2,642.40 to 3,074.40    123
-2       4,548.00 to 4,980.00    123
-3       6,453.60 to 6,885.60    123
+0       736.32 to 1,110.72      123
+1       2,583.36 to 2,957.76    123
+2       4,430.40 to 4,804.80    123
+3       6,277.44 to 6,651.84    123
 ======  ======================  =====
 
-The 103 north pins lie at the centre of the north edge from x = 3,786.72 to
-3,835.68 um, in pairs on Metal2 and Metal4 at one x, 0.96 um apart. From west
-to east they are ``reg_*``, ``core_pll_clk``, ``refclk``, ``clk_sel_ref``,
-``clk_ref_active``, ``core_rst_n`` and ``scan_*``. Within ``reg_*`` and
-``scan_*`` the pins are in dictionary order of their names.
+The 103 north pins lie at the centre of the north edge from x = 3,670.08 to
+3,719.04 um (T48), in pairs on Metal2 and Metal4 at one x. The pairs are
+0.96 um apart on average, and 0.48 or 1.44 um apart where the rounding to the
+0.48 um grid falls the other way. From west to east the pins are ``reg_*``,
+``core_pll_clk``, ``refclk``, ``clk_sel_ref``, ``clk_ref_active``,
+``core_rst_n`` and ``scan_*``. Within ``reg_*`` and ``scan_*`` the pins are in
+dictionary order of their names.
 
 The partition's transaction-layer pins are on its south edge, and its spine
 interface, ``core_clk`` and scan pins on its north edge. The pins of each
-edge lie in the gap of about 440 um between the two SRAMs of that edge, in
-pairs on Metal2 and Metal4 at one x position, on the 0.48 um track grid. The
+edge lie in the gap of about 381 um between the two SRAMs of that edge (P27),
+in pairs on Metal2 and Metal4 at one x position, on the 0.48 um track grid. The
 groups are listed below from west to east. Within a group, pins are in
 dictionary order of their names.
 
@@ -161,22 +168,23 @@ section 13.8). The measured drops are listed below.
 =================  =================  =================  ==========  ======  ===============================
 Level              ``VDD``            ``VSS``            Worse rail  Limit   Run
 =================  =================  =================  ==========  ======  ===============================
-``psw_port``       0.096% (1.15 mV)   0.102% (1.23 mV)   0.102%      2%      S29
-``psw_top``        0.175% (2.09 mV)   0.155% (1.86 mV)   0.175%      1%      S30
-Both levels added  --                 --                 0.28%       3%      ``make ir-sum`` on S29 and S30
+``psw_port``       0.081% (0.977 mV)  0.109% (1.31 mV)   0.109%      2%      S46
+``psw_top``        0.196% (2.35 mV)   0.152% (1.83 mV)   0.196%      1%      S47
+Both levels added  --                 --                 0.30%       3%      ``make ir-sum`` on S46 and S47
 =================  =================  =================  ==========  ======  ===============================
 
-The chip's share is therefore 3% - 0.28% = 2.72% of the supply on each
-rail, about 32.6 mV at the 1.20 V of the typical corner, at which sign-off
+The chip's share is therefore 3% - 0.30% = 2.70% of the supply on each
+rail, about 32.4 mV at the 1.20 V of the typical corner, at which sign-off
 computes the drop. The share covers the chip's grid and the TopMetal2 straps
 from the chip's feed points inward, because sign-off fed each level with ideal
 supplies over all of its pin shapes. The partition was fed over its TopMetal1
-pins (72 shapes of ``VDD`` and 75 of ``VSS`` in S29) and the top over its
-TopMetal2 straps along their whole length (70 pin shapes per net in S30).
+pins (69 shapes of ``VDD`` and 72 of ``VSS`` in S46) and the top over its
+TopMetal2 straps along their whole length (67 pin shapes of ``VDD`` and 70 of
+``VSS`` in S47).
 
 These drops are estimates. They are static, at the typical corner, with the
-power of the sustained workload (71.5 mW per partition in S29, 350.0 mW for
-the block in S30), and they rest on the SRAMs' typical power model and, at
+power of the sustained workload (41.4 mW per partition in S46, 233.6 mW for
+the block in S47), and they rest on the SRAMs' typical power model and, at
 the top, on each partition's power from its own run (section 10).
 
 ------------------------------
@@ -227,43 +235,45 @@ The clocks must meet the rules below.
 
 The clock insertion from each top pin to the registers and SRAM clocks behind
 it, measured flat through both levels, is listed below (``make
-clock-tree-check`` on S29 and S30 parasitics, record r18).
+clock-tree-check`` in F57 on P27 and T49, record r29).
 
 ==================  ==============  ===========  ===========  ===========  ===========  =====================
 Clock and mode      Pin             Sinks        Earliest     Latest       Skew         Limit
 ==================  ==============  ===========  ===========  ===========  ===========  =====================
-CORE_PLL, ``gen2``  core_pll_clk    18,575       3.821 ns     4.343 ns     0.522 ns     5.1 ns, skew 0.6 ns
-REFCLK, ``gen1``    refclk          18,575       3.774 ns     4.295 ns     0.522 ns     5.1 ns, skew 0.6 ns
-PCLK0-3             pN_pclk         2,196 each   1.382 ns     1.588 ns     0.205 ns     2.7 ns, skew 0.5 ns
+CORE_PLL, ``gen2``  core_pll_clk    18,611       4.430 ns     4.969 ns     0.539 ns     5.1 ns, skew 0.6 ns
+REFCLK, ``gen1``    refclk          18,611       4.363 ns     4.901 ns     0.539 ns     5.1 ns, skew 0.6 ns
+PCLK0-3             pN_pclk         2,199 each   1.778 ns     2.015 ns     0.233 ns     2.7 ns, skew 0.5 ns
 SCAN_CLK            scan_clk        --           --           --           --           --
 ==================  ==============  ===========  ===========  ===========  ===========  =====================
 
-The latest core sink is ``u_sched.take_hit_q[19]`` and the earliest
-``u_sched.source_data_q[0]``. The PCLK row gives the earliest and latest
-sink of the four port clocks, each of which has a skew of 0.205 ns. Every
-clock meets its insertion and skew limits in both functional modes. SCAN_CLK
-was not measured by the check. Sign-off's mean arrival figure for it is
-3.37 ns (S30).
+The latest core sink is ``u_port3/u_egress.storage_q[1071]`` and the
+earliest ``u_sched.take_hit_q[12]``. The PCLK row gives the earliest and
+latest sink of the four port clocks, each of which has a skew of 0.233 ns.
+Every clock meets its insertion and skew limits in both functional modes.
+SCAN_CLK was not measured by the check. Sign-off's mean arrival figure for
+it at the top's registers is 4.02 ns (S47).
 
-The Liberty views in the build carry clock tree path arcs, listed below for
-the rising edge at the slow corner. They were written from T38 and P15.
+The Liberty views of the hand-off carry clock tree path arcs, listed below
+for the rising edge at the slow corner. They were written from T49 and P27.
 
 ============  ================  ==========  ==========  ======
 View          Pin               Min         Max         Run
 ============  ================  ==========  ==========  ======
-``psw_top``   ``core_pll_clk``  3.517 ns    4.014 ns    T38
-``psw_top``   ``refclk``        0.278 ns    0.279 ns    T38
-``psw_top``   ``pN_pclk``       0.002 ns    0.002 ns    T38
-``psw_port``  ``core_clk``      1.146 ns    1.355 ns    P15
-``psw_port``  ``pclk``          1.176 ns    1.372 ns    P15
+``psw_top``   ``core_pll_clk``  4.150 ns    3.033 ns    T49
+``psw_top``   ``refclk``        0.426 ns    0.427 ns    T49
+``psw_top``   ``pN_pclk``       0.0007 ns   0.0007 ns   T49
+``psw_port``  ``core_clk``      1.219 ns    1.648 ns    P27
+``psw_port``  ``pclk``          1.600 ns    1.823 ns    P27
 ============  ================  ==========  ==========  ======
 
 The top's arcs do not describe the whole tree. The views were written in
 ``gen2``, so the ``refclk`` arcs reach only the clock root's synchronisers,
-and the ``pN_pclk`` arcs end at the partition pins. The flat figures above
-are the ones to balance chip clocks against. The top balanced its tree
-against the mean of the partition's ``core_clk`` arcs (specification,
-section 4), so a chip that uses the partition alone must do the same.
+and the ``pN_pclk`` arcs end at the partition pins. The maximum
+``core_pll_clk`` arc reads below the minimum one (section 11). The flat
+figures above are the ones to balance chip clocks against. The top balanced
+its tree against the partition's ``core_clk`` arcs, first against their mean
+and then, once routed, against both (specification, section 4), so a chip
+that uses the partition alone must do the same.
 
 ------------------------------
 4 Clock switch-over
@@ -305,16 +315,15 @@ stopped clock. A PLL that stops its output on loss of lock must therefore be
 kept running until ``clk_sel_ref`` has been raised and ``clk_ref_active`` is
 high. This requirement rests on the chip (design review, row P1).
 
-The netlist simulation (``make gate-checks`` on the final netlists of P15
-and T38) switched the core clock both ways four times with TLPs in flight.
-No TLP was lost or duplicated, and the shortest phase at the clock root and
-at the four partition pins was 3.636 ns, half a CORE_PLL period. The same
-target now also reverses ``clk_sel_ref`` while a switch is in progress, over
-8,000 trials from both clocks, and checks that the two gates are never open
-together (specification, section 15.2). On P23's final netlist and the top's
-netlist after its ECO in T41 (every logic change of the top's flow, before
-the sizing rounds), both runs passed: the two gates were never open
-together and the shortest phase was 3.636 ns (record r20).
+The netlist simulation (``make gate-checks`` in F57 on the final netlists
+of P27 and T49) switched the core clock 20 times each way with TLPs in
+flight. No TLP was lost or duplicated, and the shortest phase at the clock
+root and at the four partition pins was 3.636 ns, half a CORE_PLL period.
+The same target also reverses ``clk_sel_ref`` while a switch is in
+progress, over 8,000 trials from both clocks, and checks that the two gates
+are never open together (specification, section 15.2). No trial failed. The
+two gates were never open together, and the shortest phase was again
+3.636 ns.
 
 The register port and the ports see the following during and after a switch:
 
@@ -327,7 +336,7 @@ The register port and the ports see the following during and after a switch:
   follows the new period. The input bound of 7.272 ns holds on both clocks.
 - The bench's ``switchover`` run reads ``SW_STATUS`` as soon as
   ``clk_ref_active`` has followed each change of ``clk_sel_ref``. It passed
-  on the RTL and on the netlists in S30.
+  on the RTL and on the netlists in S47.
 - While the core runs on REFCLK the slot rate is 400 MB/s against the
   500 MB/s line, so ``tx_valid`` may fall inside a TLP.
 
@@ -347,12 +356,12 @@ The figures of this part are listed below.
 ===============================  =========================  ======================================
 Figure                           Value                      Run
 ===============================  =========================  ======================================
-Setup, slow                      +2.271 ns                  S30
-Setup, flat through both levels  +0.845 ns                  ``make flat-timing`` on S29 and S30
-Hold, all modes, fast            +0.060 ns                  S30
-Credit gating, flat              +2.859 ns                  ``make flat-timing`` on S29 and S30
-Core insertion, skew             4.295 ns, 0.522 ns         ``make clock-tree-check`` on S29, S30
-Egress rate per port             248 MB/s (line 250 MB/s)   bench ``gen1`` run in S30
+Setup, slow                      +2.172 ns                  S47
+Setup, flat through both levels  +2.198 ns                  ``make flat-timing`` in F57
+Hold, all modes, fast            +0.028 ns                  S47
+Credit gating, flat              +3.159 ns                  ``make flat-timing`` in F57
+Core insertion, skew             4.901 ns, 0.539 ns         ``make clock-tree-check`` in F57
+Egress rate per port             248 MB/s (line 250 MB/s)   bench ``gen1`` run in S47
 ===============================  =========================  ======================================
 
 The switch-over is not used on this part. Both parts share one layout, so
@@ -440,7 +449,7 @@ Handshake complete             ``rx_ready`` may rise, and the port is up. A port
 A core reset also stops the register port (section 7). Each reset was tested
 alone in mid-traffic, with an access in the first cycle after it ends, in the
 bench's ``port_reset`` and ``core_reset`` runs. Both passed on the RTL and on
-the synthesised and final netlists of both levels in S29 and S30.
+the synthesised and final netlists of both levels in S46 and S47.
 
 ------------------------------
 7 Register port
@@ -485,11 +494,9 @@ core clock.
 Counted from this sequence, ``reg_ack`` rises 5 to 7 core periods after
 ``reg_req``, plus up to 7.272 ns to the pin. That is 36.4 to 50.9 ns in
 ``gen2`` and 50 to 70 ns on REFCLK, one period more when an in-band access
-collides. In S30 every setup path of the top meets its bound; the least
-slack read out on a register port input is +2.271 ns (``gen1``, slow,
-``reg_wdata[23]``), and the worst paths of ``gen2`` and ``shift`` (+0.019
-and +0.553 ns) lie elsewhere, so every register port input has at least
-those margins.
+collides. In S47 every setup path of the top meets its bound. At slow the
+least slack of a register port input is +2.172 ns in every mode (at
+``reg_wdata[29]``), and that of ``reg_rdata`` is +6.104 ns.
 
 ``reg_ack`` falls with ``core_rst_n``. An access whose access cycle had passed
 was performed, and any other is lost. If ``reg_req`` is still 1 when the
@@ -516,21 +523,23 @@ Mode       Clock        Input delay  Output delay  Inside, input  Inside, output
            40 ns
 =========  ===========  ===========  ============  =============  ==============
 
-At the top the delays count from the PCLK edge at the ``pN_pclk`` pin,
-since sign-off reads each partition by its timing view, whose registers are
-no sinks of the top's tree. Inside a partition the registers clock about
-1.4 to 1.6 ns after that pin at slow, so each partition's own constraints
-let a transaction-layer input change as early as the PCLK edge at its pin:
-the minimum input delay there is minus the partition's PCLK insertion (the
-fast corner's where the flow loads several corners). The hold margin for an
-input that changes at the edge is thus built inside the partition, on the
-paths that need it, and the top puts no delay cells on these nets (record
-r15 in ``runs/``). In S30 all port paths met their budgets, counted from
-the PCLK edge at the ``pN_pclk`` pin: every setup and hold check of the top
-passed. Its least output setup slack was +0.818 ns (``gen2``, slow, at
-``scan_out[1]``) and its least output hold slack +0.198 ns (fast, at
-``scan_out[4]``). The least slacks of the PCLK port paths alone were not
-read out for S30; in S23 (T36) they were +0.006 ns and +0.233 ns.
+At the top the delays count from the PCLK edge at the ``pN_pclk`` pin, since
+sign-off reads each partition by its timing view, whose registers are no
+sinks of the top's tree. Inside a partition the registers clock about 1.8 to
+2.0 ns after that pin at slow (section 3.2), so each partition's own
+constraints let a transaction-layer input change as early as the PCLK edge
+at its pin: the minimum input delay there is minus the partition's PCLK
+insertion (the fast corner's where the flow loads several corners). The hold
+margin for an input that changes at the edge is thus built inside the
+partition, on the paths that need it, and the top puts no delay cells on
+these nets (record r15 in ``runs/``). In S47 all port paths met their
+budgets, counted from the PCLK edge at the ``pN_pclk`` pin, and every setup
+and hold check of the top passed. Its least output setup slack was +0.249 ns
+(``gen2``, slow, at ``scan_out[7]``) and its least output hold slack +0.281
+ns (fast, at ``scan_out[2]``). On the transaction-layer ports alone, S47's
+timing tables give a least setup slack of +0.386 ns (``gen2``, slow, at
+``p1_rx_fc_data[1]``) and a least hold slack of +0.227 ns (fast, at
+``p3_tx_ready``).
 
 8.2 Rules for the port controllers
 ==================================
@@ -595,17 +604,17 @@ Pins                            ``gen2`` and ``gen1``                           
 
 The scan controller drives SCAN_CLK, ``scan_mode``, ``scan_en`` and eight
 chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are
-listed below, from the chain files of P15 and T38. Lockup latches
+listed below, from the chain files of P27 and T49. Lockup latches
 (``sg13g2_dllrq_1``) are open while their clock is low and add no shift
 cycle.
 
 =========  =========================================================================  ======
 Chain      Order from ``scan_in``                                                     Flops
 =========  =========================================================================  ======
-2N         core segment of ``u_portN`` (3,742 flops), a lockup latch in the top on    4,601 or
-           the top's core tree, then 859 of the top's flops in chain 0 and 860 in     4,602
+2N         core segment of ``u_portN`` (3,745 flops), a lockup latch in the top on    4,604 or
+           the top's core tree, then 859 of the top's flops in chain 0 and 860 in     4,605
            chains 2, 4 and 6
-2N + 1     a lockup latch inside ``u_portN``, then its PCLK segment                   2,158
+2N + 1     a lockup latch inside ``u_portN``, then its PCLK segment                   2,161
 =========  =========================================================================  ======
 
 The scan protocol is listed below.
@@ -621,22 +630,23 @@ Shift           1             1           SCAN_CLK at 40 ns on all clock trees, 
 
 ``scan_mode`` = 1 selects SCAN_CLK at the clock root's scan mux, and each
 partition's PCLK scan mux then passes its ``core_clk``. ``scan_en`` = 1
-shifts and keeps the top's clock gates open. The synchroniser stages and the
-flops of the clock root are not scanned. Only ``shift`` is timed and signed
-off. No capture state with ``scan_mode`` = 1 and ``scan_en`` = 0 is
-constrained, although the bench's ``switchover`` run passes traffic through
-all four ports in that state with SCAN_CLK at 40 ns.
+shifts and holds the register clock gates of both levels open, so every
+scan flop shifts. The synchroniser stages and the flops of the clock root
+are not scanned. Only ``shift`` is timed and signed off. No capture state
+with ``scan_mode`` = 1 and ``scan_en`` = 0 is constrained, although the
+bench's ``switchover`` run passes traffic through all four ports in that
+state with SCAN_CLK at 40 ns.
 
 The figures of ``shift`` are listed below.
 
 =================================  ======================================  ======================================
 Check                              Result                                  Run
 =================================  ======================================  ======================================
-Setup, slow                        +0.553 ns at ``scan_in[7]``             S30
-Setup, flat through both levels    +0.346 ns slow, +1.731 ns fast          ``make flat-timing`` on S29 and S30
-Hold, flat, fast                   +0.057 ns                               ``make flat-timing`` on S29 and S30
-Shift through every chain          2 partition and 8 top chains pass       ``make gate-checks`` on the final
-                                                                           netlists of P15 and T38
+Setup, slow                        +0.964 ns at ``scan_in[7]``             S47
+Setup, flat through both levels    +0.749 ns slow, +1.757 ns fast          ``make flat-timing`` in F57
+Hold, flat, fast                   +0.019 ns                               ``make flat-timing`` in F57
+Shift through every chain          2 partition and 8 top chains pass       ``make gate-checks`` in F57 on the
+                                                                           final netlists of P27 and T49
 =================================  ======================================  ======================================
 
 The chain order is written by the flow to ``build/psw_port/scan_chains.txt``
@@ -656,35 +666,37 @@ abstract at the top, are listed below with their standing.
 ==========================  ==================================================  ========================
 Figure                      Rests on                                            Standing
 ==========================  ==================================================  ========================
-Setup, hold, slow and typ   the kit's SRAM views at those corners (S29, S30,    as characterised by the
+Setup, hold, slow and typ   the kit's SRAM views at those corners (S46, S47,    as characterised by the
                             ``make flat-timing``)                               kit
 Hold at fast                the SRAM's -55 C view, which stands in for the      estimate at the SRAM
-                            -40 C corner that the kit does not give (S29, S30,  pins
+                            -40 C corner that the kit does not give (S46, S47,  pins
                             ``make flat-timing``, fast Liberty of the
                             partition)
-Partition power             71.5 mW at the typical corner only, with the        estimate
+Partition power             41.4 mW at the typical corner only, with the        estimate
                             SRAM's typical power model and activity from a run
-                            without cell delays, so no glitch power (S29)
-Block power                 350.0 mW, as above, with each partition counted at  estimate
-                            the 71.5 mW of its own run (S30)
+                            without cell delays, so no glitch power (S46)
+Block power                 233.6 mW, as above, with each partition counted at  estimate
+                            the 41.4 mW of its own run (S47)
 IR drop                     the power above, with each SRAM's current at its    estimate
                             abstract's supply pins and each partition's at its
-                            TopMetal1 pins (S29, S30, section 2)
-Top setup and hold          the partition's Liberty view of P15 (S30)           cross-checked flat by
+                            TopMetal1 pins (S46, S47, section 2)
+Top setup and hold          the partition's Liberty view of P27 (S47)           cross-checked flat by
                                                                                 ``make flat-timing``
 Top antennas                the gate and diffusion areas that the partition's   partition pins checked
-                            abstract gives its pins (S30)                       by those areas
+                            abstract gives its pins (S47)                       by those areas
 DRC and LVS                 the SRAM and, at the top, the partition as black    density not checked at
-                            boxes. The partition passed DRC and LVS in S29.     either level
+                            boxes. The partition passed DRC and LVS in S46.     either level
 Crossings                   crossings inside the SRAM, and inside the           not seen by the check
-                            partition at the top (S29, S30)
+                            partition at the top (S46, S47)
 Netlist simulations         the kit's SRAM Verilog model (``make gate-checks``  function only
                             with its scan flush, four-state reset and
                             switch-over)
 ==========================  ==================================================  ========================
 
-The kit's extra DRC rules were not run on either level (S29 to S32): the
-release runs note that they are skipped for a design of over 10,000 cells. Density and the
+The partition's sign-off run S46 checked the kit's extra DRC rules with the
+main decks (862 rules). The top's runs check only the main decks (590
+rules), as ``signoff/psw_top.toml`` sets, and the release runs S48 and S49
+skip the extra rules for a design of over 10,000 cells. Density and the
 merged chip layout are left to the chip's checks.
 
 ------------------------------
@@ -695,8 +707,8 @@ merged chip layout are left to the chip's checks.
 and copies them to ``build/handoff/psw_port/`` and ``build/handoff/psw_top/``
 with the names below. Its prerequisites rebuild each stage whose inputs have
 changed, so from a clean checkout it runs the whole flow of both levels,
-which takes hours. The release's views were written from P15 and T38 by the
-clean ``make signoff`` at c4386f1 (record r18).
+which takes hours. The release's views were written from P27 and T49 by
+``make signoff`` at 39a6dbf (F57, record r29).
 
 =============  ================================  ================================  ==================================
 View           ``psw_port``                      ``psw_top``                       Made by
@@ -733,19 +745,20 @@ Note the following about these views:
   corner at 0.88, so the hand-off also carries ``LEVEL_slow.spef`` and
   ``LEVEL_fast.spef``, and since commit 5bc9212 the flow and the Liberty
   views read the same scaled parasitics.
-- At the typical corner the maximum rising clock tree path arc of
-  ``core_pll_clk`` in the top's view reads below the minimum one (1.651 ns
-  against 2.221 ns in the views of T38). Those arcs must not be used to
-  balance a clock (section 3.2).
+- At every corner the maximum rising clock tree path arc of
+  ``core_pll_clk`` in the top's view reads below the minimum one (3.033 ns
+  against 4.150 ns at slow and 1.945 ns against 2.643 ns at typical in the
+  views of T49). Those arcs must not be used to balance a clock (section
+  3.2).
 - ``LEVEL.MODE.sdc`` stands alone: it sources nothing and holds no path.
   Each port budget that the project's constraints count from the mean clock
   arrival is written against the register clock pin nearest that mean at
   both corners (``-reference_pin``), with that pin's arrivals in a comment.
   ``make handoff-sdc-check`` reads each file into a plain ``sta`` session
   with the hand-off netlist, that corner's parasitics and the Liberty that
-  sign-off reads. On the release's views (P15 and T38) every worst slack
-  equals S29's or S30's within 0.011% of the period, against the 2% bar
-  (record r18).
+  sign-off reads. On the release's views (P27 and T49) every worst slack
+  equals S46's or S47's within 0.008% of the period, against the 2% bar
+  (``make handoff-sdc-check`` on S46 and S47, run F59).
 - ``constraints/LEVEL.pins`` lists every signal pin with its interface, edge,
   layer, order along the edge and centre. ``scripts/pin_order.py`` writes it
   from the final database (``make pin-order``), ``make handoff`` fails if the
@@ -761,38 +774,41 @@ Note the following about these views:
 12 Sign-off status
 ------------------------------
 
-Both levels pass their whole sign-off runs from a clean checkout, and the
-project's own checks pass on the same layouts. No check of either kind
-failed. The results are listed below (record r18).
+Both levels pass their whole sign-off runs, and the project's own checks
+pass on the same layouts, in one ``make signoff`` at 39a6dbf (F57). No check
+of either kind failed. The results are listed below (record r29).
 
 ========================  ==============================================================  ====================================
 Check                     Result                                                          Run
 ========================  ==============================================================  ====================================
-Sign-off, ``psw_port``    SIGNOFF PASS, 29 checks passed on P15. Setup met in every mode  S29; release run S31
-                          and corner, hold +0.036 ns (fast), ``shift`` setup +2.267 ns,
-                          DRC 0, LVS, clock skew 0.444 ns, port skew 0.230 ns
-Sign-off, ``psw_top``     SIGNOFF PASS, 30 checks passed on T38 with P15. Setup           S30; release run S32
-                          +0.019 ns in ``gen2``, +2.271 ns in ``gen1`` and +0.553 ns in
-                          ``shift``, hold +0.060 ns (fast), no pin over an electrical
-                          limit, DRC 0, LVS, mutants 93.3% of all and 70% of control
-Flat timing               setup +0.019 ns in ``gen2``, +0.845 ns in ``gen1`` and          ``make flat-timing`` on S29 and S30
-                          +0.346 ns in ``shift``, hold +0.057 ns (fast). The
-                          credit-gating path reads +0.213 ns at
-                          ``u_sched.grant_dest[2]`` in ``gen2``
-Clock insertion and skew  every limit met (section 3.2)                                   ``make clock-tree-check`` on S29 and
-                                                                                          S30
-Netlist simulations       scan flush of 2 partition and 8 top chains, four-state reset    ``make gate-checks`` on the final
-                          (19 and 88 control outputs known), switch-over (shortest phase  netlists of P15 and T38
+Sign-off, ``psw_port``    SIGNOFF PASS, 29 checks passed on P27. Setup met in every mode  S46, release run S48
+                          and corner (0 ns at ``scan_lockup_1``, which the scan input
+                          reaches at its bound), hold +0.009 ns (fast), ``shift``
+                          setup +2.300 ns, DRC 0, LVS, clock skew 0.586 ns, port skew
+                          0.251 ns, mutants 90% of all and 90% of control
+Sign-off, ``psw_top``     SIGNOFF PASS, 30 checks passed on T49 with P27. Setup           S47, release run S49
+                          +0.063 ns in ``gen2``, +2.172 ns in ``gen1`` and +0.964 ns in
+                          ``shift``, hold +0.028 ns (fast), no pin over an electrical
+                          limit, clock slew 137.6 ps (typical), DRC 0, LVS, mutants
+                          86.7% of all and 75% of control
+Flat timing               setup +0.327 ns in ``gen2``, +2.198 ns in ``gen1`` and          ``make flat-timing`` in F57
+                          +0.749 ns in ``shift``, hold +0.019 ns (fast). The
+                          credit-gating path reads +0.513 ns at
+                          ``u_sched.grant_dest[0]`` in ``gen2``
+Clock insertion and skew  every limit met (section 3.2)                                   ``make clock-tree-check`` in F57
+Netlist simulations       scan flush of 2 partition and 8 top chains, four-state reset    ``make gate-checks`` in F57 on the
+                          (19 and 88 control outputs known), switch-over and its          final netlists of P27 and T49
+                          reversal sweep (8,000 trials, none failed, shortest phase
                           3.636 ns)
-Grant latency             7 core cycles on each of 14,137 lines in 12 bench runs,         ``make grant-latency`` on the RTL
-                          against the specification's 9
-IR drop, both levels      0.28% (section 2)                                               ``make ir-sum`` on S29 and S30
-Outline                   channels 39.84 um, partitions 18.90 um above the core edge,     ``make check-outline`` on the
-                          partition utilization 55.8%                                     placement of T38
-Floorplan and scan        9 of 9 items, among them utilization, keep-outs, pin sides and  ``make check-floorplan`` on the
-                          order, routing layers and scan chains                           placement of P15
-Hand-off constraints      each SDC's worst slacks within 0.011% of the period of          ``make handoff-sdc-check`` on S29
-                          sign-off's                                                      and S30
+Grant latency             7 core cycles on each of 14,616 lines in 12 bench runs,         ``make grant-latency`` in F57 on the
+                          against the specification's 9                                   RTL
+IR drop, both levels      0.30% (section 2)                                               ``make ir-sum`` on S46 and S47
+Outline                   channels 39.84 um, partitions 18.90 um above the core edge,     ``make check-outline`` in F57 on the
+                          partition utilization 55.8%                                     placement of T49
+Floorplan and scan        9 of 9 items, among them utilization, keep-outs, pin sides and  ``make check-floorplan`` in F57 on
+                          order, routing layers and scan chains                           the placement of P27
+Hand-off constraints      each SDC's worst slacks within 0.008% of the period of          ``make handoff-sdc-check`` on S46
+                          sign-off's                                                      and S47 (F59)
 ========================  ==============================================================  ====================================
 
 Both layouts contain the broadcast VC change of design review F2 (commit
@@ -804,33 +820,31 @@ header or 2047 unused data credits of a class.
 13 Register-gated partition
 ------------------------------
 
-From commit 25049c0 on, 3,987 flops of each partition in 47 register groups
-take their clock through instances of the kit's ``sg13g2_slgcp_1``, one copy
-for each placement cluster of a group. The top's own clock gates are
-unchanged. The partition of commit f124ab4 (layout P23, sign-off runs S37 and S38),
-which also carries the mended non-posted region wrap and malformed-report
-crossing, differs from release 1.0's as listed below.
+In release 1.1, 3,987 flops of each partition in 47 register groups take
+their clock through instances of the kit's ``sg13g2_slgcp_1``, one copy for
+each placement cluster of a group. The top's own clock gates are as in
+release 1.0. The partition P27 differs from release 1.0's P15 as listed
+below.
 
 ==========================  ==============================================  ======================================
-Item                        Register-gated partition                        Release 1.0
+Item                        Release 1.1 (P27)                               Release 1.0 (P15)
 ==========================  ==============================================  ======================================
-Outline                     1,806.24 x 918.54 um, core 1,786.08 x 895.86    1,865.76 x 948.78 um, core 1,845.60 x
+Outline                     1,807.20 x 918.54 um, core 1,787.04 x 895.86    1,865.76 x 948.78 um, core 1,845.60 x
                             um, margins as in section 1.1                   926.10 um
 Pins                        same edges, layers and order, at the positions  ``constraints/psw_port.pins`` of
                             of ``constraints/psw_port.pins``                release 1.0
-Scan                        ``scan_en`` = 1 opens every register gate, so   the top's gates only
-                            every flop shifts; 2 chains of 3,745 and 2,161
+Scan                        ``scan_en`` = 1 opens every register gate, so   the top's gates only, chains of
+                            every flop shifts. Chains of 3,745 and 2,161    3,742 and 2,158 flops
                             flops
-Workload power, typical     41.0 mW per partition (S37)                     71.5 mW (S29)
-Hold, setup                 hold +0.052 ns at fast, setup 0 ns (S37)        +0.036 ns, 0 ns (S29)
+``core_clk`` arcs, slow     1.219 to 1.648 ns                               1.146 to 1.355 ns
+Workload power, typical     41.4 mW per partition (S46)                     71.5 mW (S29)
+Hold, setup                 hold +0.009 ns at fast, setup 0 ns (S46)        +0.036 ns, 0 ns (S29)
 ==========================  ==============================================  ======================================
 
 Inside the partition the flow balances each clock's branches within 0.30 ns
-of its latest. In S37 the partition's registers sat 1.84 ns behind its core
-clock pin and 1.73 ns behind its PCLK pin (sign-off's clock arrival at slow), with
-0.46 ns of skew inside the partition. No top has been built to sign-off on
-this partition yet, so the insertion and skew from the top's pins (section
-3.2), the top's outline (section 1.1) and the block's power are not
-measured for it. The top's power is estimated at 228 mW, release 1.0's
-350.0 mW less four times the partition's saving of 30.5 mW.
-
+of its latest. In S46 the partition's registers sat 1.76 ns behind its core
+clock pin and 1.85 ns behind its PCLK pin (sign-off's mean clock arrival at
+slow), with 0.59 ns of skew inside the partition. The top takes up the wider
+spread of the ``core_clk`` arcs in its clock balance on the routed top
+(section 3.2). The block's workload power is 233.6 mW (S47), against
+350.0 mW in release 1.0 (S30).

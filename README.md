@@ -162,9 +162,8 @@ Release 1.1 has the design files (RTL, constraints, flow, make files and
   passed. Both ran on F57's build after `make signoff`, and their `record`
   checks found the figures that S46 and S47 wrote to `runs/signoff.csv`
   (20 and 22 figures). Both note that the kit's extra DRC rules were not
-  run, as a release of over 10,000 cells leaves them out; the main decks'
-  862 (partition) and 590 (top) rules were, and S46 ran the extra rules
-  on the partition.
+  run, as a release of over 10,000 cells leaves them out, so each ran the
+  main decks' 590 rules; S46 ran all 862 on the partition.
 - **ECO stages.** Every ECO of the top (repair on the first route, reroute,
   antenna rounds, the core clock balance, four sizing rounds, two fix
   passes and the shift pass) is a stage of `make gds-psw_top` and decides
