@@ -156,7 +156,9 @@ Both release runs note that the kit's extra DRC rules were not run, since
 a release of over 10,000 cells leaves them out; S46 had run them on the
 partition.
 
-The two release runs ran beside the last project checks of F57.
+The two release runs ran beside the last project checks of F57. CI
+(``.ci/run`` on a clean clone of 51d5507, which has 39a6dbf's design
+files, empty HOME, nice 19) passed with 12 tests (F60).
 
 =============================================  ==========  ==========
 Figure                                         T48, S45    T49, S47

@@ -211,7 +211,7 @@ latency check and both gates fail on a planted fault, and runs `signoff run
 --early` on both levels. It passed on clean clones of d0ccea4, 0549b4a,
 fd21ab8, c4386f1 and 8473168 with 8 threads at low priority and an empty
 HOME (runs F26 to F30), and since then on 5776baa, b6f3155 and 31f66f4
-(runs F40, F41 and F43), on 9d9912b (F51), on e616f26 (F53), on 4f567b4 (F54) and on bfc0e72 (F56); F50 on de9e04f failed its pin order before the partition pin file was written again.
+(runs F40, F41 and F43), on 9d9912b (F51), on e616f26 (F53), on 4f567b4 (F54), on bfc0e72 (F56) and on 51d5507 (F60), which has release 1.1's design files; F50 on de9e04f failed its pin order before the partition pin file was written again.
 
 `make signoff` rebuilds both levels from RTL to GDS, writes the hand-off
 views, runs `signoff` on each level and then the project's own checks. Each
