@@ -173,13 +173,31 @@ Power, workload                                232.66 mW   233.60 mW
 Placed cells                                   42,207      42,380
 =============================================  ==========  ==========
 
+Sign-off's parasitics
+=====================
+
+``make clock-tree-check`` was run once more with S46's and S47's slow
+parasitics (``PORT_SPEF_slow`` and ``TOP_SPEF_slow`` naming
+``build/signoff/LEVEL/parasitics/slow_1p08V_125C.spef``, output outside the
+build, run F61)::
+
+  clock_tree: PASS gen2  slow CORE_PLL from core_pll_clk  18611 sinks  arrival max  5.097 min  4.533  insertion  5.097 (limit 5.1)  skew  0.564 (limit 0.6)
+  clock_tree: PASS gen1  slow REFCLK   from refclk        18611 sinks  arrival max  5.025 min  4.461  insertion  5.025 (limit 5.1)  skew  0.564 (limit 0.6)
+
+The latest sink is ``u_port3/u_egress.storage_q[1071]`` and the earliest
+``u_sched.credit_res_valid_q[12]``. Both pass, but insertion has 3 ps of
+margin (T48: 5.042 ns). Sign-off's slow extraction carries 1.12 times the
+capacitance, and ``u_port3``'s feed, two stages later than before, now
+holds the latest sink. The partition's own tree spans 0.43 ns of the
+0.6 ns window, so more margin on both limits needs a faster root and faster
+feeds rather than more balance.
+
 What was not run
 ================
 
 One uninterrupted ``make signoff`` from an empty build at 39a6dbf was not
 run; the build began empty at 866d21c (record r28) and every later stage
-ran in make. The core clock figures were not measured with sign-off's own
-parasitics in this record.
+ran in make.
 
 Repeatability
 =============

@@ -129,6 +129,14 @@ run, or work left.
   earliest sinks are the scheduler's take and return selection registers,
   which the clock balance leaves early because the paths that they start
   have too little setup slack for another stage (record r29).
+- With sign-off's slow parasitics in place of the flow's, `make
+  clock-tree-check` reads insertion 5.097 ns in `gen2` against 5.1 ns, 3 ps
+  of margin, and skew 0.564 ns (run F61). The latest sink is
+  `u_port3/u_egress.storage_q[1071]`, whose feed the clock balance delayed
+  by two stages. Sign-off's slow capacitance is 1.12 times the extraction,
+  which the check reads as written. The partition's own tree spans 0.43 ns
+  of the 0.6 ns window, so more margin on both limits needs a faster root
+  and faster feeds.
 - The partition's hold margin is 9 ps at fast (S46), at `scan_in[1]` to
   `scan_lockup_1`.
 - The top's control mutants score 75% against the 70% bar (S47).
